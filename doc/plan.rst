@@ -1,0 +1,207 @@
+Fredericia-MTI plan
+===================
+
+Fredericia-MTI is the motion-blur triangle intersector of the ray-tracing
+core, built as an arrayable ASAP7 hard macro for 1.125 GHz at the slow
+corner (SS, 0.63 V, 100 C). Eight identical tiles do the arithmetic. A spine
+down the middle of the macro holds the ten SRAMs, the dispatcher, the result
+collector, the fill path and the AHB-Lite slave. The ports and the rules
+that you can see at them are in the interface specification.
+
+Numerics
+--------
+
+Every test runs the same 45 floating-point operations in a fixed order, so
+the result is bit-exact with the reference model. All arithmetic is IEEE 754
+binary32 with these rules:
+
+* Round to nearest, ties to even.
+* A subnormal input is read as a zero of the same sign.
+* Each operation computes its exact result from its inputs and rounds it
+  once to 24 significant bits with an unbounded exponent. A rounded result
+  whose magnitude is below 2^-126 is flushed to a zero of its sign. A rounded
+  result of 2^128 or more becomes an infinity of its sign.
+* A NaN input, ``inf * 0`` and ``inf - inf`` give the quiet NaN 0x7FC00000.
+  Every NaN result is that value.
+* An exact zero sum is +0, except that the sum of two negative zeros is -0.
+  For the difference of two products, ``a*b - c*d`` is the sum of ``a*b``
+  and ``-(c*d)``.
+
+The units offer two operations, and every step below is one of them:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Operation
+     - Result
+     - Used as
+   * - FMA
+     - ``round(a*b + c)``
+     - add (``b`` = 1.0), subtract (``b`` = 1.0, sign of ``c`` inverted),
+       multiply (``c`` = -0.0)
+   * - DOT2
+     - ``round(a*b - c*d)``
+     - edge functions, and FMA on unit A (``d`` = -1.0)
+
+Inverting a sign is free and exact, and it is applied to NaN too, which
+then still reads as NaN. Note that multiply uses ``c`` = -0.0, so that a
+zero product keeps its sign.
+
+A test runs these steps. ``v0[j][c]`` and ``v1[j][c]`` are coordinate ``c``
+of vertex ``j`` at keyframes 0 and 1, and ``k[x]``, ``k[y]`` and ``k[z]``
+are the axis codes of the ray record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 52 10 30
+
+   * - Step
+     - Operation
+     - Count
+     - Unit
+   * - 1
+     - ``t`` = ``time`` clamped to [0, 1]: +0 when ``time`` is NaN or its
+       sign bit is set (after flushing), 1.0 when it is above 1.0,
+       otherwise ``time``
+     - compare
+     -
+   * - 2
+     - ``d[j][c] = v1[j][c] - v0[j][c]``
+     - 9
+     - FMA
+   * - 3
+     - ``p[j][c] = fma(t, d[j][c], v0[j][c])``
+     - 9
+     - FMA
+   * - 4
+     - ``A[c] = p[0][c] - org[c]``, ``B[c] = p[1][c] - org[c]``,
+       ``C[c] = p[2][c] - org[c]``
+     - 9
+     - FMA
+   * - 5
+     - ``Ax = fma(-Sx, A[kz], A[kx])``, ``Ay = fma(-Sy, A[kz], A[ky])``, and
+       the same for B and C
+     - 6
+     - FMA
+   * - 6
+     - ``Az = Sz * A[kz]``, ``Bz = Sz * B[kz]``, ``Cz = Sz * C[kz]``
+     - 3
+     - FMA
+   * - 7
+     - ``U = dot2(Cx, By, Cy, Bx)``, ``V = dot2(Ax, Cy, Ay, Cx)``,
+       ``W = dot2(Bx, Ay, By, Ax)``
+     - 3
+     - DOT2, unit A
+   * - 8
+     - ``det = (U + V) + W``
+     - 2
+     - FMA
+   * - 9
+     - ``T = fma(W, Cz, fma(V, Bz, U * Az))``
+     - 3
+     - FMA
+   * - 10
+     - ``bound = tmax * |det|``, where ``|det|`` clears the sign bit
+     - 1
+     - FMA
+   * - 11
+     - ``T' = T`` with its sign bit inverted when that of ``det`` is set.
+       ``hit`` when ``(U >= 0 and V >= 0 and W >= 0)`` or
+       ``(U <= 0 and V <= 0 and W <= 0)``, and ``det != 0``, and
+       ``T' > 0``, and ``T' <= bound``
+     - compare
+     -
+
+The comparisons of step 11 are IEEE comparisons, so -0 equals +0 and any
+comparison with NaN is false. A subnormal ``tmax`` reads as zero. An axis
+code of 3 selects z. Each edge function is rounded once from the exact
+difference of its products, so an edge shared by two triangles gives values
+of opposite sign or zero for both, and a ray through the edge hits at least
+one of them.
+
+Tile interface
+--------------
+
+Each tile is the hardened block ``mti_tile``. Every tile port is registered
+next to its pin inside the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 10 10 55
+
+   * - Port
+     - Dir
+     - Width
+     - Use
+   * - ``clk``
+     - in
+     - 1
+     - Free-running core clock
+   * - ``rst_n``
+     - in
+     - 1
+     - Synchronous reset from the spine, active low
+   * - ``op_valid``
+     - in
+     - 1
+     - A beat for this tile is on the operand bus
+   * - ``op_beat``
+     - in
+     - 1
+     - 0 for the first beat of a test, 1 for the second
+   * - ``op_data``
+     - in
+     - 420
+     - Operand bus
+   * - ``op_credit``
+     - out
+     - 1
+     - One-cycle pulse for each operand buffer that the tile frees
+   * - ``result_valid``
+     - out
+     - 1
+     - One-cycle pulse with a finished test
+   * - ``result_data``
+     - out
+     - 129
+     - U (bits 31:0), V, T, det (bits 127:96) and hit (bit 128)
+   * - ``test_mode``, ``scan_en``
+     - in
+     - 1
+     - Scan control
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 4
+     - Four scan chains
+
+A test's 838 operand bits travel in two beats on consecutive cycles, beat 0
+carrying bits 419:0 and beat 1 bits 837:420 (with two zero bits on top).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Operand bits
+     - Field
+   * - 575:0
+     - Triangle entry, as in the vertex buffer
+   * - 671:576
+     - Ray origin x, y, z
+   * - 767:672
+     - Sx, Sy, Sz
+   * - 799:768
+     - Ray time
+   * - 805:800
+     - kx, ky, kz
+   * - 837:806
+     - tmax
+
+The spine sends beat 0 to a tile only when it holds one of that tile's two
+operand credits and one of its result credits. The tile holds a test in a
+free operand buffer and starts it at once when nothing is in flight,
+otherwise at the next start slot of its modulo schedule. It returns the
+operand credit with ``op_credit`` no later than 32 cycles after the test's
+first operation, and raises ``result_valid`` once for each test, in the
+order in which it started them. A tile with nothing in flight raises
+``result_valid`` no more than 64 cycles after beat 0 was on its pins.
