@@ -8,6 +8,120 @@ down the middle of the macro holds the ten SRAMs, the dispatcher, the result
 collector, the fill path and the AHB-Lite slave. The ports and the rules
 that you can see at them are in the interface specification.
 
+Units and data flow
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Contents
+   * - Dispatcher
+     - Request register and an eight-entry queue, operand and result
+       credits for each tile, tile selection, the SRAM read, the operand
+       register and the shared operand bus
+   * - Vertex buffer
+     - Nine ``fakeram_256x64``, each holding a 64-bit slice of the 576-bit
+       triangle entry, 256 slots
+   * - Ray buffer
+     - One ``fakeram7_64x256``, 64 ray records
+   * - Fill path
+     - The fill register, which forwards every beat north, and the local
+       write of beats whose instance number matches ``strap_inst``
+   * - Tiles
+     - Eight ``mti_tile``, each with unit A (FMA and DOT2) and unit B (FMA)
+   * - Result collector
+     - Four entries for each tile, arbitration in completion order and the
+       output register
+   * - AHB-Lite slave
+     - ``ID``, ``CTRL`` and ``STATUS`` in the ``hclk`` domain, and the
+       request and acknowledge handshake into the core domain
+   * - Counters
+     - Eight event counters in the core domain
+
+A test takes this path. The dispatcher takes the request at the head of the
+queue and picks a tile that holds both an operand credit and a result
+credit, preferring a tile with nothing in flight. It reads the triangle and
+the ray in one cycle and writes the tag and both slots into the result
+entry that it has reserved. The 838 operand bits are registered and sent to
+the tile in two beats of 420 bits. The tile runs its fixed schedule and
+pushes hit, U, V, T and det into the reserved entry, and the collector sends
+the entries to the result port in the order in which they completed.
+
+The SRAMs are single-port. A fill write has priority over a dispatch read,
+and a dispatch read has priority over a ray write. The operand bus can start
+one test every two cycles, and eight tiles at one test every 24 cycles need
+one every three, which leaves a third of the bus for fill stalls.
+
+A result credit is held from tile selection until the entry leaves on the
+result port, about 70 cycles for an uncontended test. Three tests overlap
+in a tile at full rate, so three entries would leave no margin and a
+five-cycle fill stall would cost the tile a whole start interval. Each tile
+therefore has four entries (six at three units).
+
+Latency
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - Cycles
+   * - Request register and queue
+     - 2
+   * - Tile selection and SRAM read
+     - 2
+   * - Operand register and two bus beats
+     - 3
+   * - Tile pin register, clock-gate wake-up and operand buffer
+     - 2
+   * - Tile schedule, first operation to hit flag
+     - 60 or less
+   * - Tile result register, collector and output register
+     - 3
+   * - Total without contention
+     - 72 or less, against 90
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 25 60
+
+   * - Clock
+     - Period
+     - Domain
+   * - ``clk``
+     - 0.889 ns, 10 ns in ``shift`` and ``capture``
+     - Everything but the AHB-Lite slave
+   * - ``hclk``
+     - 2.0 ns, 10 ns in ``shift`` and ``capture``
+     - AHB-Lite slave, asynchronous to ``clk``
+
+Mode ``func`` holds ``test_mode`` and ``scan_en`` at 0, ``shift`` holds both
+at 1, and ``capture`` holds ``test_mode`` at 1 and ``scan_en`` at 0 and times
+stuck-at capture with the 10 ns tester clock.
+
+``rst_n`` is synchronized by two flip-flops and then used as a synchronous
+reset, because no ASAP7 scan flip-flop has an asynchronous reset. In
+``test_mode`` the synchronizer is bypassed. ``hresetn`` is deasserted
+synchronously to ``hclk`` by the fabric, so it is timed as a synchronous
+input and used directly, and the first transfer after it rises is accepted.
+
+Only three things cross between the domains: ``dispatch_enable`` through a
+two-flop synchronizer, the core-in-reset flag through a two-flop
+synchronizer, and the counter handshake, whose request and acknowledge
+pass through synchronizers and whose index and snapshot are held stable
+while the handshake qualifies them.
+
+The datapath of each tile runs on a gated clock, enabled by the registered
+``op_valid``, a test in flight or reset. The tile's pin registers, reset and
+credit logic run on the free-running clock, and the gate's test enable is
+``scan_en``.
+
 Numerics
 --------
 

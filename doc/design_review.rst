@@ -1,0 +1,147 @@
+Design review
+=============
+
+The plan was reviewed against the requirements before design work began,
+and reviewed again later by reading. Each row gives a case that the plan
+failed, how severe it was, what changed, and the test or run that covers
+it. Runs named ``test=NAME`` are runs of the sign-off testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The tile needs 838 operand bits and two 416-bit beats carry 832, so
+       tmax cannot reach the tile. A ray and triangle with T'/|det| = 5
+       would hit at tmax 10 and at tmax 2 alike.
+     - high
+     - Two beats of 420 bits. The tag and slots stay in the collector entry
+       reserved at dispatch.
+     - Model cases with tmax just above and just below T'/|det| and tmax of
+       +0, -0, -1 and +inf (``test=corner``).
+   * - R2
+     - With a registered ready from the tile, the dispatcher sends three
+       tests to one tile before the ready falls, and the third overwrites an
+       operand buffer. Its tag never returns.
+     - high
+     - Operand and result credits in the dispatcher. The tile returns an
+       ``op_credit`` pulse for each freed buffer.
+     - ``test=workload`` with a full queue and the exactly-once scoreboard.
+       Tile assertion that beat 0 never arrives without a free buffer.
+   * - R3
+     - A tile that gates its whole clock holds results, stops its clock and
+       never sees ready again, so 24 tests with ``res_ready`` low for 400
+       cycles deadlock. A gate shut at power-up also blocks reset.
+     - high
+     - Only the datapath is gated, and its gate opens in reset. Results go
+       straight into the reserved collector entry.
+     - ``test=backpressure``. Gate-level runs from random and all-ones
+       states.
+   * - R4
+     - A registered ``result_ready`` in the tile loses a result when it
+       falls and repeats it when it rises.
+     - high
+     - The tile's result port is a valid-only push into a reserved entry.
+     - ``test=backpressure`` and ``test=random`` with ``res_ready`` random in
+       every cycle.
+   * - R5
+     - Two requests one cycle apart both go to tile 0, and the second waits
+       for the next start slot, 93 cycles in all.
+     - medium
+     - A tile with nothing in flight is chosen first.
+     - ``test=latency``, two requests one cycle apart into an idle macro.
+   * - R6
+     - A core reset of one instance in a stack cuts the fill bus, so the
+       instance above keeps a triangle that is partly old and partly new.
+     - high
+     - The fill register and its forwarding have no reset. Only the local
+       write stops during the core reset.
+     - The stack simulation with four chained instances. ``test=core_reset``
+       checks ``fill_out`` in every cycle.
+   * - R7
+     - A two-flop synchronizer on ``hresetn`` loses a write in the first
+       cycle after reset, and a counter read during a long core reset holds
+       ``ahb_hreadyout`` low for hundreds of cycles.
+     - high
+     - ``hresetn`` is used directly as a synchronous reset. Counter accesses
+       during a core reset end with ERROR.
+     - ``test=fabric_reset`` and ``test=ahb``.
+   * - R8
+     - Counters in the ``hclk`` domain count at most three of eight results
+       that leave in 3.6 ``hclk`` cycles.
+     - medium
+     - Counters live in the core domain and are read as a snapshot.
+     - ``test=ahb``, counters after a stall and a burst.
+   * - R9
+     - 4,100 scan flip-flops alone fill 1,494 um2, so the tile cannot fit
+       75 x 80 um at 58% utilization.
+     - medium
+     - The tile is sized from its first synthesis.
+     - The floorplan check in CI holds utilization at global placement.
+   * - R10
+     - Tile rows at y = 94, 186 and 278 um put tile pins off the top's M4 and
+       M6 tracks.
+     - medium
+     - Tile origins snap to 0.192 um in y and 0.576 um in x.
+     - The floorplan check in CI. The top's detailed route.
+   * - R11
+     - ``op_valid`` reaches the tile pin 750 ps into the cycle, leaving 77 ps
+       for the clock-gate enable.
+     - medium
+     - The gate enable comes from the registered ``op_valid``.
+     - Gating setup slack in the tile's sign-off. ``test=latency`` with a
+       tile idle for hundreds of cycles.
+   * - R12
+     - At three units per tile the tiles need one test every two cycles,
+       the operand bus's full rate.
+     - medium
+     - With three units each tile column gets its own bus.
+     - ``FIGURE tests_per_kcycle`` of ``test=workload`` at the chosen unit
+       count.
+   * - R13
+     - A counter read while ``rst_n`` is held low is never acknowledged, so
+       ``ahb_hreadyout`` stays low. After a one-cycle ``hresetn`` pulse in a
+       counter read, the next read sees the old acknowledge and returns the
+       previous snapshot.
+     - high
+     - The core-in-reset flag is synchronized into ``hclk``, and counter
+       accesses end with ERROR while it is set. After ``hresetn`` the slave
+       waits until the old acknowledge is low before a new request.
+     - ``test=ahb`` (read during a 1,000-cycle core reset) and
+       ``test=fabric_reset`` (``hresetn`` pulse in a counter read).
+   * - R14
+     - With three result entries per tile a result credit is held about 70
+       cycles, so a full-rate tile misses its start slot, and a five-beat
+       fill stall costs a whole 24-cycle interval. Operand buffers held
+       until the last multiply by tmax do the same.
+     - high
+     - Four result entries per tile at two units, six at three. The tile
+       returns each operand credit within 32 cycles of the test's first
+       operation.
+     - ``test=workload`` (``FIGURE tests_per_kcycle``) and
+       ``test=fill_traffic``.
+   * - R15
+     - No rule says when a slot may be refilled or tested after a fill. A
+       request for a slot that is refilled while the request waits returns
+       a wrong result under the old tag, and instance 3 of a stack tests
+       stale data.
+     - medium
+     - The interface specification states the visibility rules and that a
+       slot must not be rewritten while a request that names it is
+       outstanding, and gives the delay for each stack position.
+     - ``test=fill_traffic`` at the one-cycle boundary. The stack
+       simulation on instance 3.
+   * - R16
+     - Port budgets have no stated clock reference. Measured from the
+       ``clk`` pin, the 550 ps insertion delay eats the 400 ps budget.
+     - medium
+     - Port budgets count from the mean clock arrival at the port registers
+       at each corner. The integration notes give that latency, and the
+       partner's registers must be balanced to it.
+     - Sign-off timing of ``mti``, whose port budgets use the mean
+       arrival. The Liberty views carry the same timing.
