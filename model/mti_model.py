@@ -205,17 +205,17 @@ def clamp_time(time):
 
 
 def trace(triangle, ray, tmax):
-    # Step 1: clamp time
+    # Clamp time
     t = clamp_time(ray.time)
 
-    # Steps 2 and 3: interpolate keyframes
+    # Interpolate keyframes
     delta = [sub(triangle[9 + i], triangle[i]) for i in range(9)]
     point = [fma(t, delta[i], triangle[i]) for i in range(9)]
 
-    # Step 4: translate to the ray origin
+    # Translate to the ray origin
     relative = [[sub(point[3 * j + c], ray.origin[c]) for c in range(3)] for j in range(3)]
 
-    # Steps 5 and 6: shear
+    # Shear into the ray frame
     kx, ky, kz = (min(axis, 2) for axis in ray.axes)
     shear_x = ray.shear[0] ^ SIGN
     shear_y = ray.shear[1] ^ SIGN
@@ -223,17 +223,17 @@ def trace(triangle, ray, tmax):
     y = [fma(shear_y, vertex[kz], vertex[ky]) for vertex in relative]
     z = [mul(ray.shear[2], vertex[kz]) for vertex in relative]
 
-    # Step 7: edge functions
+    # Edge functions
     u = dot2(x[2], y[1], y[2], x[1])
     v = dot2(x[0], y[2], y[0], x[2])
     w = dot2(x[1], y[0], y[1], x[0])
 
-    # Steps 8 to 10: determinant, distance and bound
+    # Determinant, distance and bound
     det = add(add(u, v), w)
     t_scaled = fma(w, z[2], fma(v, z[1], mul(u, z[0])))
     bound = mul(tmax, det & MAGNITUDE)
 
-    # Step 11: hit decision
+    # Hit decision
     t_signed = t_scaled ^ SIGN if det & SIGN else t_scaled
     u_value = to_float(u)
     v_value = to_float(v)
