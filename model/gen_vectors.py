@@ -121,7 +121,7 @@ def from_integer(sign, significand, exponent):
 
 def special_or(rng, bits, chance=0.15):
     if rng.random() < chance:
-        return rng.choice(SPECIALS + [0x00000000 | rng.randrange(1, 0x800000), SIGN | rng.randrange(1, 0x800000)])
+        return rng.choice(SPECIALS + [rng.randrange(1, 0x800000), SIGN | rng.randrange(1, 0x800000)])
     return bits
 
 

@@ -13,7 +13,6 @@ from mti_model import (
     NEG_ZERO,
     ONE,
     POS_INF,
-    POS_ZERO,
     QNAN,
     SIGN,
     Ray,
@@ -31,10 +30,12 @@ from mti_model import (
     pack_triangle,
     sub,
     trace,
+    triangle_word,
     unpack_operand,
     unpack_ray,
     unpack_request,
     unpack_result,
+    unpack_tile_result,
     unpack_triangle,
 )
 
@@ -268,7 +269,7 @@ def shared_edge():
 @case
 def shared_edge_random():
     # Two triangles on one edge, walked in opposite directions, give that
-    # edge's function exactly negated (or +0 twice) for random geometry.
+    # edge's function exactly negated, or zero in both, for random geometry.
     rng = random.Random(7)
     for _ in range(500):
         edge = [[random_word(rng) for _ in range(3)] for _ in range(2)]
@@ -376,6 +377,7 @@ def field_layouts():
 
     # Word 9k + 3j + c, so keyframe 1, vertex 2, z is word 17 at bits 575:544
     entry = pack_triangle(list(range(18)))
+    expect("word index", triangle_word(1, 2, 2), 17)
     expect("triangle word 17", entry >> 544, 17)
     expect("triangle word 10", (entry >> 320) & 0xFFFFFFFF, 10)
 
@@ -398,6 +400,7 @@ def field_layouts():
     expect("result det", (data >> 96) & 0xFFFFFFFF, FRONT_RESULT_DET)
     expect("result round trip", unpack_result(data), (result, 0xBEEF, 63, 255))
     expect("tile result", pack_tile_result(result), (1 << 128) | (data & ((1 << 128) - 1)))
+    expect("tile result round trip", unpack_tile_result(pack_tile_result(result)), result)
 
     # Operand: tmax at 837:806 is bits 417:386 of beat 1, two zero bits on top
     operand = pack_operand(entry_words(), ray, 0xFFFFFFFF)
