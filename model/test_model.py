@@ -124,6 +124,10 @@ def overflow():
     expect("max + half ulp", add(0x7F7FFFFF, 0x73000000), 0x7F800000)
     expect("max + just under half ulp", add(0x7F7FFFFF, 0x72FFFFFF), 0x7F7FFFFF)
 
+    # The exact intermediate has no range limit, so max * 2 - max is max
+    expect("max * 2 - max", fma(0x7F7FFFFF, 0x40000000, 0xFF7FFFFF), 0x7F7FFFFF)
+    expect("dot2 max * 2 - max * 1", dot2(0x7F7FFFFF, 0x40000000, 0x7F7FFFFF, ONE), 0x7F7FFFFF)
+
     # max*1 - (-max)*1 overflows inside dot2
     expect("dot2 max + max", dot2(0x7F7FFFFF, ONE, 0xFF7FFFFF, ONE), 0x7F800000)
 
