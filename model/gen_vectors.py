@@ -382,8 +382,8 @@ class Scene:
         magnitude = 10 ** rng.uniform(*offset_decades)
         self.camera = [rng.uniform(-1, 1) * magnitude for _ in range(3)]
         self.axis = random_unit(rng)
-        helper = [1.0, 0.0, 0.0] if abs(self.axis[0]) < 0.9 else [0.0, 1.0, 0.0]
-        first = unit(cross(self.axis, helper))
+        reference = [1.0, 0.0, 0.0] if abs(self.axis[0]) < 0.9 else [0.0, 1.0, 0.0]
+        first = unit(cross(self.axis, reference))
         self.basis = (first, cross(self.axis, first))
         self.spread = rng.uniform(0.15, 0.35)
         self.rng = rng
