@@ -1,0 +1,196 @@
+// Result collector
+
+module mti_result_collector
+  import mti_pkg::*;
+(
+  input  logic                     clk,
+  input  logic                     rst_n,
+
+  input  logic                     reserve_valid,
+  input  logic [$clog2(TILES)-1:0] reserve_tile,
+  input  logic [29:0]              reserve_meta,
+
+  input  logic [TILES-1:0]         result_valid,
+  input  logic [RESULT_BITS-1:0]   result_data [TILES],
+  output logic [TILES-1:0]         result_release,
+
+  output logic                     res_valid,
+  output logic [191:0]             res_data,
+  input  logic                     res_ready
+);
+
+  localparam int TILE_BITS = $clog2(TILES);
+  localparam int ENTRY_BITS = $clog2(RESULT_DEPTH);
+  localparam int ORDER_DEPTH = TILES * RESULT_DEPTH;
+  localparam int ORDER_BITS = $clog2(ORDER_DEPTH);
+  localparam int META_BITS = 30;
+  localparam int OUTPUT_BITS = 1 + META_BITS + 128;
+
+  // Entries of each tile, a FIFO because a tile finishes in start order
+  logic [META_BITS-1:0]   entry_meta [TILES][RESULT_DEPTH];
+  logic [RESULT_BITS-1:0] entry_result [TILES][RESULT_DEPTH];
+  logic [ENTRY_BITS-1:0]  reserve_pointer_q [TILES];
+  logic [ENTRY_BITS-1:0]  complete_pointer_q [TILES];
+  logic [ENTRY_BITS-1:0]  release_pointer_q [TILES];
+
+  // Completion order, one mask of finishing tiles per cycle with results
+  logic [TILES-1:0]      order_mask [ORDER_DEPTH];
+  logic [ORDER_BITS-1:0] order_write_pointer_q;
+  logic [ORDER_BITS-1:0] order_read_pointer_q;
+  logic [ORDER_BITS:0]   order_count_q;
+  logic [TILES-1:0]      order_taken_q;
+  logic [TILES-1:0]      order_head;
+  logic                  order_push;
+  logic                  order_pop;
+  logic                  order_head_done;
+
+  // Selection of the next result
+  logic [TILE_BITS-1:0]   selected_tile;
+  logic [TILES-1:0]       selected_mask;
+  logic [OUTPUT_BITS-1:0] selected_entry;
+
+  // Output register and skid register
+  logic                   output_valid_q;
+  logic [OUTPUT_BITS-1:0] output_q;
+  logic                   skid_valid_q;
+  logic [OUTPUT_BITS-1:0] skid_q;
+  logic                   delivered;
+
+  function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] pointer);
+    return (pointer == ENTRY_BITS'(RESULT_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  function automatic logic [ORDER_BITS-1:0] next_order(input logic [ORDER_BITS-1:0] pointer);
+    return (pointer == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
+  // Write the reserved tag and slots, then the tile's result
+  for (genvar tile = 0; tile < TILES; tile++) begin : tiles
+    logic reserve_here;
+
+    assign reserve_here = reserve_valid && (reserve_tile == TILE_BITS'(tile));
+
+    always_ff @(posedge clk) begin
+      if (reserve_here) begin
+        entry_meta[tile][reserve_pointer_q[tile]] <= reserve_meta;
+      end
+      if (result_valid[tile]) begin
+        entry_result[tile][complete_pointer_q[tile]] <= result_data[tile];
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        reserve_pointer_q[tile] <= '0;
+        complete_pointer_q[tile] <= '0;
+        release_pointer_q[tile] <= '0;
+      end else begin
+        if (reserve_here) begin
+          reserve_pointer_q[tile] <= next_entry(reserve_pointer_q[tile]);
+        end
+        if (result_valid[tile]) begin
+          complete_pointer_q[tile] <= next_entry(complete_pointer_q[tile]);
+        end
+        if (result_release[tile]) begin
+          release_pointer_q[tile] <= next_entry(release_pointer_q[tile]);
+        end
+      end
+    end
+  end
+
+  // Record which tiles finished in this cycle
+  assign order_push = |result_valid;
+
+  always_ff @(posedge clk) begin
+    if (order_push) begin
+      order_mask[order_write_pointer_q] <= result_valid;
+    end
+  end
+
+  // Take the lowest tile of the oldest mask
+  assign order_head = order_mask[order_read_pointer_q] & ~order_taken_q;
+
+  always_comb begin
+    selected_tile = '0;
+    for (int tile = TILES - 1; tile >= 0; tile--) begin
+      if (order_head[tile]) begin
+        selected_tile = TILE_BITS'(tile);
+      end
+    end
+  end
+
+  assign selected_mask = TILES'(1) << selected_tile;
+  assign order_pop = (order_count_q != '0) && !skid_valid_q;
+  assign order_head_done = ((order_head & ~selected_mask) == '0);
+  assign result_release = order_pop ? selected_mask : '0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      order_write_pointer_q <= '0;
+      order_read_pointer_q <= '0;
+      order_count_q <= '0;
+      order_taken_q <= '0;
+    end else begin
+      if (order_push) begin
+        order_write_pointer_q <= next_order(order_write_pointer_q);
+      end
+      if (order_pop && order_head_done) begin
+        order_read_pointer_q <= next_order(order_read_pointer_q);
+        order_taken_q <= '0;
+      end else if (order_pop) begin
+        order_taken_q <= order_taken_q | selected_mask;
+      end
+      order_count_q <= order_count_q + (ORDER_BITS + 1)'(order_push) - (ORDER_BITS + 1)'(order_pop && order_head_done);
+    end
+  end
+
+  // Read the head entry of the selected tile
+  assign selected_entry = {
+    entry_result[selected_tile][release_pointer_q[selected_tile]][128],
+    entry_meta[selected_tile][release_pointer_q[selected_tile]],
+    entry_result[selected_tile][release_pointer_q[selected_tile]][127:0]
+  };
+
+  // Present the result from a register, with a skid register behind it so
+  // that res_ready reaches no further than these two registers
+  assign delivered = res_valid && res_ready;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      output_valid_q <= 1'b0;
+      skid_valid_q <= 1'b0;
+    end else if (order_pop) begin
+      if (output_valid_q && !res_ready) begin
+        skid_valid_q <= 1'b1;
+      end else begin
+        output_valid_q <= 1'b1;
+      end
+    end else if (delivered) begin
+      output_valid_q <= skid_valid_q;
+      skid_valid_q <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (order_pop && output_valid_q && !res_ready) begin
+      skid_q <= selected_entry;
+    end
+    if (order_pop && !(output_valid_q && !res_ready)) begin
+      output_q <= selected_entry;
+    end else if (!order_pop && delivered) begin
+      output_q <= skid_q;
+    end
+  end
+
+  // Drop res_valid as soon as the synchronized reset arrives
+  assign res_valid = output_valid_q && rst_n;
+  assign res_data = {{(192 - OUTPUT_BITS){1'b0}}, output_q};
+
+  // Check that a pop always finds a finished tile
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!order_pop || (order_head != '0));
+    end
+  end
+
+endmodule
