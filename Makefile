@@ -1,0 +1,176 @@
+# Fredericia-MTI build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -ec
+.DEFAULT_GOAL := all
+MAKEFLAGS += --no-builtin-rules
+
+ROOT := $(CURDIR)
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+PYTHON ?= python3
+SIGNOFF ?= signoff
+
+# Tile flow, with its own ORFS work folder. Yosys would map every flop to
+# DFFHQx4, which has no scan twin, so it is barred here: the platform
+# overwrites DONT_USE_CELLS unless it comes from the command line.
+TILE_WORK := build/mti_tile
+TILE_RESULTS := $(TILE_WORK)/results/asap7/mti_tile/base
+TILE_REPORTS := $(TILE_WORK)/reports/asap7/mti_tile/base
+TILE_STAMPS := $(TILE_WORK)/stamps
+TILE_VIEWS := $(TILE_WORK)/views
+TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/mti_tile/config.mk \
+	WORK_HOME=$(ROOT)/$(TILE_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)"
+TILE_SETTINGS := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(TILE_DONT_USE)
+
+# Inputs of each stage group, whose content decides whether it runs again
+TILE_RTL = $(shell $(PYTHON) flow/common/design_files.py designs/mti_tile.json)
+TILE_COMMON = flow/mti_tile/config.mk designs/mti_tile.json flow/common/design_files.py
+TILE_SDC = constraints/mti_tile.sdc constraints/mti_tile_common.sdc
+TILE_INPUTS_synth = $(TILE_COMMON) $(TILE_RTL) $(TILE_SDC) flow/common/synth_report.tcl flow/common/vt_plan.tcl
+TILE_INPUTS_floorplan = $(TILE_COMMON) flow/mti_tile/pins.tcl flow/mti_tile/pdn.tcl flow/mti_tile/post_floorplan.tcl flow/common/scan.tcl
+TILE_INPUTS_place = $(TILE_COMMON) flow/mti_tile/post_global_place.tcl flow/mti_tile/post_place.tcl flow/common/scan.tcl flow/common/vt_plan.tcl
+TILE_INPUTS_cts = $(TILE_COMMON) $(TILE_SDC) flow/mti_tile/post_cts.tcl flow/common/vt_plan.tcl
+TILE_INPUTS_route = $(TILE_COMMON)
+TILE_INPUTS_final = $(TILE_COMMON) flow/mti_tile/views.tcl constraints/mti_tile_views.sdc
+
+.PHONY: all test signoff model vectors bench stack fp-test tile-test
+.PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile tile-views top-place top top-synth-ci FORCE
+FORCE:
+
+all: tile top
+
+# Content stamps: each is rewritten only when the hash of its inputs changes
+$(TILE_STAMPS)/%.stamp: FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(TILE_INPUTS_$*) -- "$(TILE_SETTINGS)"
+
+# Tile stages
+$(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.stamp
+	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/synth.done $(TILE_STAMPS)/floorplan.stamp
+	$(TILE_ORFS) do-floorplan
+	touch $@
+
+$(TILE_STAMPS)/place.done: $(TILE_STAMPS)/floorplan.done $(TILE_STAMPS)/place.stamp
+	$(TILE_ORFS) do-place
+	touch $@
+
+$(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/place.done $(TILE_STAMPS)/cts.stamp
+	$(TILE_ORFS) do-cts
+	touch $@
+
+$(TILE_STAMPS)/route.done: $(TILE_STAMPS)/cts.done $(TILE_STAMPS)/route.stamp
+	$(TILE_ORFS) do-route
+	touch $@
+
+# Write the views one corner to a session, since a session with several
+# corners gives every view the slow clock-to-output
+$(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done $(TILE_STAMPS)/final.stamp
+	$(TILE_ORFS) do-finish do-gds
+	for corner in slow typical fast; do \
+	  $(TILE_ORFS) CORNERS=$$corner MTI_VIEWS=$(ROOT)/$(TILE_VIEWS) RUN_SCRIPT=$(ROOT)/flow/mti_tile/views.tcl run; \
+	done
+	touch $@
+
+tile-synth: $(TILE_STAMPS)/synth.done
+tile-floorplan: $(TILE_STAMPS)/floorplan.done
+tile-place: $(TILE_STAMPS)/place.done
+tile-cts: $(TILE_STAMPS)/cts.done
+tile-route: $(TILE_STAMPS)/route.done
+tile tile-views: $(TILE_STAMPS)/final.done
+
+# Top level, whose flow reads the tile's views from $(TILE_VIEWS)
+TOP_WORK := build/mti
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	DESIGN_CONFIG=$(ROOT)/flow/mti/config.mk \
+	WORK_HOME=$(ROOT)/$(TOP_WORK) \
+	NUM_CORES=$(NUM_CORES) \
+	DONT_USE_CELLS="$(TILE_DONT_USE)"
+TOP_SETTINGS := $(TILE_SETTINGS)
+TOP_COMMON = flow/mti/config.mk $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) \
+	constraints/mti.sdc constraints/mti_common.sdc
+TOP_INPUTS_synth = $(TOP_COMMON) $(TILE_VIEWS)/mti_tile.lef $(TILE_VIEWS)/mti_tile.lib
+TOP_INPUTS_floorplan = $(TOP_COMMON)
+TOP_INPUTS_place = $(TOP_COMMON)
+TOP_INPUTS_cts = $(TOP_COMMON)
+TOP_INPUTS_route = $(TOP_COMMON)
+TOP_INPUTS_final = $(TOP_COMMON)
+
+$(TOP_STAMPS)/%.stamp: FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(TOP_INPUTS_$*) -- "$(TOP_SETTINGS)"
+
+$(TOP_STAMPS)/synth.done: $(TILE_STAMPS)/final.done $(TOP_STAMPS)/synth.stamp
+	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	touch $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/synth.done $(TOP_STAMPS)/floorplan.stamp
+	$(TOP_ORFS) do-floorplan
+	touch $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/floorplan.done $(TOP_STAMPS)/place.stamp
+	$(TOP_ORFS) do-place
+	touch $@
+
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.stamp
+	$(TOP_ORFS) do-cts
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
+	$(TOP_ORFS) do-route
+	touch $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.stamp
+	$(TOP_ORFS) do-finish do-gds
+	touch $@
+
+top-place: $(TOP_STAMPS)/place.done
+top: $(TOP_STAMPS)/final.done
+
+# Top synthesis for CI's early sign-off, with the tiles as black boxes so
+# that it needs no tile views
+CI_TOP_WORK := build/ci/mti_synth
+CI_SRAMS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
+CI_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
+$(CI_TOP_WORK)/stamps/synth.stamp: FORCE
+	@$(PYTHON) flow/common/stamp.py $@ $(TOP_COMMON) -- "$(TOP_SETTINGS)"
+
+$(CI_TOP_WORK)/stamps/synth.done: $(CI_TOP_WORK)/stamps/synth.stamp
+	$(TOP_ORFS) WORK_HOME=$(ROOT)/$(CI_TOP_WORK) ADDITIONAL_LEFS="$(CI_SRAMS)" ADDITIONAL_LIBS="$(CI_SRAM_LIBS)" \
+	  SYNTH_BLACKBOXES=mti_tile do-yosys-canonicalize do-yosys
+	touch $@
+
+top-synth-ci: $(CI_TOP_WORK)/stamps/synth.done
+
+# Checks that CI runs
+test:
+	$(PYTHON) scripts/run_tests ci
+
+# Every level to GDS, then sign-off of each and the project's own scripts
+signoff: tile top
+	$(PYTHON) scripts/run_tests signoff
+
+# Model, vectors and testbenches
+model:
+	$(PYTHON) model/test_model.py
+
+vectors:
+	$(PYTHON) model/gen_vectors.py
+
+bench:
+	tb/run
+
+stack:
+	tb/run_stack
+
+fp-test:
+	tests/fp/run
+
+tile-test:
+	tests/tile/run

@@ -1,0 +1,15 @@
+# Top constraints, scan capture
+
+# Tester clocks
+create_clock -name clk -period 10000 [get_ports clk]
+create_clock -name hclk -period 10000 [get_ports hclk]
+
+# Capture holds test_mode high and scan_en low
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 0 [get_ports scan_en]
+
+source [file join [file dirname [info script]] mti_common.sdc]
+
+# Time rst_n as a tester input, since test mode bypasses its synchronizer
+set_input_delay {*}$core -max 400 [get_ports rst_n]
+set_input_delay {*}$core -min 0 [get_ports rst_n]

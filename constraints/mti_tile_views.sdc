@@ -1,0 +1,10 @@
+# Tile constraints for the timing views
+
+# Core clock
+create_clock -name clk -period 889 [get_ports clk]
+
+# On-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay

@@ -1,0 +1,52 @@
+{
+  "top": "mti_tile",
+  "files": [
+    "rtl/mti_pkg.sv",
+    "rtl/mti_fp_unpack.sv",
+    "rtl/mti_fp_csa.sv",
+    "rtl/mti_fp_multiplier.sv",
+    "rtl/mti_fp_lzc.sv",
+    "rtl/mti_fp_adder.sv",
+    "rtl/mti_fp_normalize.sv",
+    "rtl/mti_fp_round.sv",
+    "rtl/mti_fma_unit.sv",
+    "rtl/mti_dot_unit.sv",
+    "rtl/mti_clock_gate.sv",
+    "rtl/mti_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.889, "target_ns": 0.889}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "mti_tb",
+    "files": [
+      "rtl/mti_sync.sv",
+      "rtl/mti_reset_sync.sv",
+      "tb/macros/fakeram_256x64.sv",
+      "tb/macros/fakeram7_64x256.sv",
+      "rtl/mti_sram_256x64.sv",
+      "rtl/mti_sram_64x256.sv",
+      "rtl/mti_vertex_buffer.sv",
+      "rtl/mti_ray_buffer.sv",
+      "rtl/mti_fill_path.sv",
+      "rtl/mti_dispatcher.sv",
+      "rtl/mti_result_collector.sv",
+      "rtl/mti_counters.sv",
+      "rtl/mti_ahb_slave.sv",
+      "rtl/mti.sv",
+      "tb/mti_tb.sv"
+    ],
+    "inc": ["tb"],
+    "data": ["tests/cases"],
+    "instance": "dut.tiles[0].tile",
+    "plusargs": ["+test=workload", "+test=latency", "+test=corner", "+test=backpressure", "+test=fill_traffic",
+                 "+test=core_reset", "+test=fabric_reset", "+test=ahb", "+test=random"]
+  },
+  "spec": "doc/plan.rst",
+  "model": "model/mti_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {"config": "flow/mti_tile/config.mk", "sdc": ["constraints/mti_tile_func.sdc"]},
+  "goal": {"figure": "area", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}
