@@ -13,19 +13,21 @@ SIGNOFF ?= signoff
 
 # Tile flow, with its own ORFS work folder. Yosys would map every flop to
 # DFFHQx4, which has no scan twin, so it is barred here: the platform
-# overwrites DONT_USE_CELLS unless it comes from the command line.
+# overwrites DONT_USE_CELLS unless it comes from the command line. Synthesis
+# also leaves out SLVT, which repair then uses only where a path needs it.
 TILE_WORK := build/mti_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/mti_tile/base
 TILE_REPORTS := $(TILE_WORK)/reports/asap7/mti_tile/base
 TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
+TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
 TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/mti_tile/config.mk \
 	WORK_HOME=$(ROOT)/$(TILE_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
-TILE_SETTINGS := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(TILE_DONT_USE)
+TILE_SETTINGS := FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(TILE_DONT_USE) SYNTH=$(TILE_SYNTH_DONT_USE)
 
 # Inputs of each stage group, whose content decides whether it runs again
 TILE_RTL = $(shell $(PYTHON) flow/common/design_files.py designs/mti_tile.json)
@@ -33,7 +35,8 @@ TILE_COMMON = flow/mti_tile/config.mk designs/mti_tile.json flow/common/design_f
 TILE_SDC = constraints/mti_tile.sdc constraints/mti_tile_common.sdc
 TILE_INPUTS_synth = $(TILE_COMMON) $(TILE_RTL) $(TILE_SDC) flow/common/synth_report.tcl flow/common/vt_plan.tcl
 TILE_INPUTS_floorplan = $(TILE_COMMON) flow/mti_tile/pins.tcl flow/mti_tile/pdn.tcl flow/mti_tile/post_floorplan.tcl flow/common/scan.tcl
-TILE_INPUTS_place = $(TILE_COMMON) flow/mti_tile/post_global_place.tcl flow/mti_tile/post_place.tcl flow/common/scan.tcl flow/common/vt_plan.tcl
+TILE_INPUTS_place = $(TILE_COMMON) flow/mti_tile/post_global_place.tcl flow/mti_tile/post_resize.tcl \
+	flow/mti_tile/post_place.tcl flow/common/scan.tcl flow/common/vt_plan.tcl
 TILE_INPUTS_cts = $(TILE_COMMON) $(TILE_SDC) flow/mti_tile/post_cts.tcl flow/common/vt_plan.tcl
 TILE_INPUTS_route = $(TILE_COMMON)
 TILE_INPUTS_final = $(TILE_COMMON) flow/mti_tile/views.tcl constraints/mti_tile_views.sdc
@@ -50,7 +53,8 @@ $(TILE_STAMPS)/%.stamp: FORCE
 
 # Tile stages
 $(TILE_STAMPS)/synth.done: $(TILE_STAMPS)/synth.stamp
-	$(TILE_ORFS) do-yosys-canonicalize do-yosys do-1_synth
+	$(TILE_ORFS) DONT_USE_CELLS="$(TILE_SYNTH_DONT_USE)" do-yosys-canonicalize do-yosys
+	$(TILE_ORFS) do-1_synth
 	touch $@
 
 $(TILE_STAMPS)/floorplan.done: $(TILE_STAMPS)/synth.done $(TILE_STAMPS)/floorplan.stamp

@@ -1,10 +1,11 @@
 # Top constraints for the implementation flow
 
-# Core and fabric clocks
+# Create the core and fabric clocks
 create_clock -name clk -period 889 [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
-# Leave test_mode and scan_en free, so that repair sees the shift paths too
+# Add the shared constraints. Leave test_mode and scan_en free, so that
+# repair sees the shift paths too.
 source [file join [file dirname $::env(SDC_FILE)] mti_common.sdc]
 
 # Bound rst_n, which is asynchronous at the pin, and drop its hold check

@@ -1,13 +1,14 @@
 # Top constraints, scan capture
 
-# Tester clocks
+# Create the tester clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 
-# Capture holds test_mode high and scan_en low
+# Hold test_mode high and scan_en low for capture
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Add the shared constraints
 source [file join [file dirname [info script]] mti_common.sdc]
 
 # Time rst_n as a tester input, since test mode bypasses its synchronizer

@@ -1,13 +1,14 @@
 # Top constraints, mission mode
 
-# Core and fabric clocks
+# Create the core and fabric clocks
 create_clock -name clk -period 889 [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
-# Mission mode holds test_mode and scan_en low
+# Hold test_mode and scan_en low in mission mode
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
+# Add the shared constraints
 source [file join [file dirname [info script]] mti_common.sdc]
 
 # Bound rst_n, which is asynchronous at the pin, to the first stage of its

@@ -1,13 +1,14 @@
 # Top constraints, scan shift
 
-# Tester clocks
+# Create the tester clocks
 create_clock -name clk -period 10000 [get_ports clk]
 create_clock -name hclk -period 10000 [get_ports hclk]
 
-# Shift holds test_mode and scan_en high
+# Hold test_mode and scan_en high while shifting
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
+# Add the shared constraints
 source [file join [file dirname [info script]] mti_common.sdc]
 
 # Time rst_n as a tester input, since test mode bypasses its synchronizer

@@ -1,8 +1,8 @@
 # Threshold-voltage plan
 
-# Flops, clock buffers, taps and ties are LVT, and synthesis and repair pick
-# RVT or SLVT cells where they pay. SLVT is capped at a share of the cells, so
-# cells with the most setup slack go back to LVT until the share fits.
+# Match the flavour in a cell name. Flops, clock buffers, taps and ties are
+# LVT, synthesis maps logic to LVT and RVT, and repair brings in SLVT where a
+# path needs it, up to a cap.
 namespace eval ::vt {
     variable flavour {_ASAP7_75t_(SL|L|R)$}
 }

@@ -1,8 +1,8 @@
 # Tile pins
 
-# The spine faces the east edge, so every signal pin is placed there on M4
-# tracks. The top snaps tile origins to 0.192 um in y, so a pin on the tile's
-# own M4 track grid is also on the top's.
+# Find the M4 track grid. Every signal pin goes on the east edge, which faces
+# the spine, and the top snaps tile origins to 0.192 um in y, so a pin on the
+# tile's own M4 tracks is also on the top's.
 set block [ord::get_db_block]
 set layer [[ord::get_db_tech] findLayer M4]
 set grid [$block findTrackGrid $layer]
