@@ -6,9 +6,16 @@ module fp_tb;
   localparam int PROGRESS_INTERVAL = 5000;
   localparam int REPORT_LIMIT = 20;
 
+  // Run the clock until the last result is checked, so the simulation
+  // ends without a $finish message after the summary
   logic clk = 1'b0;
+  logic running = 1'b1;
 
-  always #5 clk = ~clk;
+  initial begin
+    while (running) begin
+      #5 clk = ~clk;
+    end
+  end
 
   logic [31:0] fma_a;
   logic [31:0] fma_b;
@@ -178,7 +185,7 @@ module fp_tb;
     if (fma_failed + dot2_failed > 0) begin
       $fatal(1, "result mismatches");
     end
-    $finish;
+    running = 1'b0;
   end
 
 endmodule
