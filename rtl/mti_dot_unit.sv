@@ -104,7 +104,6 @@ module mti_dot_unit (
   ) u_left_multiplier (
     .multiplicand(a_significand),
     .multiplier  (b_significand),
-    .zero        (left_zero),
     .sum         (left_sum),
     .carry       (left_carry)
   );
@@ -114,7 +113,6 @@ module mti_dot_unit (
   ) u_right_multiplier (
     .multiplicand(c_significand),
     .multiplier  (d_significand),
-    .zero        (right_zero),
     .sum         (right_sum),
     .carry       (right_carry)
   );
@@ -164,6 +162,8 @@ module mti_dot_unit (
   logic [47:0]       s1_right_sum;
   logic [47:0]       s1_right_carry;
   logic              s1_swap;
+  logic              s1_larger_zero;
+  logic              s1_smaller_zero;
   logic [5:0]        s1_shift;
   logic              s1_subtract;
   logic              s1_sign;
@@ -179,6 +179,8 @@ module mti_dot_unit (
     s1_right_sum <= right_sum;
     s1_right_carry <= right_carry;
     s1_swap <= swap;
+    s1_larger_zero <= left_zero & right_zero;
+    s1_smaller_zero <= swap ? left_zero : right_zero;
     s1_shift <= shift;
     s1_subtract <= left_sign ^ right_sign;
     s1_sign <= swap ? right_sign : left_sign;
@@ -218,9 +220,18 @@ module mti_dot_unit (
   logic [49:0] lost;
   logic        sticky;
 
+  // Order the products and clear zero ones, which are still garbage here
   always_comb begin
-    larger = s1_swap ? right_product : left_product;
-    smaller = s1_swap ? left_product : right_product;
+    if (s1_larger_zero) begin
+      larger = 48'd0;
+    end else begin
+      larger = s1_swap ? right_product : left_product;
+    end
+    if (s1_smaller_zero) begin
+      smaller = 48'd0;
+    end else begin
+      smaller = s1_swap ? left_product : right_product;
+    end
 
     // Align the smaller product. Two guard bits keep the close cases exact,
     // where cancellation can happen. Three or more bits apart the result

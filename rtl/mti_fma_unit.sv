@@ -82,7 +82,6 @@ module mti_fma_unit (
   ) u_multiplier (
     .multiplicand(a_significand),
     .multiplier  (b_significand),
-    .zero        (product_zero),
     .sum         (product_sum),
     .carry       (product_carry)
   );
@@ -184,6 +183,7 @@ module mti_fma_unit (
 
   logic [48:0]       s1_product_sum;
   logic [48:0]       s1_product_carry;
+  logic              s1_product_zero;
   logic [74:0]       s1_addend;
   logic              s1_sticky;
   logic              s1_subtract;
@@ -198,6 +198,7 @@ module mti_fma_unit (
   always_ff @(posedge clk) begin
     s1_product_sum <= product_sum;
     s1_product_carry <= product_carry;
+    s1_product_zero <= product_zero;
     s1_addend <= addend;
     s1_sticky <= addend_sticky;
     s1_subtract <= product_sign ^ c_sign;
@@ -210,18 +211,23 @@ module mti_fma_unit (
     s1_zero_sign <= product_sign & c_sign;
   end
 
-  // Stage 2: merge the addend into the product rows
+  // Stage 2: merge the addend into the product rows. The rows of a zero
+  // product are cleared here, which keeps the zero test off stage 1.
+  logic [48:0] product_sum_kept;
+  logic [48:0] product_carry_kept;
   logic [74:0] addend_inverted;
   logic [48:0] low_sum;
   logic [48:0] low_carry;
 
+  assign product_sum_kept = s1_product_sum & {49{~s1_product_zero}};
+  assign product_carry_kept = s1_product_carry & {49{~s1_product_zero}};
   assign addend_inverted = s1_addend ^ {75{s1_subtract}};
 
   mti_fp_csa #(
     .WIDTH(49)
   ) u_low_csa (
-    .a    (s1_product_sum),
-    .b    (s1_product_carry),
+    .a    (product_sum_kept),
+    .b    (product_carry_kept),
     .c    ({1'b0, addend_inverted[47:0]}),
     .sum  (low_sum),
     .carry(low_carry)

@@ -4,7 +4,6 @@ module mti_fp_multiplier #(
 ) (
   input  logic [23:0]      multiplicand,
   input  logic [23:0]      multiplier,
-  input  logic             zero,
   output logic [WIDTH-1:0] sum,
   output logic [WIDTH-1:0] carry
 );
@@ -30,16 +29,16 @@ module mti_fp_multiplier #(
   logic [WIDTH-1:0] level3 [4];
   logic [WIDTH-1:0] level4 [3];
 
-  // Encode the multiplier, with all digits cleared for a zero product
+  // Encode the multiplier
   always_comb begin
     window = {2'b00, multiplier, 1'b0};
     single = {1'b0, multiplicand};
     double = {multiplicand, 1'b0};
     for (int group = 0; group < SIGNED_GROUPS; group++) begin
-      select_one[group] = (window[2*group+1] ^ window[2*group]) & ~zero;
-      select_two[group] = ((window[2*group+2] & ~window[2*group+1] & ~window[2*group])
-                         | (~window[2*group+2] & window[2*group+1] & window[2*group])) & ~zero;
-      negative[group] = window[2*group+2] & ~zero;
+      select_one[group] = window[2*group+1] ^ window[2*group];
+      select_two[group] = (window[2*group+2] & ~window[2*group+1] & ~window[2*group])
+                        | (~window[2*group+2] & window[2*group+1] & window[2*group]);
+      negative[group] = window[2*group+2];
       digit_row[group] = ((single & {25{select_one[group]}}) | (double & {25{select_two[group]}}))
                        ^ {25{negative[group]}};
     end
@@ -54,7 +53,7 @@ module mti_fp_multiplier #(
     end
 
     // The top digit is 0 or +1 because the multiplier is unsigned
-    partial[GROUPS-1] = (WIDTH'((window[24] & ~zero) ? multiplicand : 24'd0) << 24)
+    partial[GROUPS-1] = (WIDTH'(window[24] ? multiplicand : 24'd0) << 24)
                       | (WIDTH'(negative[SIGNED_GROUPS-1]) << 22);
   end
 

@@ -21,8 +21,8 @@ module mti_fp_unpack (
     fraction_zero = (value[22:0] == 23'd0);
 
     // Subnormals read as zero of the same sign. The significand keeps its
-    // hidden bit regardless, so users apply zero themselves and the exponent
-    // test stays off the significand paths.
+    // hidden bit regardless, so users clear zero products and addends later
+    // and the exponent test stays off the multiplier inputs.
     zero = exponent_zero;
     inf = exponent_ones & fraction_zero;
     nan = exponent_ones & ~fraction_zero;
