@@ -14,7 +14,9 @@ module mti_fp_adder #(
 
   assign propagate = a ^ b;
 
-  // Group generate and propagate from the bottom of each 2^level block
+  // Group generate and propagate from the bottom of each 2^level block.
+  // ABC's dc2 rewrite (in Yosys's default abc script) folds this tree back
+  // into a ripple carry, so the mapping script must leave dc2 out.
   for (genvar level = 0; level <= LEVELS; level++) begin : g_level
     logic [WIDTH-1:0] group_generate;
     logic [WIDTH-1:0] group_propagate;
