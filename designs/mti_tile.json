@@ -22,8 +22,6 @@
     "files": [
       "rtl/mti_sync.sv",
       "rtl/mti_reset_sync.sv",
-      "tb/macros/fakeram_256x64.sv",
-      "tb/macros/fakeram7_64x256.sv",
       "rtl/mti_sram_256x64.sv",
       "rtl/mti_sram_64x256.sv",
       "rtl/mti_vertex_buffer.sv",
@@ -36,11 +34,22 @@
       "rtl/mti.sv",
       "tb/mti_tb.sv"
     ],
-    "inc": ["tb"],
+    "inc": [],
     "data": ["tests/cases"],
+    "seconds": 30,
     "instance": "dut.tiles[0].tile",
-    "plusargs": ["+test=workload", "+test=latency", "+test=corner", "+test=backpressure", "+test=fill_traffic",
-                 "+test=core_reset", "+test=fabric_reset", "+test=ahb", "+test=random"]
+    "plusargs": [
+      "+test=workload",
+      "+test=latency",
+      "+test=corner",
+      "+test=backpressure",
+      "+test=fill_traffic",
+      "+test=core_reset",
+      "+test=fabric_reset",
+      "+test=ahb",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/plan.rst",
   "model": "model/mti_model.py",

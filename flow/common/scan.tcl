@@ -50,12 +50,14 @@ proc ::scan::reconnect {pin net} {
     if {$old ne "NULL"} { $pin disconnect }
     $pin connect $net
     if {$old eq "NULL"} return
-    set loads [lmap other [$old getITerms] { if {[$other isInputSignal]} { set other } else { continue } }]
-    if {[llength $loads] || [llength [$old getBTerms]]} return
+    if {[llength [$old getBTerms]]} return
+    set ties {}
     foreach other [$old getITerms] {
         set inst [$other getInst]
-        if {[string match TIE* [[$inst getMaster] getName]]} { odb::dbInst_destroy $inst }
+        if {![string match TIE* [[$inst getMaster] getName]]} return
+        lappend ties $inst
     }
+    foreach inst $ties { odb::dbInst_destroy $inst }
     odb::dbNet_destroy $old
 }
 
@@ -70,7 +72,7 @@ proc ::scan::swap {enable_port} {
     set swapped 0
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {![$master isSequential]} continue
+        if {[$master isBlock] || ![$master isSequential]} continue
         set name [$master getName]
         if {[string match ICG* $name] || [string match SDFH* $name]} continue
         if {![regexp $scan_cell $name -> size vt]} {
@@ -173,4 +175,63 @@ proc ::scan::report {file chains} {
         puts $out [join [list $name $clock [llength $insts] {*}[lmap inst $insts { $inst getName }]] "\t"]
     }
     close $out
+}
+
+# Keep a synchronizer's first stage off the end of a chain, where it would drive a port
+proc ::scan::guard_end {insts first_stage} {
+    set last [lindex $insts end]
+    if {[llength $insts] > 1 && [string match $first_stage [$last getName]]} {
+        set insts [lreplace $insts end-1 end $last [lindex $insts end-1]]
+    }
+    return $insts
+}
+
+# Stitch the top: chain k runs from the last chain of tile k through the spine's
+# clk flops nearest that tile, and chain 8 runs through the hclk flops
+proc ::scan::stitch_top {first_stage} {
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set middle [expr {([$die xMin] + [$die xMax]) / 2}]
+
+    # Find each tile's chain index and side
+    set tiles {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne "mti_tile"} continue
+        if {![regexp {tiles\\?\[(\d+)\\?\]} [$inst getName] -> index]} { error "scan: tile [$inst getName] has no index" }
+        lassign [scan::center $inst] x y
+        lappend tiles [list $index $inst [expr {$x < $middle ? "west" : "east"}] $y]
+    }
+    if {[llength $tiles] != 8} { error "scan: found [llength $tiles] tiles, not 8" }
+
+    # Sort the spine's flops by clock and by side
+    set groups [dict create west {} east {} hclk {}]
+    foreach entry [scan::flops] {
+        lassign $entry inst clock
+        if {$clock eq "hclk"} {
+            dict lappend groups hclk $inst
+        } elseif {$clock eq "clk"} {
+            dict lappend groups [expr {[lindex [scan::center $inst] 0] < $middle ? "west" : "east"}] $inst
+        } else {
+            error "scan: [$inst getName] is clocked from '$clock'"
+        }
+    }
+
+    # Give the tiles of each side the bands of that side's flops, south to north
+    set chains {}
+    foreach side {west east} {
+        set column [lsort -integer -index 3 [lsearch -all -inline -index 2 $tiles $side]]
+        foreach tile $column band [scan::bands [dict get $groups $side] [llength $column]] {
+            lassign $tile index inst
+            set head [[$inst findITerm "scan_out\[3\]"] getNet]
+            set band [scan::guard_end $band $first_stage]
+            scan::stitch $head $band [scan::output_load "scan_out\[$index\]"]
+            lappend chains [list $index clk $band]
+        }
+    }
+
+    # Chain the hclk flops from scan_in[8] to scan_out[8]
+    set band [scan::guard_end [scan::loop_order [dict get $groups hclk]] $first_stage]
+    scan::stitch [scan::input_net "scan_in\[8\]"] $band [scan::output_load "scan_out\[8\]"]
+    lappend chains [list 8 hclk $band]
+    return [lsort -integer -index 0 $chains]
 }
