@@ -155,6 +155,7 @@ module mti
   mti_ray_buffer ray_buffer (
     .clk             (clk),
     .rst_n           (core_rst_n),
+    .scan_en         (scan_en),
     .core_active     (core_active),
     .ray_valid       (ray_valid),
     .ray_data        (ray_data),
@@ -168,6 +169,7 @@ module mti
   mti_dispatcher dispatcher (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .core_active        (core_active),
     .dispatch_enable    (dispatch_enable),
     .req_valid          (req_valid),
@@ -223,6 +225,7 @@ module mti
   mti_result_collector result_collector (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .reserve_valid  (reserve_valid),
     .reserve_tile   (reserve_tile),
     .reserve_meta   (reserve_meta),
@@ -249,6 +252,7 @@ module mti
   mti_counters counters (
     .clk                (clk),
     .rst_n              (core_rst_n),
+    .scan_en            (scan_en),
     .events             (events),
     .access_request     (access_request),
     .access_index       (access_index),

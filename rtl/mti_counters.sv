@@ -3,6 +3,7 @@
 module mti_counters (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic [7:0]  events,
 
@@ -18,11 +19,13 @@ module mti_counters (
   localparam int SETTLE_CYCLES = 7;
 
   logic [7:0]  events_q;
-  logic [31:0] count_q [COUNTERS];
+  logic [31:0] counts [COUNTERS];
   logic        request_seen;
   logic        armed_q;
   logic        acknowledge_q;
   logic        capture;
+  logic        clear;
+  logic        snapshot_clock;
   logic [2:0]  settle_count_q;
   logic        link_ready_q;
   logic [31:0] snapshot_q;
@@ -80,23 +83,42 @@ module mti_counters (
   assign access_acknowledge = acknowledge_q;
 
   // Hold the snapshot while the acknowledge is high
-  always_ff @(posedge clk) begin
-    if (capture) begin
-      snapshot_q <= count_q[access_index];
-    end
+  mti_clock_gate snapshot_gate (
+    .clk         (clk),
+    .enable      (capture),
+    .test_enable (scan_en),
+    .gated_clk   (snapshot_clock)
+  );
+
+  always_ff @(posedge snapshot_clock) begin
+    snapshot_q <= counts[access_index];
   end
 
   assign snapshot = snapshot_q;
 
   // Count events, cleared by reset and by a clear request
-  always_ff @(posedge clk) begin
-    for (int index = 0; index < COUNTERS; index++) begin
-      if (!rst_n || (capture && access_clear)) begin
-        count_q[index] <= '0;
-      end else if (events_q[index]) begin
-        count_q[index] <= count_q[index] + 1'b1;
+  assign clear = !rst_n || (capture && access_clear);
+
+  for (genvar index = 0; index < COUNTERS; index++) begin : counters
+    logic        count_clock;
+    logic [31:0] count_q;
+
+    mti_clock_gate count_gate (
+      .clk         (clk),
+      .enable      (clear || events_q[index]),
+      .test_enable (scan_en),
+      .gated_clk   (count_clock)
+    );
+
+    always_ff @(posedge count_clock) begin
+      if (clear) begin
+        count_q <= '0;
+      end else begin
+        count_q <= count_q + 1'b1;
       end
     end
+
+    assign counts[index] = count_q;
   end
 
 endmodule

@@ -5,6 +5,7 @@ module mti_dispatcher
 (
   input  logic                 clk,
   input  logic                 rst_n,
+  input  logic                 scan_en,
   input  logic                 core_active,
   input  logic                 dispatch_enable,
 
@@ -42,6 +43,7 @@ module mti_dispatcher
   localparam int UPPER_BITS = OPERAND_BITS - BEAT_BITS;
 
   // Request pin register
+  logic                    request_clock;
   logic                    request_valid_q;
   logic [REQUEST_BITS-1:0] request_q;
 
@@ -68,6 +70,8 @@ module mti_dispatcher
   logic [TILES-1:0]             taken;
 
   // Read and data stages
+  logic                 read_clock;
+  logic                 data_clock;
   logic                 read_valid_q;
   logic [TILE_BITS-1:0] read_tile_q;
   logic [31:0]          read_tmax_q;
@@ -76,6 +80,8 @@ module mti_dispatcher
   logic [31:0]          data_tmax_q;
 
   // Operand bus
+  logic                  beat_clock;
+  logic                  upper_clock;
   logic [TILES-1:0]      op_valid_q;
   logic                  op_beat_q;
   logic [BEAT_BITS-1:0]  beat_q;
@@ -95,17 +101,34 @@ module mti_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (request_accepted) begin
-      request_q <= req_data[REQUEST_BITS-1:0];
-    end
+  mti_clock_gate request_gate (
+    .clk         (clk),
+    .enable      (request_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (request_clock)
+  );
+
+  always_ff @(posedge request_clock) begin
+    request_q <= req_data[REQUEST_BITS-1:0];
   end
 
   // Push into the queue
-  always_ff @(posedge clk) begin
-    if (request_valid_q) begin
-      queue[queue_write_pointer_q] <= request_q;
+  for (genvar entry = 0; entry < QUEUE_DEPTH; entry++) begin : queue_entries
+    logic                    entry_clock;
+    logic [REQUEST_BITS-1:0] entry_q;
+
+    mti_clock_gate entry_gate (
+      .clk         (clk),
+      .enable      (request_valid_q && (queue_write_pointer_q == 3'(entry))),
+      .test_enable (scan_en),
+      .gated_clk   (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_q <= request_q;
     end
+
+    assign queue[entry] = entry_q;
   end
 
   always_ff @(posedge clk) begin
@@ -195,13 +218,18 @@ module mti_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dispatch) begin
-      read_tile_q <= chosen_tile;
-      read_tmax_q <= head[31:0];
-      read_triangle_slot <= head[45:38];
-      read_ray_slot <= head[37:32];
-    end
+  mti_clock_gate read_gate (
+    .clk         (clk),
+    .enable      (dispatch),
+    .test_enable (scan_en),
+    .gated_clk   (read_clock)
+  );
+
+  always_ff @(posedge read_clock) begin
+    read_tile_q <= chosen_tile;
+    read_tmax_q <= head[31:0];
+    read_triangle_slot <= head[45:38];
+    read_ray_slot <= head[37:32];
   end
 
   // Follow the SRAM read into the data stage
@@ -213,11 +241,16 @@ module mti_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (read_enable) begin
-      data_tile_q <= read_tile_q;
-      data_tmax_q <= read_tmax_q;
-    end
+  mti_clock_gate data_gate (
+    .clk         (clk),
+    .enable      (read_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clock)
+  );
+
+  always_ff @(posedge data_clock) begin
+    data_tile_q <= read_tile_q;
+    data_tmax_q <= read_tmax_q;
   end
 
   // Drive beat 0 from the SRAM outputs and keep the rest for beat 1
@@ -238,13 +271,26 @@ module mti_dispatcher
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (data_valid_q) begin
-      beat_q <= triangle_data[BEAT_BITS-1:0];
-      upper_q <= {data_tmax_q, ray_record, triangle_data[575:BEAT_BITS]};
-    end else if (second_beat_q) begin
-      beat_q <= BEAT_BITS'(upper_q);
-    end
+  mti_clock_gate beat_gate (
+    .clk         (clk),
+    .enable      (data_valid_q || second_beat_q),
+    .test_enable (scan_en),
+    .gated_clk   (beat_clock)
+  );
+
+  mti_clock_gate upper_gate (
+    .clk         (clk),
+    .enable      (data_valid_q),
+    .test_enable (scan_en),
+    .gated_clk   (upper_clock)
+  );
+
+  always_ff @(posedge beat_clock) begin
+    beat_q <= data_valid_q ? triangle_data[BEAT_BITS-1:0] : BEAT_BITS'(upper_q);
+  end
+
+  always_ff @(posedge upper_clock) begin
+    upper_q <= {data_tmax_q, ray_record, triangle_data[575:BEAT_BITS]};
   end
 
   assign op_valid = op_valid_q;

@@ -3,6 +3,7 @@
 module mti_ray_buffer (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
   input  logic         core_active,
 
   input  logic         ray_valid,
@@ -18,6 +19,7 @@ module mti_ray_buffer (
 
   localparam int RECORD_BITS = 230;
 
+  logic                   record_clock;
   logic                   record_valid_q;
   logic [RECORD_BITS-1:0] record_q;
   logic [5:0]             record_slot_q;
@@ -40,11 +42,16 @@ module mti_ray_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (record_accepted) begin
-      record_q <= ray_data[RECORD_BITS-1:0];
-      record_slot_q <= ray_data[235:230];
-    end
+  mti_clock_gate record_gate (
+    .clk         (clk),
+    .enable      (record_accepted),
+    .test_enable (scan_en),
+    .gated_clk   (record_clock)
+  );
+
+  always_ff @(posedge record_clock) begin
+    record_q <= ray_data[RECORD_BITS-1:0];
+    record_slot_q <= ray_data[235:230];
   end
 
   // Write behind a dispatch read

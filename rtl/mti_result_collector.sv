@@ -5,6 +5,7 @@ module mti_result_collector
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     reserve_valid,
   input  logic [$clog2(TILES)-1:0] reserve_tile,
@@ -55,6 +56,10 @@ module mti_result_collector
   logic                   skid_valid_q;
   logic [OUTPUT_BITS-1:0] skid_q;
   logic                   delivered;
+  logic                   skid_load;
+  logic                   output_load;
+  logic                   skid_clock;
+  logic                   output_clock;
 
   function automatic logic [ENTRY_BITS-1:0] next_entry(input logic [ENTRY_BITS-1:0] pointer);
     return (pointer == ENTRY_BITS'(RESULT_DEPTH - 1)) ? '0 : pointer + 1'b1;
@@ -64,19 +69,43 @@ module mti_result_collector
     return (pointer == ORDER_BITS'(ORDER_DEPTH - 1)) ? '0 : pointer + 1'b1;
   endfunction
 
-  // Write the reserved tag and slots, then the tile's result
+  // Write the reserved tag and slots, then the tile's result, each entry on
+  // its own gated clock
   for (genvar tile = 0; tile < TILES; tile++) begin : tiles
     logic reserve_here;
 
     assign reserve_here = reserve_valid && (reserve_tile == TILE_BITS'(tile));
 
-    always_ff @(posedge clk) begin
-      if (reserve_here) begin
-        entry_meta[tile][reserve_pointer_q[tile]] <= reserve_meta;
+    for (genvar entry = 0; entry < RESULT_DEPTH; entry++) begin : entries
+      logic                   meta_clock;
+      logic                   result_clock;
+      logic [META_BITS-1:0]   meta_q;
+      logic [RESULT_BITS-1:0] result_q;
+
+      mti_clock_gate meta_gate (
+        .clk         (clk),
+        .enable      (reserve_here && (reserve_pointer_q[tile] == ENTRY_BITS'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (meta_clock)
+      );
+
+      mti_clock_gate result_gate (
+        .clk         (clk),
+        .enable      (result_valid[tile] && (complete_pointer_q[tile] == ENTRY_BITS'(entry))),
+        .test_enable (scan_en),
+        .gated_clk   (result_clock)
+      );
+
+      always_ff @(posedge meta_clock) begin
+        meta_q <= reserve_meta;
       end
-      if (result_valid[tile]) begin
-        entry_result[tile][complete_pointer_q[tile]] <= result_data[tile];
+
+      always_ff @(posedge result_clock) begin
+        result_q <= result_data[tile];
       end
+
+      assign entry_meta[tile][entry] = meta_q;
+      assign entry_result[tile][entry] = result_q;
     end
 
     always_ff @(posedge clk) begin
@@ -101,10 +130,22 @@ module mti_result_collector
   // Record which tiles finished in this cycle
   assign order_push = |result_valid;
 
-  always_ff @(posedge clk) begin
-    if (order_push) begin
-      order_mask[order_write_pointer_q] <= result_valid;
+  for (genvar slot = 0; slot < ORDER_DEPTH; slot++) begin : order_slots
+    logic             order_clock;
+    logic [TILES-1:0] mask_q;
+
+    mti_clock_gate order_gate (
+      .clk         (clk),
+      .enable      (order_push && (order_write_pointer_q == ORDER_BITS'(slot))),
+      .test_enable (scan_en),
+      .gated_clk   (order_clock)
+    );
+
+    always_ff @(posedge order_clock) begin
+      mask_q <= result_valid;
     end
+
+    assign order_mask[slot] = mask_q;
   end
 
   // Take the lowest tile of the oldest mask
@@ -171,15 +212,29 @@ module mti_result_collector
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (order_pop && output_valid_q && !res_ready) begin
-      skid_q <= selected_entry;
-    end
-    if (order_pop && !(output_valid_q && !res_ready)) begin
-      output_q <= selected_entry;
-    end else if (!order_pop && delivered) begin
-      output_q <= skid_q;
-    end
+  assign skid_load = order_pop && output_valid_q && !res_ready;
+  assign output_load = (order_pop && !skid_load) || (!order_pop && delivered && skid_valid_q);
+
+  mti_clock_gate skid_gate (
+    .clk         (clk),
+    .enable      (skid_load),
+    .test_enable (scan_en),
+    .gated_clk   (skid_clock)
+  );
+
+  mti_clock_gate output_gate (
+    .clk         (clk),
+    .enable      (output_load),
+    .test_enable (scan_en),
+    .gated_clk   (output_clock)
+  );
+
+  always_ff @(posedge skid_clock) begin
+    skid_q <= selected_entry;
+  end
+
+  always_ff @(posedge output_clock) begin
+    output_q <= order_pop ? selected_entry : skid_q;
   end
 
   // Drop res_valid as soon as the synchronized reset arrives
