@@ -262,7 +262,7 @@ module mti
     .link_ready         (link_ready)
   );
 
-  // The burst and protection signals are ignored by the slave
+  // Leave ahb_hburst and ahb_hprot open, since the slave ignores them
   mti_ahb_slave ahb_slave (
     .hclk               (hclk),
     .hresetn            (hresetn),
