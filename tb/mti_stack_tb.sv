@@ -33,7 +33,7 @@ module mti_stack_tb;
   wire [31:0] ahb_hrdata [INSTANCES];
   wire [8:0] scan_out [INSTANCES];
 
-  // Fill bus: entry 0 enters instance 0 from the south, entry p + 1 leaves instance p to the north
+  // Fill bus, entry 0 entering instance 0 from the south and entry p + 1 leaving instance p to the north
   logic fill_valid [INSTANCES+1];
   logic [1:0] fill_inst [INSTANCES+1];
   logic [7:0] fill_slot [INSTANCES+1];
@@ -116,7 +116,7 @@ module mti_stack_tb;
     if (error_count <= 20) $display("ERROR clk edge %0d: %s", edge_now, message);
   endfunction
 
-  // Vectors: instance p holds random data when p is even and alt data when p is odd
+  // Vectors, random data for even instances and alt data for odd ones
   logic [575:0] triangles [2][256];
   logic [255:0] rays [2][64];
   logic [255:0] tests [2][MAX_TESTS];

@@ -325,7 +325,7 @@
     while (!check_finished.exists(item.id)) hclk_cycles(1);
   endtask
 
-  // Counters: the snapshot lies between the events before the request and those at its end
+  // Check a counter, whose snapshot lies between the events before the request and those at its end
   task automatic check_counter(input int index);
     logic [11:0] address = ADDR_COUNTERS + 12'(4 * index);
     int low = count_at(index, edge_now - 2);
@@ -341,7 +341,7 @@
     end
     if (index == CNT_FILL_CONFLICTS) begin
       low = 0;
-      high = event_count[CNT_FILL_WRITES];
+      high = event_count[CONFLICT_BOUND];
     end
 
     if (!reset_settled(id)) begin
@@ -361,7 +361,7 @@
   initial begin : check_server
     check_t item;
     int id;
-    int counts_before [COUNTERS];
+    int counts_before [COUNTERS + 1];
     int start_edge;
     forever begin
       hclk_cycles(1);

@@ -42,9 +42,12 @@
   localparam int CNT_CYCLES = 7;
   localparam int HISTORY = 64;
 
+  // Own fill writes while a test is outstanding, the most that CNT_FILL_CONFLICTS can count
+  localparam int CONFLICT_BOUND = 8;
+
   // Events since the core reset or the last clear
-  int event_count [COUNTERS];
-  int count_history [HISTORY][COUNTERS];
+  int event_count [COUNTERS + 1];
+  int count_history [HISTORY][COUNTERS + 1];
   int cycle_origin_low = 0;
   int cycle_origin_high = 0;
 
@@ -103,9 +106,7 @@
       ray_label[slot] = LABEL_NONE;
     end
     foreach (event_count[index]) event_count[index] = 0;
-    foreach (count_history[entry]) begin
-      for (int index = 0; index < COUNTERS; index++) count_history[entry][index] = 0;
-    end
+    foreach (count_history[entry]) count_history[entry] = event_count;
   endtask
 
   // Time steps for run code, ahead of the drivers in each cycle
@@ -480,6 +481,7 @@
         beat_label[slot][fill_in_beat] = fill_label_now;
         tri_write_edge[slot] = c;
         event_count[CNT_FILL_WRITES]++;
+        if (outstanding > 0) event_count[CONFLICT_BOUND]++;
       end else if (core_was_up && since_fall < 2) begin
         beat_label[slot][fill_in_beat] = LABEL_UNKNOWN;
       end

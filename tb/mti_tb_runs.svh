@@ -207,7 +207,7 @@
     ahb_background_on = 1'b1;
 
     // Supply more tests than the macro can take
-    for (int index = 0; index < (WORKLOAD_WARMUP + WORKLOAD_WINDOW) / 2; index++)
+    for (int index = 0; index < WORKLOAD_WARMUP + WORKLOAD_WINDOW; index++)
       void'(queue_test(LABEL_RANDOM, lower[index % lower.size()]));
     accepted_before = accepted_total;
     while (accepted_total == accepted_before) clk_cycles(1);
@@ -344,7 +344,7 @@
     wait_quiet(2000);
   endtask
 
-  // Boundary of the slot table: a request one cycle after the last beat
+  // Request one cycle after the last beat of its triangle
   task automatic fill_then_request(input int label, input int index);
     logic [255:0] line = test_vectors[label][index];
     int slot = request_tri_slot(line[63:0]);
@@ -363,7 +363,7 @@
     progress($sformatf("fill_traffic: triangle slot %0d tested one cycle after its last beat", slot));
   endtask
 
-  // Boundary of the slot table: a request one cycle after the ray record
+  // Request one cycle after its ray record
   task automatic ray_then_request(input int label, input int index);
     logic [255:0] line = test_vectors[label][index];
     int slot = request_ray_slot(line[63:0]);

@@ -78,7 +78,7 @@
     return int'(request[37:32]);
   endfunction
 
-  // Half of the slot table that a test uses: 0 lower, 1 upper, -1 both
+  // Half of the slot table that a test uses (0 lower, 1 upper, -1 both)
   function automatic int test_half(input int label, input int index);
     logic [255:0] line = test_vectors[label][index];
     int tri_slot = request_tri_slot(line[63:0]);
