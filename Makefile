@@ -9,7 +9,6 @@ ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 PYTHON ?= python3
-SIGNOFF ?= signoff
 
 # Tile flow, with its own ORFS work folder. Yosys would map every flop to
 # DFFHQx4, which has no scan twin, so it is barred here: the platform
@@ -17,7 +16,6 @@ SIGNOFF ?= signoff
 # also leaves out SLVT, which repair then uses only where a path needs it.
 TILE_WORK := build/mti_tile
 TILE_RESULTS := $(TILE_WORK)/results/asap7/mti_tile/base
-TILE_REPORTS := $(TILE_WORK)/reports/asap7/mti_tile/base
 TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
@@ -34,11 +32,11 @@ TILE_RTL = $(shell $(PYTHON) flow/common/design_files.py designs/mti_tile.json)
 TILE_COMMON = flow/mti_tile/config.mk designs/mti_tile.json flow/common/design_files.py
 TILE_SDC = constraints/mti_tile.sdc constraints/mti_tile_common.sdc
 TILE_INPUTS_synth = $(TILE_COMMON) $(TILE_RTL) $(TILE_SDC) flow/common/synth_report.tcl flow/common/vt_plan.tcl
-TILE_INPUTS_floorplan = $(TILE_COMMON) flow/mti_tile/pins.tcl flow/mti_tile/pdn.tcl flow/mti_tile/post_floorplan.tcl flow/common/scan.tcl
-TILE_INPUTS_place = $(TILE_COMMON) flow/mti_tile/post_global_place.tcl flow/mti_tile/post_resize.tcl \
+TILE_INPUTS_floorplan = $(TILE_COMMON) flow/mti_tile/floorplan.mk flow/mti_tile/pins.tcl flow/mti_tile/pdn.tcl flow/mti_tile/post_floorplan.tcl flow/common/scan.tcl
+TILE_INPUTS_place = $(TILE_COMMON) flow/mti_tile/place.mk flow/mti_tile/post_global_place.tcl flow/mti_tile/post_resize.tcl \
 	flow/mti_tile/post_place.tcl flow/common/scan.tcl flow/common/vt_plan.tcl
-TILE_INPUTS_cts = $(TILE_COMMON) $(TILE_SDC) flow/mti_tile/post_cts.tcl flow/common/vt_plan.tcl
-TILE_INPUTS_route = $(TILE_COMMON)
+TILE_INPUTS_cts = $(TILE_COMMON) flow/mti_tile/cts.mk $(TILE_SDC) flow/mti_tile/post_cts.tcl flow/common/vt_plan.tcl
+TILE_INPUTS_route = $(TILE_COMMON) flow/mti_tile/cts.mk
 TILE_INPUTS_final = $(TILE_COMMON) flow/mti_tile/views.tcl constraints/mti_tile_views.sdc
 
 .PHONY: all test signoff model vectors bench stack fp-test tile-test
@@ -143,11 +141,12 @@ CI_TOP_WORK := build/ci/mti_synth
 CI_SRAMS := $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x64.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef
 CI_SRAM_LIBS := $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib $(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram7_64x256.lib
 $(CI_TOP_WORK)/stamps/synth.stamp: FORCE
-	@$(PYTHON) flow/common/stamp.py $@ $(TOP_COMMON) -- "$(TOP_SETTINGS)"
+	@$(PYTHON) flow/common/stamp.py $@ $(TOP_COMMON) flow/common/synth_blackbox.tcl -- "$(TOP_SETTINGS)"
 
 $(CI_TOP_WORK)/stamps/synth.done: $(CI_TOP_WORK)/stamps/synth.stamp
 	$(TOP_ORFS) WORK_HOME=$(ROOT)/$(CI_TOP_WORK) ADDITIONAL_LEFS="$(CI_SRAMS)" ADDITIONAL_LIBS="$(CI_SRAM_LIBS)" \
-	  SYNTH_BLACKBOXES=mti_tile do-yosys-canonicalize do-yosys
+	  SYNTH_BLACKBOXES=mti_tile SYNTH_CANONICALIZE_TCL=$(ROOT)/flow/common/synth_blackbox.tcl \
+	  MTI_BLACKBOX_MODULES=mti_tile do-yosys-canonicalize do-yosys
 	touch $@
 
 top-synth-ci: $(CI_TOP_WORK)/stamps/synth.done

@@ -2,6 +2,7 @@
   "top": "mti_tile",
   "files": [
     "rtl/mti_pkg.sv",
+    "rtl/mti_tile_pkg.sv",
     "rtl/mti_fp_unpack.sv",
     "rtl/mti_fp_csa.sv",
     "rtl/mti_fp_multiplier.sv",
@@ -12,6 +13,8 @@
     "rtl/mti_fma_unit.sv",
     "rtl/mti_dot_unit.sv",
     "rtl/mti_clock_gate.sv",
+    "rtl/mti_tile_hit.sv",
+    "rtl/mti_tile_datapath.sv",
     "rtl/mti_tile.sv"
   ],
   "inc": [],

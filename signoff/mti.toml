@@ -20,6 +20,25 @@ sdc = ["constraints/mti_shift.sdc"]
 name = "capture"
 sdc = ["constraints/mti_capture.sdc"]
 
+# Ports that the specification gives no budget in mission mode (hresetn, scan,
+# clocks and static inputs) take the budget of the west datapath ports
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+# In the test modes every port takes the tightest mission budget
+[[timing.port]]
+name = "*"
+modes = ["shift", "capture"]
+input_ns = [0.0, 0.310]
+output_ns = [0.0, 0.310]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
 # Macros: the SRAMs, whose behavioural models the testbench uses, and the hardened tile
 [[macro]]
 name = "fakeram_256x64"

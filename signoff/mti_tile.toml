@@ -50,7 +50,7 @@ workload = "test=workload"
 # The floorplan check must reject a die off the top's track grid
 [[fault]]
 name = "tile_off_grid"
-build = "cp tests/cases/floorplan_fault.mk flow/mti_tile/config.mk"
+build = "cp tests/cases/floorplan_fault.mk flow/mti_tile/floorplan.mk"
 command = "scripts/check_floorplan tile build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"
 says = "FAIL tile outline grid"
 needs = ["build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"]

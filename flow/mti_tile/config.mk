@@ -29,24 +29,7 @@ export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
 export POST_SYNTH_TCL = $(MTI_FLOW_COMMON)/synth_report.tcl
 
-# Floorplan: 80.064 x 90.048 um, a multiple of 0.576 um wide and 0.192 um tall,
-# with the core inset by whole sites and rows
-export DIE_AREA = 0 0 80.064 90.048
-export CORE_AREA = 1.080 1.080 78.984 88.830
-export FOOTPRINT_TCL = $(MTI_TILE_FLOW)/pins.tcl
-export PDN_TCL = $(MTI_TILE_FLOW)/pdn.tcl
-export POST_FLOORPLAN_TCL = $(MTI_TILE_FLOW)/post_floorplan.tcl
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
-
-# Placement
-export PLACE_DENSITY = 0.66
-export POST_GLOBAL_PLACE_TCL = $(MTI_TILE_FLOW)/post_global_place.tcl
-export POST_RESIZE_TCL = $(MTI_TILE_FLOW)/post_resize.tcl
-export POST_DETAIL_PLACE_TCL = $(MTI_TILE_FLOW)/post_place.tcl
-
-# Clock tree and repair
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(MTI_TILE_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN = 15
-export SETUP_SLACK_MARGIN = 10
+# Stage settings
+include $(MTI_TILE_FLOW)/floorplan.mk
+include $(MTI_TILE_FLOW)/place.mk
+include $(MTI_TILE_FLOW)/cts.mk
