@@ -58,7 +58,9 @@ module mti_tile
     data_pin <= op_data;
   end
 
-  // Gate the datapath clock
+  // Gate the datapath clock. Reset opens the gate, so that the gated control
+  // registers reset from any power-up state, and a test that waits for its
+  // start slot keeps it open.
   logic                  gated_clk;
   logic [4:0]            phase;
   logic [NUM_STAGES-1:0] stage_valid;

@@ -32,10 +32,12 @@ package mti_tile_pkg;
     op_t c;
   } slot_t;
 
-  // Two units, a start every 24 cycles. Unit A is the DOT2 unit.
+  // Two units, a start every 24 cycles. A step counts the cycles of one test
+  // from its first operation, and steps 24 apart share the units, so a unit
+  // takes at most one operation in each residue. Unit A is the DOT2 unit.
   function automatic slot_t schedule_two(int step);
     case (step)
-      //        unit A        unit B        (none)
+      //        unit A        unit B        unused
       0:  return '{OP_DELTA_10, OP_IDLE,     OP_IDLE};
       1:  return '{OP_DELTA_20, OP_DELTA_12, OP_IDLE};
       2:  return '{OP_DELTA_01, OP_DELTA_11, OP_IDLE};

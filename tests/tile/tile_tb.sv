@@ -243,10 +243,15 @@ module tile_tb;
     string directory;
     int    start_cycle;
     int    finished;
+    bit    quick;
 
+    // Check the tile's assertions only once the power-up reset has cleared
+    // its random state
+    $assertoff;
     if (!$value$plusargs("cases=%s", directory)) begin
       directory = "tests/cases";
     end
+    quick = $test$plusargs("quick");
     for (int set = 0; set < 3; set++) begin
       load_set(set, directory);
       if (test_count[set] == 0) begin
@@ -267,12 +272,13 @@ module tile_tb;
     // Reset from the power-up state, held for four cycles
     $display("reset from power-up");
     apply_reset(4);
+    $asserton;
 
     // Isolated tests into an idle tile, which must answer within 64 cycles
     // and return the credit within 32 cycles of the first operation
     $display("isolated tests into an idle tile");
     check_latency = 1'b1;
-    for (int index = 0; index < 40; index++) begin
+    for (int index = 0; index < (quick ? 10 : 40); index++) begin
       int sent;
       sent = cycle;
       credit_cycles.delete();
@@ -291,11 +297,11 @@ module tile_tb;
     // Back-to-back tests at the full rate, three in flight
     $display("full rate, random set");
     start_cycle = cycle;
-    stream(0, 0, test_count[0], 0);
+    stream(0, 0, quick ? 300 : test_count[0], 0);
     drain();
     finished = cycle - start_cycle;
-    $display("  %0d tests in %0d cycles, %0d tests per kcycle", test_count[0], finished,
-             test_count[0] * 1000 / finished);
+    $display("  %0d tests in %0d cycles, %0d tests per kcycle", quick ? 300 : test_count[0], finished,
+             (quick ? 300 : test_count[0]) * 1000 / finished);
 
     $display("full rate, corner set");
     stream(2, 0, test_count[2], 0);
@@ -303,7 +309,7 @@ module tile_tb;
 
     // Random gaps, credit loop delays and result queue delays
     $display("random spacing, alt set");
-    for (int part = 0; part < 10; part++) begin
+    for (int part = 0; part < (quick ? 2 : 10); part++) begin
       credit_delay = 1 + $urandom_range(15);
       release_delay_max = $urandom_range(40);
       stream(1, part * 100, 100, 1 + part * 5);
@@ -324,7 +330,7 @@ module tile_tb;
 
     // Reset in the middle of traffic, then traffic again
     $display("reset in traffic");
-    for (int round = 0; round < 12; round++) begin
+    for (int round = 0; round < (quick ? 3 : 12); round++) begin
       fork
         stream(0, 1000 + round * 50, 50, 2);
       join_none
