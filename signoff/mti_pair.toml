@@ -6,6 +6,16 @@ design = "design.json"
 odb = "build/mti_pair/mti_pair.odb"
 gds = "build/mti_pair/mti_pair.gds"
 
+# SRAMs inside each macro, with the testbench's models
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/macros/fakeram7_64x256.sv"]
+
+# The macro, signed off at its own level
 [[macro]]
 name = "mti"
 lef = "build/mti/results/asap7/mti/base/mti.lef"
