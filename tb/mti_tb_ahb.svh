@@ -49,6 +49,7 @@
   logic [31:0] ahb_read_data [int];
   int ahb_wait_states [int];
   int ahb_first_edge [int];
+  int ahb_last_edge [int];
   real ahb_first_time [int];
 
   // Bus state
@@ -76,6 +77,7 @@
     ahb_response[id] = response;
     ahb_read_data[id] = read_data;
     ahb_wait_states[id] = waits;
+    ahb_last_edge[id] = edge_now;
   endfunction
 
   // Protocol checks on what the next rising edge of hclk takes

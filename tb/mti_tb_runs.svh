@@ -165,9 +165,10 @@
     $finish;
   endtask
 
-  // Sustained workload with the request queue kept full
+  // Sustained workload with the request queue kept full, and the specification's floor on its rate
   localparam int WORKLOAD_WARMUP = 480;
   localparam int WORKLOAD_WINDOW = 2400;
+  localparam real TESTS_PER_KCYCLE_FLOOR = 333.0;
 
   task automatic workload_fill_traffic(input int until_edge);
     int slot = 128;
@@ -225,6 +226,8 @@
     if (request_queue.size() == 0) bench_error("the request supply ran out inside the window");
     progress($sformatf("workload: %0d results in %0d cycles", delivered, WORKLOAD_WINDOW));
     $display("FIGURE tests_per_kcycle %.1f", 1000.0 * delivered / WORKLOAD_WINDOW);
+    if (1000.0 * delivered / WORKLOAD_WINDOW < TESTS_PER_KCYCLE_FLOOR)
+      fail($sformatf("%0d results in %0d cycles is below %.0f tests per 1000 cycles", delivered, WORKLOAD_WINDOW, TESTS_PER_KCYCLE_FLOOR));
     request_abort = 1'b1;
     wait_quiet(1500);
 
@@ -555,6 +558,7 @@
     pulse_in_counter_read(CNT_RAY_WRITES, CNT_FILL_WRITES, 3);
     pulse_in_counter_read(CNT_FILL_WRITES, CNT_RESULTS, 0);
     pulse_in_counter_read(CNT_RESULTS, CNT_HITS, 2);
+    counter_reads_back_to_back();
 
     // A long fabric reset while results keep flowing
     progress("fabric_reset: hresetn low for 60 cycles under traffic");
@@ -597,6 +601,28 @@
     clk_cycles(200);
     if (results_total == results_before) fail("no result after hresetn restored dispatch_enable");
     ahb_checked(CHECK_READ, ADDR_ID, ID_VALUE);
+  endtask
+
+  // Counter reads in consecutive address phases, each of which must get its own snapshot
+  task automatic counter_reads_back_to_back();
+    int order [9] = '{CNT_REQUESTS, CNT_RAY_WRITES, CNT_RESULTS, CNT_FILL_WRITES, CNT_HITS, CNT_RESULT_STALLS, CNT_FILL_CONFLICTS, CNT_CYCLES, CNT_CYCLES};
+    int ids [9];
+    logic [31:0] value;
+    string name;
+    foreach (order[index]) ids[index] = ahb_push_read(ADDR_COUNTERS + 12'(4 * order[index]));
+    foreach (ids[index]) ahb_wait(ids[index]);
+    foreach (order[index]) begin
+      value = ahb_read_data[ids[index]];
+      name = register_name(ADDR_COUNTERS + 12'(4 * order[index]));
+      if (ahb_response[ids[index]] != AHB_OKAY)
+        fail($sformatf("back-to-back read of %s ended with response %0d", name, ahb_response[ids[index]]));
+      else if (order[index] == CNT_CYCLES) begin
+        if (value < 32'(ahb_first_edge[ids[index]] - cycle_origin_high - 4) || value > 32'(ahb_last_edge[ids[index]] - cycle_origin_low + 2))
+          fail($sformatf("back-to-back read of %s returns %0d, outside its own access", name, value));
+      end else if (order[index] == CNT_FILL_CONFLICTS ? value > 32'(event_count[CONFLICT_BOUND]) : value != 32'(event_count[order[index]]))
+        fail($sformatf("back-to-back read of %s returns %0d, the bench counts %0d", name, value, event_count[order[index]]));
+    end
+    if (ahb_read_data[ids[8]] <= ahb_read_data[ids[7]]) fail("two CNT_CYCLES reads in a row return the same snapshot");
   endtask
 
   // AHB-Lite registers, counters and protocol
@@ -710,7 +736,7 @@
       if (index != 10 && (ahb_response[ids[index]] != AHB_OKAY || ahb_wait_states[ids[index]] != 0))
         fail($sformatf("transfer %0d of the pipelined sequence: response %0d after %0d wait states", index, ahb_response[ids[index]], ahb_wait_states[ids[index]]));
     end
-    ahb_checked(CHECK_COUNTERS, '0);
+    counter_reads_back_to_back();
 
     // Counter reads across a long core reset
     progress("ahb: counter reads while rst_n is low for 1000 cycles");
@@ -754,16 +780,16 @@
     int active = 0;
     int fresh;
     watchdog_limit = 9000;
-    lists[0][0] = select_tests(LABEL_RANDOM, 0, 48);
-    lists[0][1] = select_tests(LABEL_RANDOM, 1, 48);
-    lists[1][0] = select_tests(LABEL_ALT, 0, 48);
-    lists[1][1] = select_tests(LABEL_ALT, 1, 48);
+    lists[0][0] = select_tests(LABEL_RANDOM, 0, 96);
+    lists[0][1] = select_tests(LABEL_RANDOM, 1, 96);
+    lists[1][0] = select_tests(LABEL_ALT, 0, 96);
+    lists[1][1] = select_tests(LABEL_ALT, 1, 96);
     load_for_tests(LABEL_RANDOM, lists[0][0], 4);
     ahb_background_on = 1'b1;
 
-    for (int phase = 0; phase < 6; phase++) begin
+    for (int phase = 0; phase < 5; phase++) begin
       progress($sformatf("random: phase %0d, %s tests on the %s half", phase, label_name(labels[active]), active == 0 ? "lower" : "upper"));
-      feed_start(labels[active], lists[labels[active] == LABEL_ALT][active], 60 + random_below(60), random_below(60));
+      feed_start(labels[active], lists[labels[active] == LABEL_ALT][active], 150 + random_below(100), random_below(60));
 
       // Rewrite the other half once its tests have returned
       while (half_busy(1 - active)) begin
