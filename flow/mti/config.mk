@@ -4,15 +4,27 @@ export DESIGN_NAME     = mti
 export DESIGN_NICKNAME = mti
 export PLATFORM        = asap7
 
-MTI_ROOT := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+MTI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export MTI_FLOW_DIR := $(MTI_ROOT)/flow/mti
 TILE_VIEWS = $(MTI_ROOT)/build/mti_tile/views
+SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
+            $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 
-# Synthesis
-export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES      = $(sort $(wildcard $(MTI_ROOT)/rtl/*.sv))
-export SDC_FILE           = $(MTI_ROOT)/constraints/mti.sdc
+# Libraries as in the tile, with the tile's and the SRAMs' views at each corner.
+# The SRAMs have a typical view only, which the constraints derate.
+export ASAP7_USE_VT   = LVT RVT SLVT
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_slow.lib $(SRAM_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_fast.lib $(SRAM_LIBS)
+
+# Synthesis at the slow corner with Yosys's own adders. The tiles are black
+# boxes from their Liberty view, so the tile's own RTL stays out.
 export CORNER             = WC
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_FILES      = $(filter-out %/mti_tile.sv,$(sort $(wildcard $(MTI_ROOT)/rtl/*.sv)))
+export SDC_FILE           = $(MTI_ROOT)/constraints/mti.sdc
+export ADDER_MAP_FILE    :=
+export SYNTH_ARGS         = -noabc
 
 # The result queues (8 x 516 bits) are flip-flops by design
 export SYNTH_MEMORY_MAX_BITS = 8192
@@ -21,16 +33,15 @@ export SYNTH_MEMORY_MAX_BITS = 8192
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef \
                          $(PLATFORM_DIR)/lef/fakeram7_64x256.lef \
                          $(TILE_VIEWS)/mti_tile.lef
-export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
-                         $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
-                         $(TILE_VIEWS)/mti_tile.lib
+export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/mti_tile.lib
 
 # Outline
-# Width is two tile columns, two 12 um channels and a 72 um spine, which
-# puts the keep-out (40% of the width, 7 um half size) inside the spine.
-# Height is four tile rows and three 12 um channels, plus 2 um margins.
-export DIE_AREA  = 0 0 256 400
-export CORE_AREA = 0 1.08 256 398.92
+# A tile of 91.584 x 95.040 um gives rows 106.944 um apart (11.904 um
+# channels) and a stack of 415.872 um, centred in 420 um. Two tile columns
+# leave 96.8 um of a 280 um width for the spine and its channels, which puts
+# the keep-out (x 105 to 119 um) in the spine and the outline at 1.5:1.
+export DIE_AREA  = 0 0 280 420
+export CORE_AREA = 0 1.08 280 418.92
 
 # Floorplan
 export FOOTPRINT_TCL       = $(MTI_FLOW_DIR)/floorplan.tcl
@@ -44,5 +55,5 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-
+export PRE_GLOBAL_PLACE_TCL = $(MTI_FLOW_DIR)/place.tcl
 export PLACE_DENSITY        = 0.55

@@ -33,3 +33,8 @@ add_pdn_connect -grid tile -layers {M6 M7} -cut_pitch 0.078
 # Drop the M5 straps onto the SRAMs' M4 supply pins
 define_pdn_grid -name sram -macro -cells {fakeram_256x64 fakeram7_64x256} -voltage_domains CORE
 add_pdn_connect -grid sram -layers {M4 M5}
+
+# Give M8 and M9 the extraction rules' resistance, which the platform's LEF leaves
+# at zero, so that the drop analysis can run (PSM-0021). The database keeps it.
+set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 0
+set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 0

@@ -219,8 +219,33 @@ foreach pattern $fill_order {
     }
   }
 }
+if {[llength $fill_ordered] != [llength $fill_in_pins]} {
+  error "pins: [llength $fill_in_pins] fill_in ports, [llength $fill_ordered] of them in the fill order"
+}
 foreach name $fill_ordered slot [spread $fill_ordered $fill_slots] {
   place_on_edge $name $slot south $pin_length
   place_on_edge [regsub {^fill_in_} $name fill_out_] $slot north $pin_length
 }
-puts "pins: [llength $ordered] + clk on the west edge, [llength $fill_ordered] fill pins on each of the south and north edges"
+
+# Count the pins on each edge, and stop on any signal port left unplaced
+set edges [dict create west 0 south 0 north 0 east 0]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set bpins [$bterm getBPins]
+  if {[llength $bpins] == 0 || [[lindex $bpins 0] getPlacementStatus] in {NONE UNPLACED}} {
+    error "pins: [$bterm getName] is not placed"
+  }
+  set bbox [[lindex $bpins 0] getBBox]
+  if {[$bbox xMin] == [$die xMin]} {
+    dict incr edges west
+  } elseif {[$bbox yMin] == [$die yMin]} {
+    dict incr edges south
+  } elseif {[$bbox yMax] == [$die yMax]} {
+    dict incr edges north
+  } else {
+    dict incr edges east
+  }
+}
+puts "pins: [join [lmap {edge count} $edges {list $count $edge}] {, }]"
