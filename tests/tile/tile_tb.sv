@@ -171,16 +171,16 @@ module tile_tb;
     sent_set.push_back(set);
     sent_index.push_back(index);
     sent_cycle.push_back(cycle);
-    op_valid <= 1'b1;
-    op_beat <= 1'b0;
-    op_data <= bits[419:0];
+    op_valid = 1'b1;
+    op_beat = 1'b0;
+    op_data = bits[419:0];
     @(negedge clk);
-    op_beat <= 1'b1;
-    op_data <= {2'b00, bits[837:420]};
+    op_beat = 1'b1;
+    op_data = {2'b00, bits[837:420]};
     @(negedge clk);
-    op_valid <= 1'b0;
-    op_beat <= 1'b0;
-    op_data <= {105{4'hA}};
+    op_valid = 1'b0;
+    op_beat = 1'b0;
+    op_data = {105{4'hA}};
   endtask
 
   // Send the tests of a set, each as soon as the credits and the gap allow
@@ -224,10 +224,10 @@ module tile_tb;
   endtask
 
   task automatic apply_reset(input int cycles);
-    rst_n <= 1'b0;
-    op_valid <= 1'b0;
+    rst_n = 1'b0;
+    op_valid = 1'b0;
     repeat (cycles) @(negedge clk);
-    rst_n <= 1'b1;
+    rst_n = 1'b1;
     sent_set.delete();
     sent_index.delete();
     sent_cycle.delete();
