@@ -245,8 +245,9 @@
   endtask
 
   // Latency of requests into an idle macro
+  // A group of requests into an idle macro, each request member given at most limit + spread * member cycles
   task automatic check_group(input int label, input index_list_t picked, input int first, input int size, input int gap,
-                             input bit bounded, input string name);
+                             input int limit, input int spread, input string name);
     int tags [$];
     int worst = 0;
     for (int member = 0; member < size; member++)
@@ -256,8 +257,8 @@
       if (!result_latency.exists(tags[member])) continue;
       if (member > 0 && accept_edge_log[tags[member]] - accept_edge_log[tags[member - 1]] != gap + 1)
         fail($sformatf("%s: requests accepted %0d cycles apart", name, accept_edge_log[tags[member]] - accept_edge_log[tags[member - 1]]));
-      if (bounded && result_latency[tags[member]] > LATENCY_LIMIT)
-        fail($sformatf("%s: request %0d took %0d cycles", name, member, result_latency[tags[member]]));
+      if (result_latency[tags[member]] > limit + spread * member)
+        fail($sformatf("%s: request %0d took %0d cycles, more than %0d", name, member, result_latency[tags[member]], limit + spread * member));
       if (result_latency[tags[member]] > worst) worst = result_latency[tags[member]];
     end
     progress($sformatf("latency: %s, worst %0d cycles", name, worst));
@@ -283,13 +284,14 @@
 
     // Requests close together, each to a tile with nothing in flight
     clk_cycles(60);
-    check_group(LABEL_RANDOM, picked, 3, 2, 0, 1'b1, "two requests one cycle apart");
+    check_group(LABEL_RANDOM, picked, 3, 2, 0, LATENCY_LIMIT, 0, "two requests one cycle apart");
     clk_cycles(60);
-    check_group(LABEL_RANDOM, picked, 5, 3, 1, 1'b1, "three requests two cycles apart");
+    check_group(LABEL_RANDOM, picked, 5, 3, 1, LATENCY_LIMIT, 0, "three requests two cycles apart");
 
-    // Every tile after a long idle
+    // Every tile after a long idle. Each request finds a tile with nothing in flight, so it may wait for the ones
+    // ahead of it on the way to the tiles (four cycles each allowed) but never for a tile's next start slot.
     clk_cycles(300);
-    check_group(LABEL_RANDOM, picked, 8, 8, 0, 1'b0, "eight requests after 300 idle cycles");
+    check_group(LABEL_RANDOM, picked, 8, 8, 0, worst + 2, 4, "eight requests after 300 idle cycles");
 
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) fail($sformatf("isolated request latency %0d exceeds %0d cycles", worst, LATENCY_LIMIT));
