@@ -40,8 +40,10 @@ export ADDITIONAL_LIBS = $(SRAM_LIBS) $(TILE_VIEWS)/mti_tile.lib
 # channels) and a stack of 415.872 um, centred in 420 um. Two tile columns
 # leave 96.8 um of a 280 um width for the spine and its channels, which puts
 # the keep-out (x 105 to 119 um) in the spine and the outline at 1.5:1.
+# The core is inset by 10 sites and 4 rows, because pdngen turns every strap
+# and rail that reaches the die edge into a supply pin. Only M9 reaches it.
 export DIE_AREA  = 0 0 280 420
-export CORE_AREA = 0 1.08 280 418.92
+export CORE_AREA = 0.54 1.08 279.46 418.92
 
 # Floorplan
 export FOOTPRINT_TCL       = $(MTI_FLOW_DIR)/floorplan.tcl
@@ -55,5 +57,8 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-export PRE_GLOBAL_PLACE_TCL = $(MTI_FLOW_DIR)/place.tcl
-export PLACE_DENSITY        = 0.55
+# The spine's logic fills about a sixth of its free area, so the placer's
+# routability mode, which took three quarters of the placement time, is off.
+export PRE_GLOBAL_PLACE_TCL   = $(MTI_FLOW_DIR)/place.tcl
+export PLACE_DENSITY          = 0.55
+export GPL_ROUTABILITY_DRIVEN = 0
