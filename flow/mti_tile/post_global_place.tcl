@@ -2,8 +2,15 @@
 
 source $::env(MTI_FLOW_COMMON)/scan.tcl
 
+# Collect the scan flops, which must all run on clk
+set flops {}
+foreach entry [scan::flops] {
+    lassign $entry inst clock
+    if {$clock ne "clk"} { error "scan: [$inst getName] is clocked from '$clock', not clk" }
+    lappend flops $inst
+}
+
 # Stitch four chains of equal length, one for each quarter of the tile from south to north
-set flops [lmap entry [scan::flops] { lindex $entry 0 }]
 set chains {}
 set chain 0
 foreach band [scan::bands $flops 4] {
@@ -12,6 +19,6 @@ foreach band [scan::bands $flops 4] {
     incr chain
 }
 
-# Record the chains for the floorplan check
+# Record the chains beside the reports
 scan::report $::env(REPORTS_DIR)/scan_chains.tsv $chains
 puts "scan: stitched [llength $flops] flops into [llength $chains] chains"
