@@ -319,3 +319,121 @@ operand credit with ``op_credit`` no later than 32 cycles after the test's
 first operation, and raises ``result_valid`` once for each test, in the
 order in which it started them. A tile with nothing in flight raises
 ``result_valid`` no more than 64 cycles after beat 0 was on its pins.
+
+Sizing
+------
+
+``MAC_UNITS`` sets the tile's size: two units give a start interval of 24
+cycles and three give 16. The first synthesis of the tile with two units at
+the slow corner gave 34,383 cells and 4,322 flip-flops, against an estimate
+of 28,000 cells, so three units (about 6,000 more cells for a third
+multiply-add unit and a wider register file) would be further from the
+estimate. ``MAC_UNITS`` is 2. The eight tiles then need one test every three
+cycles, which the shared operand bus carries with a third to spare.
+
+The tile's cell area was 4,492 um2, and 4,807 um2 once the flip-flops are
+replaced by scan flip-flops. At 58% utilization that needs 8,288 um2 of
+core. The tile is 91.584 x 95.040 um (8,704 um2), a multiple of 0.576 um in
+width and 0.192 um in height, so that its pins land on the top's tracks in
+both orientations.
+
+Floorplan
+---------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Region
+     - Place
+   * - Outline
+     - 280 x 420 um, 1.5 times as tall as wide
+   * - West tile column
+     - Tiles 0 to 3 at x = 0, R0, pins on their east edge
+   * - East tile column
+     - Tiles 4 to 7 against the east edge, mirrored (MY), pins on their
+       west edge
+   * - Tile rows
+     - 106.944 um apart, leaving channels of 11.904 um, and the stack of
+       415.872 um centred in the outline
+   * - Spine
+     - The 96.8 um between the columns, less a channel on each side. It
+       holds the SRAM columns, the dispatcher, fill path, collector and
+       AHB-Lite slave
+   * - Keep-out
+     - 14 x 14 um centred at (112, 252) um, 40% of the width and 60% of the
+       height, with no cells and M1 to M4 blocked
+
+The outline follows from the tile. Four rows of 95.040 um tiles with
+channels of at most 12 um need 415.872 um of height, so 420 um leaves a
+small margin. A width of 280 um then gives the 1.5 aspect ratio and leaves
+a spine wide enough for two back-to-back SRAM columns beside the keep-out.
+
+Every port but the fill bus is on the west edge, and its pins sit in the
+mouths of the horizontal channels, because the west tile column blocks M1
+to M6 everywhere else. The fill bus enters on the south edge over the
+spine and leaves on the north edge at the same x offsets, layers and
+widths. ``clk`` enters on the west edge between the second and third tile
+rows.
+
+Tiles route on M1 to M6 and have their supply pins on M6. The top routes
+signals on M1 to M7, so M7 crosses the tiles, and keeps M8 and M9 for the
+power grid, whose M9 straps run the full height of the macro so that
+stacked instances join.
+
+Budgets
+-------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Item
+     - Budget
+   * - Insertion delay of ``clk``
+     - 595 ps at every corner: 300 ps in the top, 250 ps in the tile and
+       45 ps of margin
+   * - Skew of ``clk``
+     - 100 ps over every register and SRAM of the macro
+   * - Static IR drop
+     - 3% per rail: 1.0% in the tile and 2.0% in the top, because the drops
+       of the two levels add
+   * - SLVT cells
+     - 28% of the cells at each level
+   * - Tile ports
+     - 500 ps outside the tile on every input and output
+   * - Setup uncertainty
+     - 27 ps on ``clk`` and 60 ps on ``hclk``, 8 ps hold on both
+
+Every path between the spine and a tile is one cycle of 889 ps. The tile
+registers every port next to its pin, so its own share of such a path is a
+port buffer and a flip-flop's setup or clock-to-output, about 150 ps with
+the 27 ps uncertainty. The other 500 ps or so belong to the spine, which
+needs them to cross up to 100 um of channel and spine from its own
+registers. Both levels count these budgets from the mean clock arrival at
+their registers, and the insertion-delay split keeps the arrivals of the
+two levels within the 100 ps skew.
+
+Test
+----
+
+The design has full scan. Each tile has four chains, and the top has eight
+``clk`` chains, chain ``k`` running through the four chains of tile ``k``
+and then through spine registers near it, and one ``hclk`` chain. No chain
+mixes clocks. Every clock gate takes ``scan_en`` on its test enable, and the
+flow swaps in scan flip-flops after synthesis and stitches the chains by
+location after global placement.
+
+Verification
+------------
+
+The reference model in ``model/`` defines the function bit for bit and
+writes the testbench's vectors. The sign-off testbench of ``mti`` reads
+them, drives every port and checks every result with a scoreboard that
+requires each tag exactly once. Its runs cover normal traffic, numeric
+corner cases, back-pressure, fills and ray writes during traffic, each
+reset alone in mid-traffic, the first access after each reset, the
+AHB-Lite registers and counters, and the sustained workload that measures
+throughput and gives the activity for power. The tile is tested where it
+stands, inside the macro. A separate simulation of four chained instances
+tests the fill bus through a stack.
