@@ -1,7 +1,6 @@
 # Pins of mti
 
 set block [ord::get_db_block]
-set tech [ord::get_db_tech]
 set die [$block getDieArea]
 set pin_length 0.4
 set tile_guard [ord::microns_to_dbu 0.5]
@@ -16,7 +15,7 @@ proc free_tracks {layer_name edge low high pin_length} {
   set grid [$block findTrackGrid $layer]
   set reach [ord::microns_to_dbu [expr {$pin_length + 2.0}]]
   set keep [expr {[$layer getSpacing] + [$layer getWidth] / 2}]
-  if {$edge eq "west" || $edge eq "east"} {
+  if {$edge eq "west"} {
     set tracks [$grid getGridY]
   } else {
     set tracks [$grid getGridX]
@@ -35,14 +34,13 @@ proc free_tracks {layer_name edge low high pin_length} {
         }
         switch $edge {
           west {set near [expr {[$box xMin] < [$die xMin] + $reach}]}
-          east {set near [expr {[$box xMax] > [$die xMax] - $reach}]}
           south {set near [expr {[$box yMin] < [$die yMin] + $reach}]}
           north {set near [expr {[$box yMax] > [$die yMax] - $reach}]}
         }
         if {!$near} {
           continue
         }
-        if {$edge eq "west" || $edge eq "east"} {
+        if {$edge eq "west"} {
           lappend blocked [list [expr {[$box yMin] - $keep}] [expr {[$box yMax] + $keep}]]
         } else {
           lappend blocked [list [expr {[$box xMin] - $keep}] [expr {[$box xMax] + $keep}]]
@@ -84,6 +82,7 @@ proc spread {pins slots} {
   return $chosen
 }
 
+# Place a pin on its track, touching the die edge
 proc place_on_edge {name slot edge pin_length} {
   lassign $slot track layer_name
   set layer [[ord::get_db_tech] findLayer $layer_name]
