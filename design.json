@@ -41,7 +41,7 @@
     "files": ["tb/mti_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
-    "seconds": 30,
+    "seconds": 4,
     "plusargs": [
       "+test=workload",
       "+test=latency",

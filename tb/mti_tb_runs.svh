@@ -297,18 +297,22 @@
     if (worst > LATENCY_LIMIT) fail($sformatf("isolated request latency %0d exceeds %0d cycles", worst, LATENCY_LIMIT));
   endtask
 
-  // Every test of the corner set
+  // Every test of the corner set, in four passes that each start a quarter further into the set, so that a
+  // test meets other tiles from pass to pass
+  localparam int CORNER_PASSES = 4;
+
   task automatic run_corner();
     index_list_t all = select_tests(LABEL_CORNER, -1, 128);
-    int half = all.size() / 2;
-    watchdog_limit = 4000 + 4 * all.size();
+    watchdog_limit = 4000 + 4 * CORNER_PASSES * all.size();
     load_for_tests(LABEL_CORNER, all);
-    for (int index = 0; index < half; index++) void'(queue_test(LABEL_CORNER, all[index]));
-    wait_requests_sent(4 * all.size() + 500);
-    ready_percent = 70;
-    for (int index = half; index < all.size(); index++) void'(queue_test(LABEL_CORNER, all[index]));
-    wait_quiet(4 * all.size() + 500);
-    progress($sformatf("corner: %0d tests checked", all.size()));
+    for (int pass = 0; pass < CORNER_PASSES; pass++) begin
+      ready_percent = (pass % 2 == 0) ? 100 : 70;
+      for (int index = 0; index < all.size(); index++) void'(queue_test(LABEL_CORNER, all[(index + pass * 101) % all.size()]));
+      wait_requests_sent(4 * all.size() + 500);
+      progress($sformatf("corner: pass %0d issued", pass));
+    end
+    wait_quiet(1000);
+    progress($sformatf("corner: %0d tests checked %0d times", all.size(), CORNER_PASSES));
   endtask
 
   // Back-pressure on the result port
