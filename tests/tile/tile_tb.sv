@@ -267,7 +267,6 @@ module tile_tb;
     rst_n = 1'b0;
     credit_delay = 8;
     release_delay_max = 0;
-    @(negedge clk);
 
     // Reset from the power-up state, held for four cycles
     $display("reset from power-up");
@@ -318,8 +317,8 @@ module tile_tb;
     credit_delay = 8;
     release_delay_max = 0;
 
-    // Two tests one cycle apart after the bus gap, then a pair that waits
-    // for the next start slot
+    // Send a test, then two more after a growing gap, so that the later
+    // tests arrive at every phase of the interval and wait for their slot
     $display("tests that wait for a start slot");
     for (int gap = 0; gap < 60; gap += 3) begin
       stream(0, 500 + gap, 1, 0);
