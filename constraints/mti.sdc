@@ -4,10 +4,15 @@
 create_clock -name clk -period 889 [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
-# Add the shared constraints. Leave test_mode and scan_en free, so that
-# repair sees the shift paths too.
+# Hold test_mode low as in mission mode, because it only selects the reset
+# bypass and is static in every mode
+set_case_analysis 0 [get_ports test_mode]
+
+# Add the shared constraints. Leave scan_en free, so that repair sees the
+# shift paths too.
 source [file join [file dirname $::env(SDC_FILE)] mti_common.sdc]
 
-# Bound rst_n, which is asynchronous at the pin, and drop its hold check
-set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n]
+# Bound rst_n, which is asynchronous at the pin, to the first stage of its
+# synchronizer, and drop its hold check
+set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*reset_sync_stage1_q*/D}]
 set_false_path -hold -from [get_ports rst_n]
