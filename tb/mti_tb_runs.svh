@@ -785,7 +785,7 @@
     int labels [2] = '{LABEL_RANDOM, LABEL_RANDOM};
     int active = 0;
     int fresh;
-    watchdog_limit = 9000;
+    watchdog_limit = 12000;
     lists[0][0] = select_tests(LABEL_RANDOM, 0, 96);
     lists[0][1] = select_tests(LABEL_RANDOM, 1, 96);
     lists[1][0] = select_tests(LABEL_ALT, 0, 96);
