@@ -109,13 +109,15 @@ package mti_tile_pkg;
     endcase
   endfunction
 
+  // Read the slot as bits, because Icarus cannot select a struct member in a
+  // constant function
   function automatic op_t scheduled(int units, int step, int unit);
-    slot_t slot;
+    logic [17:0] slot;
     slot = (units == 3) ? schedule_three(step) : schedule_two(step);
     case (unit)
-      0: return slot.a;
-      1: return slot.b;
-      default: return slot.c;
+      0: return op_t'(slot[17:12]);
+      1: return op_t'(slot[11:6]);
+      default: return op_t'(slot[5:0]);
     endcase
   endfunction
 
