@@ -60,5 +60,6 @@ export MAX_ROUTING_LAYER = M7
 # The spine's logic fills about a sixth of its free area, so the placer's
 # routability mode, which took three quarters of the placement time, is off.
 export PRE_GLOBAL_PLACE_TCL   = $(MTI_FLOW_DIR)/place.tcl
+export POST_GLOBAL_PLACE_TCL  = $(MTI_FLOW_DIR)/post_global_place.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0

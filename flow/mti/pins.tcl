@@ -118,26 +118,6 @@ foreach bterm [$block getBTerms] {
   }
 }
 
-# Order the west pins by interface, south to north
-set west_order {res_* scan_* test_mode strap_* rst_n ray_* req_* hclk hresetn ahb_*}
-set ordered {}
-foreach pattern $west_order {
-  foreach name [lsort -dictionary $west_pins] {
-    if {[string match $pattern $name] && $name ni $ordered} {
-      lappend ordered $name
-    }
-  }
-}
-set missing {}
-foreach name $west_pins {
-  if {$name ni $ordered} {
-    lappend missing $name
-  }
-}
-if {[llength $missing] > 0} {
-  error "pins: no place for [join $missing]"
-}
-
 # Find the channel mouths between the west tiles
 set tile_spans {}
 foreach inst [$block getInsts] {
@@ -177,14 +157,51 @@ for {set index 0} {$index < [llength $slots]} {incr index} {
 place_on_edge clk [lindex $slots $nearest] west $pin_length
 lset mouth_slots 1 [lreplace $slots $nearest $nearest]
 
-# Split the west pins evenly over the three mouths
-set per_mouth [expr {([llength $ordered] + 2) / 3}]
-foreach slots $mouth_slots index {0 1 2} {
-  set share [lrange $ordered [expr {$index * $per_mouth}] [expr {($index + 1) * $per_mouth - 1}]]
+# Give each channel the interfaces whose logic lies nearest: the result port
+# at the bottom, resets and test control in the middle, and the request port
+# and AHB-Lite at the top. Scan chain k ends at tile k, in row k mod 4, so its
+# ports take the channel beside that row, and chain 8 runs on hclk beside
+# AHB-Lite. The ray record then fills each channel up to an even share.
+set channel_patterns {{res_*} {rst_n test_mode scan_en strap_*} {req_* hclk hresetn ahb_*}}
+set row_channel {0 1 1 2}
+set shares {{} {} {}}
+set filler {}
+foreach name [lsort -dictionary $west_pins] {
+  set channel ""
+  if {[regexp {^scan_(in|out)\[(\d+)\]$} $name -> direction chain]} {
+    set channel [expr {$chain >= 8 ? 2 : [lindex $row_channel [expr {$chain % 4}]]}]
+  }
+  foreach patterns $channel_patterns index {0 1 2} {
+    foreach pattern $patterns {
+      if {$channel eq "" && [string match $pattern $name]} {
+        set channel $index
+      }
+    }
+  }
+  if {$channel ne ""} {
+    lset shares $channel [concat [lindex $shares $channel] [list $name]]
+  } elseif {[string match ray_* $name]} {
+    lappend filler $name
+  } else {
+    error "pins: no channel for $name"
+  }
+}
+set even_share [expr {([llength $west_pins] + 2) / 3}]
+foreach index {0 1 2} {
+  set room [expr {max(0, $even_share - [llength [lindex $shares $index]])}]
+  if {$index == 2} {
+    set room [llength $filler]
+  }
+  lset shares $index [concat [lindex $shares $index] [lrange $filler 0 [expr {$room - 1}]]]
+  set filler [lrange $filler $room end]
+}
+
+# Spread each channel's pins over its mouth
+foreach share $shares slots $mouth_slots index {0 1 2} {
   foreach name $share slot [spread $share $slots] {
     place_on_edge $name $slot west $pin_length
   }
-  puts "pins: channel $index, [llength $share] pins from [lindex $share 0] to [lindex $share end]"
+  puts "pins: channel $index, [llength $share] pins"
 }
 
 # Run the fill bus over the SRAM columns.

@@ -1,6 +1,7 @@
 # Placement settings of mti
 
 set block [ord::get_db_block]
+set die [$block getDieArea]
 
 # Find the tile columns
 set columns [dict create R0 {} MY {}]
@@ -20,9 +21,92 @@ dict for {orient boxes} $columns {
   for {set row 1} {$row < [llength $boxes]} {incr row} {
     lassign [lindex $boxes [expr {$row - 1}]] x_low - x_high y_low
     set y_high [lindex $boxes $row 1]
-    set region [lmap value [list $x_low $y_low $x_high $y_high] {ord::dbu_to_microns $value}]
-    create_blockage -soft -region $region
+    set channel [lmap value [list $x_low $y_low $x_high $y_high] {ord::dbu_to_microns $value}]
+    create_blockage -soft -region $channel
     incr count
   }
 }
 puts "place: soft blockages over $count channels"
+
+# Pre-place the fill register in the west logic strip across the middle of
+# the spine and keep it fixed through global placement. Left to itself the
+# placer puts it beside the south pins, which costs nothing in wire length, and
+# leaves the whole height of the macro between it and the north pins.
+set sram_low [$die xMax]
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    set sram_low [expr {min($sram_low, [[$inst getBBox] xMin])}]
+  }
+}
+set clearance [ord::microns_to_dbu 2.0]
+set strip_low [expr {[lindex [dict get $columns R0] 0 2] + $clearance}]
+set strip_high [expr {$sram_low - $clearance}]
+set middle [expr {([$die yMin] + [$die yMax]) / 2}]
+
+# Collect the rows from the middle outward, with the taps already in them
+set rows {}
+foreach row [$block getRows] {
+  set bbox [$row getBBox]
+  if {[$bbox xMin] < $strip_high && [$bbox xMax] > $strip_low} {
+    lappend rows [list [expr {abs([$bbox yMin] - $middle)}] $row]
+  }
+}
+set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
+    set bbox [$inst getBBox]
+    dict lappend taken [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+  }
+}
+
+# Fill the rows site by site
+set fill_register {}
+foreach inst [$block getInsts] {
+  if {[string match fill_path.fill_out_* [$inst getName]]} {
+    lappend fill_register $inst
+  }
+}
+set fill_register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fill_register]
+if {[llength $fill_register] == 0} {
+  error "place: no fill register found"
+}
+set row_index 0
+set x ""
+foreach inst $fill_register {
+  set width [[$inst getMaster] getWidth]
+  while {1} {
+    if {$row_index >= [llength $rows]} {
+      error "place: no room for the fill register in the west strip"
+    }
+    set row [lindex $rows $row_index]
+    set site [[$row getSite] getWidth]
+    lassign [$row getOrigin] origin_x origin_y
+    if {$x eq ""} {
+      set x [expr {$origin_x + (($strip_low - $origin_x + $site - 1) / $site) * $site}]
+    }
+    set row_end [expr {min($strip_high, [[$row getBBox] xMax])}]
+    set clear [expr {$x + $width <= $row_end}]
+    if {[dict exists $taken $origin_y]} {
+      foreach span [dict get $taken $origin_y] {
+        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+          set clear 0
+        }
+      }
+    }
+    if {$clear} {
+      break
+    }
+    incr x $site
+    if {$x + $width > $row_end} {
+      incr row_index
+      set x ""
+    }
+  }
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $origin_y
+  $inst setPlacementStatus FIRM
+  dict lappend taken $origin_y [list $x [expr {$x + $width}]]
+  incr x $width
+}
+puts "place: [llength $fill_register] fill register bits fixed in [expr {$row_index + 1}] rows at the middle"
