@@ -593,6 +593,92 @@ def exact_edge_pair(rng):
     return first, second, ray
 
 
+def signed_zero_triangles(ray):
+    # One vertex on the ray with coordinates of chosen zero signs, so that two
+    # edge functions are exact zeros. A coordinate reaches the sheared frame as
+    # -0 only from a keyframe-0 value of -0 that moves towards negative values.
+    others = [((2, 1, 5), (1, 2, 5)), ((1, 2, 5), (2, 1, 5)), ((-2, 1, 5), (-1, -2, 5)), ((-1, -2, 5), (-2, 1, 5))]
+    found = {}
+    for on_ray in range(3):
+        for signs in ((0, 0), (0, 1), (1, 0), (1, 1)):
+            for first, second in others:
+                start = [list(first), list(second)]
+                start.insert(on_ray, [0.0, 0.0, 5.0])
+                end = [list(vertex) for vertex in start]
+                for c, negative in enumerate(signs):
+                    if negative:
+                        end[on_ray][c] = -1.0
+                words = small_words(start) + small_words(end)
+                for c, negative in enumerate(signs):
+                    if negative:
+                        words[3 * on_ray + c] = NEG_ZERO
+                result = trace(words, ray, POS_INF)
+                edges = (result.u, result.v, result.w)
+                for index, edge in enumerate(edges):
+                    others_signs = {value >> 31 for value in edges if value & 0x7FFFFFFF}
+                    if edge & 0x7FFFFFFF == 0 and result.hit and others_signs == {1 - (edge >> 31)}:
+                        found.setdefault((index, edge >> 31), words)
+    assert len(found) == 6, sorted(found)
+    return [found[key] for key in sorted(found)]
+
+
+def dot2_unit_triangles(rng, count):
+    # With a ray along z from the origin at time 0, the sheared x and y of a
+    # static triangle are its own coordinates, so U = dot2(Cx, By, Cy, Bx)
+    # takes the operands of a DOT2 vector unchanged. Vertex A at (Cx, Cy')
+    # with Cy' a few ulps from Cy makes V and W cancel deeply as well.
+    triangles = []
+    while len(triangles) < count:
+        a, b, c, d = dot2_random(rng)
+        if any((word >> 23) & 0xFF in (0, 0xFF) for word in (a, b, c, d)):
+            continue
+        near = nudge(c, rng.randint(-3, 3))
+        words = [a, near, ONE, d, b, ONE, a, c, ONE]
+        triangles.append(words + words)
+    return triangles
+
+
+def fma_unit_triple(rng, a):
+    # An addend near the product: carries out of the top, deep cancellation and
+    # every small alignment shift
+    b = any_normal(rng, -20, 20)
+    product = fma(a, b, NEG_ZERO)
+    kind = rng.randrange(3)
+    if kind == 0:
+        c = normal(rng, exponent_of(product) + rng.randint(-2, 1), product >> 31)
+        c = (c & ~0x7FFFFF) | (0x7FFFFF - rng.randrange(1 << 20))
+    elif kind == 1:
+        c = nudge(product ^ SIGN, rng.randint(-3, 3))
+    else:
+        c = normal(rng, exponent_of(product) + rng.randint(-30, 30))
+    return b, c
+
+
+def fma_unit_cases(rng, ray_count, per_ray):
+    # Sheared x of vertex C and sheared y of vertex B are fma(-Sx, Cz, Cx) and
+    # fma(-Sy, Bz, By) on unit B, whose three operands the ray and the
+    # triangle set freely. In a second kind of triangle, Bx cancels the
+    # rounded product -Sx * Bz on unit A, and C at (0, 1, 0) makes U equal to
+    # minus that residue, which shows the low bits of the product.
+    cases = []
+    for _ in range(ray_count):
+        first = any_normal(rng, -20, 20)
+        second = any_normal(rng, -20, 20)
+        ray = Ray((0, 0, 0), (first ^ SIGN, second ^ SIGN, ONE), 0, (0, 1, 2))
+        triangles = []
+        for _ in range(per_ray):
+            b, c = fma_unit_triple(rng, first)
+            z, y = fma_unit_triple(rng, second)
+            vertices = [ONE, ONE, ONE, 0, y, z, c, 0, b]
+            triangles.append(vertices + vertices)
+        for _ in range(per_ray):
+            z = any_normal(rng, -20, 20)
+            vertices = [ONE, ONE, ONE, fma(first, z, NEG_ZERO) ^ SIGN, ONE, z, 0, ONE, 0]
+            triangles.append(vertices + vertices)
+        cases.append((ray, triangles))
+    return cases
+
+
 def corner_set(seed):
     rng = random.Random(seed)
     triangles = []
@@ -683,6 +769,20 @@ def corner_set(seed):
         ray = rays[ray_slot]
         moved = ray._replace(origin=tuple(scaled(list(ray.origin), power)))
         tests.append((add_triangle(words), add_ray(moved), POS_INF))
+
+    # Edge functions that are zeros of the sign opposite to the others
+    for words in signed_zero_triangles(rays[along_z]):
+        tests.append((add_triangle(words), along_z, POS_INF))
+
+    # Operands placed directly on the units, for the carries and shifts that
+    # realistic geometry seldom reaches
+    unit_rng = random.Random(seed ^ 0x5A5A)
+    for words in dot2_unit_triangles(unit_rng, 32):
+        tests.append((add_triangle(words), along_z, POS_INF))
+    for ray, case_triangles in fma_unit_cases(unit_rng, 6, 3):
+        ray_slot = add_ray(ray)
+        for words in case_triangles:
+            tests.append((add_triangle(words), ray_slot, POS_INF))
 
     # Special words in realistic triangles and rays
     special_rays = []
