@@ -10,6 +10,7 @@ module mti_tb;
   localparam int RAY_SLOTS = 64;
   localparam int MAX_TESTS = 4096;
   localparam int QUEUE_DEPTH = 8;
+  localparam int TILES = 8;
   localparam int LATENCY_LIMIT = 90;
   localparam int NEVER = 32'h3FFF_FFFF;
 
@@ -147,10 +148,12 @@ module mti_tb;
     end
   end
 
-  // Run selection
+  // Run selection. The RTL assertions stay off until the first reset has reached every register, because a
+  // random or all-ones power-up state can break them before then.
   initial begin
     string test_name;
     int seed;
+    $assertoff;
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("seed=%d", seed)) seed = 1;
     random_seed(seed);

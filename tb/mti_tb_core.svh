@@ -130,10 +130,11 @@
     rst_n_change_time = $realtime;
   endtask
 
+  // Test mode bypasses the two synchronizer flops, so the ports open two edges sooner
   task automatic core_reset_release();
     rst_n = 1'b1;
     reset_rise_edge = edge_now + 1;
-    core_up_edge = reset_rise_edge + 3;
+    core_up_edge = reset_rise_edge + (test_mode ? 1 : 3);
     cycle_origin_low = reset_rise_edge - 1;
     cycle_origin_high = reset_rise_edge + 3;
     rst_n_change_time = $realtime;
@@ -312,12 +313,18 @@
     end
   end
 
-  // Result ready and the scan inputs, which mission mode ignores
+  // Result ready, random or high for the first ready_high cycles of every ready_period, and the scan inputs,
+  // which mission mode ignores
+  int ready_period = 0;
+  int ready_high = 0;
+  int ready_origin = 0;
+
   initial begin : ready_driver
     forever begin
       @(posedge clk);
       #(clk_drive);
-      res_ready = random_chance(ready_percent);
+      if (ready_period > 0) res_ready = (edge_now - ready_origin) % ready_period < ready_high;
+      else res_ready = random_chance(ready_percent);
       scan_in = 9'(random_word());
     end
   end

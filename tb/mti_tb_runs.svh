@@ -145,6 +145,7 @@
   // Reset of both domains at the start
   task automatic release_initial_reset();
     clk_cycles(8);
+    $asserton;
     core_reset_release();
     wait_edge(core_up_edge);
     while (!hresetn) clk_cycles(1);
@@ -264,11 +265,29 @@
     progress($sformatf("latency: %s, worst %0d cycles", name, worst));
   endtask
 
+  // Eight requests into the idle macro and a ninth LATE_GAP cycles after the first. The ninth finds every tile
+  // busy and goes to the tile of the first, whose test is then in its last interval, after its last start slot.
+  // The waiting test must start as soon as that test ends, with no new beat to wake the tile.
+  localparam int LATE_GAP = 55;
+
+  task automatic late_request(input index_list_t picked, input int round);
+    int tags [$];
+    int late_tag;
+    for (int member = 0; member < TILES; member++) tags.push_back(queue_test(LABEL_RANDOM, picked[(round + member) % picked.size()]));
+    while (!accept_edge_log.exists(tags[0])) clk_cycles(1);
+    late_tag = queue_test(LABEL_RANDOM, picked[(round + TILES) % picked.size()], 0, accept_edge_log[tags[0]] + LATE_GAP);
+    wait_result(late_tag, 300);
+    if (accept_edge_log.exists(late_tag) && accept_edge_log[late_tag] != accept_edge_log[tags[0]] + LATE_GAP)
+      fail($sformatf("late request accepted %0d cycles after the first, not %0d", accept_edge_log[late_tag] - accept_edge_log[tags[0]], LATE_GAP));
+    if (result_latency.exists(late_tag)) progress($sformatf("latency: request %0d cycles behind a burst took %0d cycles", LATE_GAP, result_latency[late_tag]));
+    wait_quiet(300);
+  endtask
+
   task automatic run_latency();
     index_list_t picked = select_tests(LABEL_RANDOM, 0, 16);
     int worst = 0;
     int tag;
-    watchdog_limit = 5000;
+    watchdog_limit = 7000;
     load_for_tests(LABEL_RANDOM, picked);
 
     // Isolated requests, the last after a long idle
@@ -293,34 +312,90 @@
     clk_cycles(300);
     check_group(LABEL_RANDOM, picked, 8, 8, 0, worst + 2, 4, "eight requests after 300 idle cycles");
 
+    // A test that reaches a tile in the last cycles of its only test, once on every tile
+    for (int round = 0; round < TILES; round++) begin
+      clk_cycles(100);
+      late_request(picked, round);
+    end
+
     $display("FIGURE latency_cycles %0d", worst);
     if (worst > LATENCY_LIMIT) fail($sformatf("isolated request latency %0d exceeds %0d cycles", worst, LATENCY_LIMIT));
   endtask
 
-  // Every test of the corner set, in four passes that each start a quarter further into the set, so that a
-  // test meets other tiles from pass to pass
-  localparam int CORNER_PASSES = 4;
-
+  // Every test of the corner set once in traffic with res_ready at 70%, then once on every tile. A burst of
+  // eight requests into an idle macro lands on eight different tiles, because the dispatcher takes a tile with
+  // nothing in flight first, so eight copies of a test in one burst reach every tile.
   task automatic run_corner();
     index_list_t all = select_tests(LABEL_CORNER, -1, 128);
-    watchdog_limit = 4000 + 4 * CORNER_PASSES * all.size();
+    watchdog_limit = 4000 + 4 * all.size() + 120 * all.size();
     load_for_tests(LABEL_CORNER, all);
-    for (int pass = 0; pass < CORNER_PASSES; pass++) begin
-      ready_percent = (pass % 2 == 0) ? 100 : 70;
-      for (int index = 0; index < all.size(); index++) void'(queue_test(LABEL_CORNER, all[(index + pass * 101) % all.size()]));
-      wait_requests_sent(4 * all.size() + 500);
-      progress($sformatf("corner: pass %0d issued", pass));
+
+    // Traffic with back-pressure
+    ready_percent = 70;
+    foreach (all[index]) void'(queue_test(LABEL_CORNER, all[index]));
+    wait_quiet(4 * all.size() + 1000);
+    progress($sformatf("corner: %0d tests in traffic", all.size()));
+
+    // Bursts of eight copies into the idle macro
+    ready_percent = 100;
+    foreach (all[index]) begin
+      for (int copy = 0; copy < TILES; copy++) void'(queue_test(LABEL_CORNER, all[index]));
+      wait_quiet(300);
+      if (index % 100 == 99 || index == all.size() - 1) progress($sformatf("corner: %0d tests on every tile", index + 1));
     end
-    wait_quiet(1000);
-    progress($sformatf("corner: %0d tests checked %0d times", all.size(), CORNER_PASSES));
+  endtask
+
+  // A macro full behind held results holds the eight queued requests, four tests for each tile, and one each
+  // in the output register and its skid register
+  localparam int HELD_TESTS = 42;
+
+  // Restart the core domain, so that the dispatcher's round-robin pointer is at tile 0
+  task automatic restart_core();
+    core_reset_assert();
+    request_abort = 1'b1;
+    clk_cycles(8);
+    core_reset_release();
+    wait_edge(core_up_edge);
+  endtask
+
+  // Requests back to back and res_ready high for the first high of every period cycles, counted from phase,
+  // then held low. Each pattern leaves the last free result entry a different distance past the round-robin
+  // pointer, from one to six tiles, where the dispatcher must still find it. They were found by a search over
+  // such patterns on this RTL, and each starts from a core reset, which puts the pointer at tile 0.
+  localparam int PATTERNS = 6;
+  localparam int PATTERN_PERIOD [PATTERNS] = '{7, 11, 7, 10, 5, 7};
+  localparam int PATTERN_HIGH [PATTERNS] = '{1, 3, 2, 3, 1, 1};
+  localparam int PATTERN_PHASE [PATTERNS] = '{0, 9, 6, 0, 1, 1};
+  localparam int PATTERN_LENGTH [PATTERNS] = '{400, 600, 400, 550, 300, 400};
+
+  task automatic fill_after_pattern(input index_list_t picked, input int pattern);
+    int length = PATTERN_LENGTH[pattern];
+    int origin;
+    restart_core();
+    origin = edge_now;
+    ready_origin = origin - PATTERN_PHASE[pattern];
+    ready_period = PATTERN_PERIOD[pattern];
+    ready_high = PATTERN_HIGH[pattern];
+    for (int member = 0; member < length + 2 * HELD_TESTS; member++) void'(queue_test(LABEL_RANDOM, picked[member % picked.size()]));
+    wait_edge(origin + length);
+    ready_period = 0;
+    ready_percent = 0;
+    clk_cycles(400);
+    progress($sformatf("backpressure: %0d tests held after pattern %0d", outstanding, pattern));
+    if (outstanding != HELD_TESTS) fail($sformatf("%0d tests held behind res_ready low after pattern %0d, expected %0d", outstanding, pattern, HELD_TESTS));
   endtask
 
   // Back-pressure on the result port
   task automatic run_backpressure();
     index_list_t picked = select_tests(LABEL_RANDOM, 0, 40);
     int accepted_before;
-    watchdog_limit = 6000;
+    watchdog_limit = 11000;
     load_for_tests(LABEL_RANDOM, picked);
+
+    // Full macros after patterns of back-pressure
+    for (int pattern = 0; pattern < PATTERNS; pattern++) fill_after_pattern(picked, pattern);
+    restart_core();
+    ready_percent = 100;
 
     // A new chance of res_ready every 64 cycles
     progress("backpressure: res_ready random in every cycle");
@@ -523,6 +598,22 @@
     clk_cycles(9);
     core_reset_release();
     wait_edge(core_up_edge);
+    feed_start(LABEL_RANDOM, lower, 100000, 20);
+    clk_cycles(250);
+
+    // A reset in test mode, where rst_n bypasses the synchronizers and must still stop every tile
+    progress("core_reset: rst_n pulse in test mode with tests in flight");
+    ready_percent = 100;
+    test_mode = 1'b1;
+    clk_cycles(40);
+    core_reset_assert();
+    clk_cycles(3);
+    feed_stop();
+    request_abort = 1'b1;
+    clk_cycles(9);
+    core_reset_release();
+    wait_edge(core_up_edge);
+    test_mode = 1'b0;
     feed_start(LABEL_RANDOM, lower, 100000, 20);
     clk_cycles(250);
   endtask
