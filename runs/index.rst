@@ -1,0 +1,72 @@
+Runs
+====
+
+Each row is one flow or sign-off run that decided something. Slack is at the
+slow corner (SS, 0.63 V, 100 C) with scan flip-flops, clock gates, 5% OCV and
+the setup uncertainty in, as the flow's own report gives it at the stage
+reached. The records beside this file give the tool's lines, the cause and
+the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 12 9 10 8 9 8 22
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area
+   * - ``tile-1``
+     - 1114d2d
+     - detailed placement
+     - -4.4
+     - -16.1
+     - met
+     - not run
+     - not run
+     - 34,383 cells synthesized, 4,322 flip-flops, 4,807 um2 with scan
+   * - ``tile-1``
+     - 1114d2d
+     - routed, GDS
+     - -52.7
+     - -56.5
+     - -0.001
+     - 0
+     - 0
+     - 40,912 cells, 5,276 um2, 63.5% of 91.584 x 95.040 um
+   * - ``top-1``
+     - 4555047
+     - detailed placement
+     - -128.5
+     - -1,103.9
+     - not judged
+     - not run
+     - not run
+     - 280 x 420 um, spine logic 13% of the free core
+   * - ``top-2``
+     - 2f76567
+     - detailed placement
+     - -62.5
+     - -669.3
+     - not judged
+     - not run
+     - not run
+     - 280 x 420 um
+   * - ``bench-1``
+     - ca51fae
+     - sign-off ``lock,design,bench`` of ``mti``
+     - 
+     -
+     -
+     -
+     -
+     - 333.3 tests per 1,000 cycles, latency 70 cycles
+
+``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
+database (``4_cts.odb`` with placement parasitics) because the routed tile
+was not finished when the top started. The routed views of ``tile-1`` replace
+them in the next top run.

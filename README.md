@@ -1,15 +1,59 @@
 # Fredericia-MTI
 
 Fredericia-MTI is the motion-blur triangle intersector of the ray-tracing
-cores, hardened as an ASAP7 hard macro for 1.125 GHz at the slow corner. Eight
-hardened tiles do the floating-point work, and a spine between them holds the
-ten SRAMs, the dispatcher, the result collector and the AHB-Lite slave.
+cores, hardened as an arrayable ASAP7 hard macro for 1.125 GHz at the slow
+corner (SS, 0.63 V, 100 C). Each test interpolates a triangle's two keyframes
+at the ray's time, shears it into the ray's frame and evaluates the
+watertight edge test, bit-exact with the reference model in `model/`. Eight
+hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
+spine between them holds the nine vertex SRAMs, the ray SRAM, the
+dispatcher, the result collector and the AHB-Lite slave.
+
+<img src="doc/images/mti_place.png" width="200" alt="mti after detailed placement (run top-2)">
+
+The design is **not signed off**. RTL is not frozen. The first pass has the
+full-size design through placement at both levels and the tile through
+routing. The figures below come from the runs named in the table, at the
+commits given in `runs/index.rst`.
+
+| Target | Specification | Measured | Run |
+|---|---|---|---|
+| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-1` (ca51fae) |
+| Latency, no contention | 90 cycles or less | 70 | `bench-1` (ca51fae) |
+| Tile cells | about 28,000 | 34,383 synthesized | `tile-1` (1114d2d) |
+| Tile setup at SS, placed | -45 ps or better in this phase | -4.4 ps | `tile-1` (1114d2d) |
+| Tile setup at SS, routed | 0 ps or better | -52.7 ps (flow estimate) | `tile-1` (1114d2d) |
+| Top setup at SS, placed | -45 ps or better in this phase | -62.5 ps | `top-2` (2f76567) |
+| Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-2` (2f76567) |
+| Tile utilization | 58% | 59% at placement, 63.5% routed | `tile-1` (1114d2d) |
+| `clk` skew | 100 ps | 157 ps inside the tile (flow estimate) | `tile-1` (1114d2d) |
+| SLVT share | 28% or less | 0.4% in the tile | `tile-1` (1114d2d) |
+| Insertion delay, IR drop, Liberty views | see the plan | not measured yet | |
+
+## What is closed and what is open
+
+Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
+reference model and its vectors, the full RTL at the specification's size,
+the self-checking testbench and the stack simulation, the constraints of
+every level and mode, the tile flow to GDS and the top through placement.
+The sign-off command's `lock`, `design` and `bench` checks pass at both
+levels, and its mutant check passes at both levels.
+
+Open, each with its figure above or in `signoff/pending`: setup at the top
+(-62.5 ps placed) and in the routed tile (-52.7 ps), the tile's clock skew,
+the top's clock tree, routing and GDS, the pair of abutted instances, the
+Liberty views against the macro's own timing, power and IR drop, and a whole
+sign-off run at every level. The project's own scripts for flat timing, scan
+shift, insertion delay and the remaining targets are not written yet.
 
 ## Building and testing
 
-You need the installed EDA tools (Yosys, OpenROAD and OpenROAD-flow-scripts in
-`/opt/orfs/flow`, Verilator, Icarus Verilog, KLayout) and the `signoff`
-command. Every build goes under `build/`.
+You need the installed EDA tools (Yosys, OpenROAD and OpenROAD-flow-scripts
+in `/opt/orfs/flow`, Verilator, Icarus Verilog, KLayout) and the `signoff`
+command, which is the project's sign-off: only its SIGNOFF PASS counts.
+Every build goes under `build/`.
+
+The test command, which CI runs, is `make test`.
 
 | Command | Result |
 |---|---|
@@ -21,10 +65,16 @@ command. Every build goes under `build/`.
 | `make bench`, `make stack` | The macro testbench, and the fill bus through a stack |
 | `make fp-test`, `make tile-test` | The floating-point unit tests, and the tile tests |
 | `make model`, `make vectors` | The reference model's checks, and its test vectors |
+| `scripts/xcheck` | The four-state reset check in Icarus |
 
 A stage runs again only when the content of its inputs changes, so a build
 folder kept from an earlier checkout is reused.
 
-## Status
+## Documents
 
-The design is not signed off. Open items stand in `signoff/pending`.
+- `doc/plan.rst`: the specification's plan, with numerics, sizing, floorplan,
+  clocking and budgets
+- `doc/interface.rst`: ports, fields, registers and ordering rules
+- `doc/integration.rst`: stacking and port timing for chip integration
+- `doc/design_review.rst`: the review findings and the tests that cover them
+- `runs/index.rst`: the table of runs and their records
