@@ -14,9 +14,9 @@ phase allows.
 .. figure:: ../doc/images/mti_place.png
    :width: 240px
 
-   ``top-2`` after detailed placement: tiles at the sides, SRAM columns in
-   the spine, the keep-out (red square) and the soft blockages over the tile
-   channels.
+   ``top-2`` after detailed placement, drawn by ``scripts/layout_picture.py``
+   from the placed DEF: tiles at the sides, SRAM columns in the spine, the
+   keep-out (red square) and the soft blockages over the tile channels.
 
 The spine's logic sits mostly in the west strip, next to the west-edge
 pins, while links to the east tiles cross the SRAM columns. Timing of the
