@@ -17,11 +17,20 @@ export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_slow.lib $(SRAM_LIBS)
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_fast.lib $(SRAM_LIBS)
 
-# Synthesis at the slow corner with Yosys's own adders. The tiles are black
-# boxes from their Liberty view, so the tile's own RTL stays out.
+# Synthesis at the slow corner with Yosys's own adders
 export CORNER             = WC
 export SYNTH_HDL_FRONTEND = slang
-export VERILOG_FILES      = $(filter-out %/mti_tile.sv,$(sort $(wildcard $(MTI_ROOT)/rtl/*.sv)))
+
+# The tiles are black boxes. Their Liberty view has none of the tile's
+# parameters, so the tile's own RTL stays out when the view is read. A
+# synthesis without the views (SYNTH_BLACKBOXES = mti_tile) takes the ports
+# from that RTL instead.
+RTL_FILES = $(sort $(wildcard $(MTI_ROOT)/rtl/*.sv))
+ifneq ($(filter mti_tile,$(SYNTH_BLACKBOXES)),)
+export VERILOG_FILES = $(RTL_FILES)
+else
+export VERILOG_FILES = $(filter-out %/mti_tile.sv,$(RTL_FILES))
+endif
 export SDC_FILE           = $(MTI_ROOT)/constraints/mti.sdc
 export ADDER_MAP_FILE    :=
 export SYNTH_ARGS         = -noabc
