@@ -66,7 +66,7 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 
 # Placement
-# The spine's logic fills about a sixth of its free area, so the placer's
+# The spine's logic fills about 15% of its free area, so the placer's
 # routability mode, which took three quarters of the placement time, is off.
 export PRE_GLOBAL_PLACE_TCL   = $(MTI_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MTI_FLOW_DIR)/post_global_place.tcl

@@ -17,8 +17,8 @@ add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offse
 add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
 add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0 -extend_to_boundary
 
-# Connect the layers.
-# V6 and V8 arrays get a wider cut pitch than pdngen's default, which breaks via spacing on ASAP7.
+# Connect the layers, with a wider cut pitch on V6 and V8, where pdngen's
+# default arrays break the via spacing rules of ASAP7
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 add_pdn_connect -grid top -layers {M5 M6}
