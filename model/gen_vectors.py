@@ -622,16 +622,28 @@ def signed_zero_triangles(ray):
     return [found[key] for key in sorted(found)]
 
 
+# Deep cancellations from the DOT2 operation vectors whose first product
+# needs a carry from bits 8 to 11 that bits 12 and 13 do not propagate
+CARRY_QUADS = [
+    (0x3DD602F8, 0x4E36C1D5, 0x4E36C1D4, 0x3DD602F9),
+    (0x4AE5D20F, 0x3D1B924F, 0x4AE5D213, 0x3D1B9252),
+    (0xCC756DA3, 0x3D4B643B, 0xCC756DA2, 0x3D4B643B),
+    (0x366CAC88, 0xCAD2BEBD, 0xCAD2BEB9, 0x366CAC8A),
+]
+
+
 def dot2_unit_triangles(rng, count):
     # With a ray along z from the origin at time 0, the sheared x and y of a
     # static triangle are its own coordinates, so U = dot2(Cx, By, Cy, Bx)
     # takes the operands of a DOT2 vector unchanged. Vertex A at (Cx, Cy')
     # with Cy' a few ulps from Cy makes V and W cancel deeply as well.
+    quads = list(CARRY_QUADS)
+    while len(quads) < count:
+        quad = dot2_random(rng)
+        if all((word >> 23) & 0xFF not in (0, 0xFF) for word in quad):
+            quads.append(quad)
     triangles = []
-    while len(triangles) < count:
-        a, b, c, d = dot2_random(rng)
-        if any((word >> 23) & 0xFF in (0, 0xFF) for word in (a, b, c, d)):
-            continue
+    for a, b, c, d in quads:
         near = nudge(c, rng.randint(-3, 3))
         words = [a, near, ONE, d, b, ONE, a, c, ONE]
         triangles.append(words + words)
