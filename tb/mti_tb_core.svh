@@ -518,12 +518,6 @@
     while (!rays_sent()) clk_cycles(1);
   endtask
 
-  task automatic wait_requests_sent(input int limit);
-    int start = edge_now;
-    while (!requests_sent() && edge_now - start < limit) clk_cycles(1);
-    if (!requests_sent()) fail($sformatf("requests still waiting to be accepted after %0d cycles", limit));
-  endtask
-
   task automatic wait_quiet(input int limit);
     int start = edge_now;
     while (!(requests_sent() && rays_sent() && fill_queue.size() == 0 && outstanding == 0) && edge_now - start < limit) clk_cycles(1);
