@@ -153,6 +153,25 @@ proc ::scan::bands {insts count} {
     return $result
 }
 
+# Drive an output port through a new buffer beside its pin. A port that was
+# tied low when buffer_ports ran got no buffer of its own.
+proc ::scan::buffer_port {port net} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $::env(MTI_PORT_BUFFER)]
+    if {$master eq "NULL"} { error "scan: no cell $::env(MTI_PORT_BUFFER)" }
+    set name [string map {[ _ ] {}} [$port getName]]
+    set buffer [odb::dbInst_create $block $master "${name}_buffer"]
+    set port_net [odb::dbNet_create $block "${name}_buffered"]
+    scan::reconnect $port $port_net
+    foreach pin [$buffer getITerms] {
+        if {[$pin isOutputSignal]} { $pin connect $port_net }
+        if {[$pin isInputSignal]} { $pin connect $net }
+    }
+    set pin [$port getBBox]
+    $buffer setLocation [expr {min([$pin xMin], [[$block getCoreArea] xMax] - [[$buffer getMaster] getWidth])}] [$pin yMin]
+    $buffer setPlacementStatus PLACED
+}
+
 # Chain flops from a head net to a tail pin; every SI takes the QN of the flop before it
 proc ::scan::stitch {head_net insts tail} {
     set previous $head_net
@@ -164,7 +183,11 @@ proc ::scan::stitch {head_net insts tail} {
             [$inst findITerm QN] connect $previous
         }
     }
-    scan::reconnect $tail $previous
+    if {[string match *dbBTerm* $tail]} {
+        scan::buffer_port $tail $previous
+    } else {
+        scan::reconnect $tail $previous
+    }
 }
 
 # Write one line per chain with its length and clock, for the floorplan check
