@@ -39,7 +39,7 @@ TILE_INPUTS_cts = $(TILE_COMMON) flow/mti_tile/cts.mk $(TILE_SDC) flow/mti_tile/
 TILE_INPUTS_route = $(TILE_COMMON) flow/mti_tile/cts.mk
 TILE_INPUTS_final = $(TILE_COMMON) flow/mti_tile/views.tcl constraints/mti_tile_views.sdc
 
-.PHONY: all test signoff model vectors bench stack fp-test tile-test
+.PHONY: all test signoff model vectors bench stack fp-test tile-test xcheck
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile tile-views top-place top top-synth-ci FORCE
 FORCE:
 
@@ -177,3 +177,6 @@ fp-test:
 
 tile-test:
 	tests/tile/run
+
+xcheck:
+	scripts/xcheck

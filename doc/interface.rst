@@ -287,7 +287,9 @@ Resets
 
 ``rst_n`` resets the core domain. It is asynchronous at the pin and reaches
 the logic through a two-flip-flop synchronizer. In ``test_mode`` the
-synchronizer is bypassed. ``hresetn`` resets the AHB-Lite slave and its
+synchronizer is bypassed. Hold ``rst_n`` low for at least three ``clk``
+cycles, because at power-up the outputs are undefined until the
+synchronized reset has reached the logic. ``hresetn`` resets the AHB-Lite slave and its
 control register. Neither reset affects the other domain's state.
 
 .. list-table::

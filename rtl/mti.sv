@@ -75,6 +75,8 @@ module mti
   logic [BEAT_BITS-1:0]   op_data;
   logic [TILES-1:0]       op_credit;
   logic [TILES-1:0]       result_valid;
+  logic [TILES-1:0]       tile_credit;
+  logic [TILES-1:0]       tile_result;
   logic [RESULT_BITS-1:0] result_data [TILES];
   logic [TILES-1:0]       result_release;
 
@@ -112,6 +114,12 @@ module mti
   end
 
   assign core_active = core_run_q && core_rst_n;
+
+  // Ignore the tiles in the first cycle after reset, because their reset
+  // passes a pin register and ends one cycle after the spine's. A one-cycle
+  // rst_n pulse would otherwise count their outputs from before the reset.
+  assign tile_credit = core_active ? op_credit : '0;
+  assign tile_result = core_active ? result_valid : '0;
 
   // Synchronize dispatch_enable from CTRL
   mti_sync dispatch_enable_sync (
@@ -184,8 +192,8 @@ module mti
     .op_valid           (op_valid),
     .op_beat            (op_beat),
     .op_data            (op_data),
-    .op_credit          (op_credit),
-    .result_valid       (result_valid),
+    .op_credit          (tile_credit),
+    .result_valid       (tile_result),
     .result_release     (result_release),
     .reserve_valid      (reserve_valid),
     .reserve_tile       (reserve_tile),
@@ -229,7 +237,7 @@ module mti
     .reserve_valid  (reserve_valid),
     .reserve_tile   (reserve_tile),
     .reserve_meta   (reserve_meta),
-    .result_valid   (result_valid),
+    .result_valid   (tile_result),
     .result_data    (result_data),
     .result_release (result_release),
     .res_valid      (res_valid),

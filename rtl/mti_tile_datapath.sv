@@ -109,7 +109,11 @@ module mti_tile_datapath
     logic [31:0]  d;
 
     assign operand = operands[issue_buffer[index]];
-    assign rf = view[issue_buffer[index]];
+    always_comb begin
+      for (int entry = 0; entry < NUM_REGS; entry++) begin
+        rf[entry] = view[issue_buffer[index]][entry];
+      end
+    end
 
     always_comb begin
       d = NEG_ONE;
