@@ -44,7 +44,26 @@ Open, each with its figure above or in `signoff/pending`: setup at the top
 the top's clock tree, routing and GDS, the pair of abutted instances, the
 Liberty views against the macro's own timing, power and IR drop, and a whole
 sign-off run at every level. The project's own scripts for flat timing, scan
-shift, insertion delay and the remaining targets are not written yet.
+shift, insertion delay and the remaining targets are not written yet, except
+the four-state reset check (`scripts/xcheck`, 11 passed).
+
+Known weaknesses:
+
+- Throughput sits exactly at the floor (333.3 against 333), so one missed
+  start slot in the measured window fails the workload.
+- The tile's latency has one cycle to spare (63 of 64 cycles from beat 0 to
+  the result).
+- Gate-level simulation has not been run by the sign-off command yet. A
+  trial of the tile's synthesized netlist with zero-delay cell models showed
+  a race between the free-running pin registers and the gated datapath
+  clock, which disappears with a 20 ps flip-flop delay.
+- Four mutants of the last draws survive: `rtl/mti_dispatcher.sv:168`
+  (`chosen_found` inverted, which acts only when the sole eligible tile is
+  the one just served), `rtl/mti_counters.sv:74` (`armed_q`, which the
+  settle counter hides at the specified clocks), and with `--seed 3`
+  `rtl/mti_ray_buffer.sv:35` (extra SRAM writes only) and
+  `rtl/mti_dispatcher.sv:184` (which busy tile is chosen). A fifth,
+  `rtl/mti_fp_normalize.sv:32`, reads a sum bit that is never set.
 
 ## Building and testing
 
