@@ -56,6 +56,15 @@ the fix.
      - not run
      - not run
      - 280 x 420 um
+   * - ``top-3``
+     - 23d94d3
+     - detailed placement
+     - -78.5
+     - -334.4
+     - not judged
+     - 0 (trial route)
+     - not run
+     - 280 x 420 um, 21,720 movable cells, 4,177 um2
    * - ``bench-1``
      - ca51fae
      - sign-off ``lock,design,bench`` of ``mti``
@@ -68,5 +77,5 @@ the fix.
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
-was not finished when the top started. The routed views of ``tile-1`` replace
-them in the next top run.
+was not finished when the top started. ``top-3`` reads the routed views of
+``tile-1``.

@@ -9,7 +9,7 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_place.png" width="200" alt="mti after detailed placement (run top-2)">
+<img src="doc/images/mti_place.png" width="200" alt="mti after detailed placement (run top-3)">
 
 The design is **not signed off**. RTL is not frozen. The first pass has the
 full-size design through placement at both levels and the tile through
@@ -23,8 +23,8 @@ commits given in `runs/index.rst`.
 | Tile cells | about 28,000 | 34,383 synthesized | `tile-1` (1114d2d) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -4.4 ps | `tile-1` (1114d2d) |
 | Tile setup at SS, routed | 0 ps or better | -52.7 ps (flow estimate) | `tile-1` (1114d2d) |
-| Top setup at SS, placed | -45 ps or better in this phase | -62.5 ps | `top-2` (2f76567) |
-| Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-2` (2f76567) |
+| Top setup at SS, placed | -45 ps or better in this phase | -78.5 ps with the routed tile's views (-62.5 ps with its clock-tree views) | `top-3` (23d94d3), `top-2` (2f76567) |
+| Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` (23d94d3) |
 | Tile utilization | 58% | 59% at placement, 63.5% routed | `tile-1` (1114d2d) |
 | `clk` skew | 100 ps | 157 ps inside the tile (flow estimate) | `tile-1` (1114d2d) |
 | SLVT share | 28% or less | 0.4% in the tile | `tile-1` (1114d2d) |
@@ -40,7 +40,8 @@ The sign-off command's `lock`, `design` and `bench` checks pass at both
 levels, and its mutant check passes at both levels.
 
 Open, each with its figure above or in `signoff/pending`: setup at the top
-(-62.5 ps placed) and in the routed tile (-52.7 ps), the tile's clock skew,
+(-78.5 ps placed, on `res_valid`, which the reset synchronizer gates across
+the spine) and in the routed tile (-52.7 ps), the tile's clock skew,
 the top's clock tree, routing and GDS, the pair of abutted instances, the
 Liberty views against the macro's own timing, power and IR drop, and a whole
 sign-off run at every level. The project's own scripts for flat timing, scan
