@@ -74,6 +74,16 @@ the fix.
      -
      -
      - 333.3 tests per 1,000 cycles, latency 70 cycles
+   * - ``ci-1``
+     - 758f113
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,548 s; bench 333.3 tests per 1,000 cycles,
+       latency 70 cycles; mutants pass at both levels
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

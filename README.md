@@ -18,8 +18,8 @@ commits given in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-1` (ca51fae) |
-| Latency, no contention | 90 cycles or less | 70 | `bench-1` (ca51fae) |
+| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `ci-1` (758f113) |
+| Latency, no contention | 90 cycles or less | 70 | `ci-1` (758f113) |
 | Tile cells | about 28,000 | 34,383 synthesized | `tile-1` (1114d2d) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -4.4 ps | `tile-1` (1114d2d) |
 | Tile setup at SS, routed | 0 ps or better | -52.7 ps (flow estimate) | `tile-1` (1114d2d) |
