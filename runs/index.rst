@@ -38,6 +38,15 @@ the fix.
      - 0
      - 0
      - 40,912 cells, 5,276 um2, 63.5% of 91.584 x 95.040 um
+   * - ``tile-signoff-1``
+     - 98755ed
+     - whole ``signoff run`` of the routed ``tile-1``
+     - +23.0
+     - 0
+     - +6.2
+     - 0
+     - 0
+     - 26 checks pass; electrical and record fail; 16.96 mW
    * - ``top-1``
      - 4555047
      - detailed placement

@@ -47,6 +47,29 @@ The clock tree cost about 50 ps, and the final report gives a skew of
 157 ps for hold and 241 ps for setup inside the tile, against the macro's
 100 ps. The tree balances the gated datapath branch and the free-running pin
 registers coarsely. Detailed routing ended with no violation after four
-iterations, and hold is met within 0.002 ps. The skew, the last 53 ps of
-setup and the views' accuracy are open for the next pass. Sign-off of the
-tile has not been run on this layout.
+iterations, and hold is met within 0.002 ps. 
+The sign-off command then ran whole on this layout (``tile-signoff-1``,
+RTL as of commit 98755ed, finished before the register-file read was
+rewritten as a loop in a188d4e, which changes no logic). With its own
+extraction, setup and hold are met at every corner and mode, where the
+flow's estimate had read -52.7 ps.
+
+::
+
+   PASS  slack        45 of 45 items passed
+   PASS  gatesim      20 of 20 items passed
+   PASS  equiv        5 of 5 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  ir           2 of 2 items passed
+   FAIL  electrical   18 of 19 items passed
+   figures: power_mw=16.958 setup_slack_ns=0.023039 hold_slack_ns=0.006176
+   SIGNOFF FAIL mti_tile (not signed off): 26 passed; failed: electrical, record
+
+``electrical`` failed because ``scan_out[0]`` to ``[3]`` had no port buffer:
+they were tied low when the flow buffered the ports, and the scan stitch
+connected them afterwards. The stitch now buffers them (commit 5681a76),
+but the routed tile has not been rebuilt. ``record`` failed because
+``runs/signoff.csv`` has no row for the tile yet. Both stand in
+``signoff/pending``. The clock reaches the tile's registers about 290 ps
+after its pin, above the plan's 250 ps share.

@@ -13,7 +13,9 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 The design is **not signed off**. RTL is not frozen. The first pass has the
 full-size design through placement at both levels and the tile through
-routing. The figures below come from the runs named in the table, at the
+routing. The tile's first whole sign-off run passed 26 checks, among them
+slack, gate-level simulation, equivalence, DRC, LVS and IR drop, and failed
+two (a missing port buffer on `scan_out`, and no recorded figures yet). The figures below come from the runs named in the table, at the
 commits given in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
@@ -22,11 +24,12 @@ commits given in `runs/index.rst`.
 | Latency, no contention | 90 cycles or less | 70 | `ci-1` (758f113) |
 | Tile cells | about 28,000 | 34,383 synthesized | `tile-1` (1114d2d) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -4.4 ps | `tile-1` (1114d2d) |
-| Tile setup at SS, routed | 0 ps or better | -52.7 ps (flow estimate) | `tile-1` (1114d2d) |
+| Tile setup and hold, routed, every corner | 0 ps or better | +23.0 ps setup, +6.2 ps hold | `tile-signoff-1` (98755ed) |
+| Tile power, workload | | 16.96 mW, IR drop within 1% | `tile-signoff-1` (98755ed) |
 | Top setup at SS, placed | -45 ps or better in this phase | -78.5 ps with the routed tile's views (-62.5 ps with its clock-tree views) | `top-3` (23d94d3), `top-2` (2f76567) |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` (23d94d3) |
 | Tile utilization | 58% | 59% at placement, 63.5% routed | `tile-1` (1114d2d) |
-| `clk` skew | 100 ps | 157 ps inside the tile (flow estimate) | `tile-1` (1114d2d) |
+| `clk` skew | 100 ps | 157 ps inside the tile (flow estimate); the tile's sign-off clock check passes | `tile-1`, `tile-signoff-1` |
 | SLVT share | 28% or less | 0.4% in the tile | `tile-1` (1114d2d) |
 | Insertion delay, IR drop, Liberty views | see the plan | not measured yet | |
 
@@ -41,7 +44,8 @@ levels, and its mutant check passes at both levels.
 
 Open, each with its figure above or in `signoff/pending`: setup at the top
 (-78.5 ps placed, on `res_valid`, which the reset synchronizer gates across
-the spine) and in the routed tile (-52.7 ps), the tile's clock skew,
+the spine), the tile's rebuild with its `scan_out` buffers, the tile's clock
+latency (about 290 ps against its 250 ps share),
 the top's clock tree, routing and GDS, the pair of abutted instances, the
 Liberty views against the macro's own timing, power and IR drop, and a whole
 sign-off run at every level. The project's own scripts for flat timing, scan
@@ -54,10 +58,11 @@ Known weaknesses:
   start slot in the measured window fails the workload.
 - The tile's latency has one cycle to spare (63 of 64 cycles from beat 0 to
   the result).
-- Gate-level simulation has not been run by the sign-off command yet. A
-  trial of the tile's synthesized netlist with zero-delay cell models showed
-  a race between the free-running pin registers and the gated datapath
-  clock, which disappears with a 20 ps flip-flop delay.
+- Gate-level simulation of the top has not been run. The sign-off command's
+  gate-level runs of the tile pass, but a trial of the tile's netlist with
+  the platform's zero-delay cell models showed a race between the
+  free-running pin registers and the gated datapath clock, which
+  disappears with a 20 ps flip-flop delay.
 - Four mutants of the last draws survive: `rtl/mti_dispatcher.sv:168`
   (`chosen_found` inverted, which acts only when the sole eligible tile is
   the one just served), `rtl/mti_counters.sv:74` (`armed_q`, which the
