@@ -40,6 +40,8 @@ module mti_result_collector
   logic [ORDER_BITS-1:0] order_read_pointer_q;
   logic [ORDER_BITS:0]   order_count_q;
   logic [TILES-1:0]      order_taken_q;
+  logic [TILES-1:0]      head_mask_q;
+  logic [ORDER_BITS-1:0] order_next_read;
   logic [TILES-1:0]      order_head;
   logic                  order_push;
   logic                  order_pop;
@@ -148,8 +150,27 @@ module mti_result_collector
     assign order_mask[slot] = mask_q;
   end
 
+  // Keep the oldest mask in a register, so that the selection starts from
+  // flops rather than from the 32-slot read mux. A mask written in this cycle
+  // to the slot that becomes the head is taken from result_valid directly.
+  assign order_next_read = next_order(order_read_pointer_q);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      head_mask_q <= '0;
+    end else if (order_pop && order_head_done) begin
+      if (order_push && (order_write_pointer_q == order_next_read)) begin
+        head_mask_q <= result_valid;
+      end else begin
+        head_mask_q <= order_mask[order_next_read];
+      end
+    end else if (order_push && (order_write_pointer_q == order_read_pointer_q)) begin
+      head_mask_q <= result_valid;
+    end
+  end
+
   // Take the lowest tile of the oldest mask
-  assign order_head = order_mask[order_read_pointer_q] & ~order_taken_q;
+  assign order_head = head_mask_q & ~order_taken_q;
 
   always_comb begin
     selected_tile = '0;
@@ -176,7 +197,7 @@ module mti_result_collector
         order_write_pointer_q <= next_order(order_write_pointer_q);
       end
       if (order_pop && order_head_done) begin
-        order_read_pointer_q <= next_order(order_read_pointer_q);
+        order_read_pointer_q <= order_next_read;
         order_taken_q <= '0;
       end else if (order_pop) begin
         order_taken_q <= order_taken_q | selected_mask;
