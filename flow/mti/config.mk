@@ -6,6 +6,7 @@ export PLATFORM        = asap7
 
 MTI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export MTI_FLOW_DIR := $(MTI_ROOT)/flow/mti
+export MTI_FLOW_COMMON := $(MTI_ROOT)/flow/common
 TILE_VIEWS = $(MTI_ROOT)/build/mti_tile/views
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
@@ -56,7 +57,7 @@ export CORE_AREA = 0.54 1.08 279.46 418.92
 
 # Floorplan
 export FOOTPRINT_TCL       = $(MTI_FLOW_DIR)/floorplan.tcl
-export POST_FLOORPLAN_TCL  = $(MTI_FLOW_DIR)/keepout.tcl
+export POST_FLOORPLAN_TCL  = $(MTI_FLOW_DIR)/post_floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(MTI_FLOW_DIR)/macro_place.tcl
 export PDN_TCL             = $(MTI_FLOW_DIR)/pdn.tcl
 export POST_PDN_TCL        = $(MTI_FLOW_DIR)/post_pdn.tcl
@@ -72,3 +73,7 @@ export PRE_GLOBAL_PLACE_TCL   = $(MTI_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MTI_FLOW_DIR)/post_global_place.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
+
+# Stitch scan after global placement, buffering scan_out[8], which is tied
+# low until then, as buffer_ports does the other ports
+export MTI_PORT_BUFFER = BUFx2_ASAP7_75t_L

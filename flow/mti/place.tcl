@@ -43,70 +43,97 @@ set strip_low [expr {[lindex [dict get $columns R0] 0 2] + $clearance}]
 set strip_high [expr {$sram_low - $clearance}]
 set middle [expr {([$die yMin] + [$die yMax]) / 2}]
 
-# Collect the rows from the middle outward, with the taps already in them
-set rows {}
-foreach row [$block getRows] {
-  set bbox [$row getBBox]
-  if {[$bbox xMin] < $strip_high && [$bbox xMax] > $strip_low} {
-    lappend rows [list [expr {abs([$bbox yMin] - $middle)}] $row]
+# Fill the rows nearest a given height site by site from the strip's west
+# end, and hold the cells FIRM through global placement. Rows already holding
+# fixed cells, taps and earlier groups among them, are skipped where taken.
+proc hold_in_strip {insts strip_low strip_high target_y label} {
+  global taken
+  set block [ord::get_db_block]
+  set rows {}
+  foreach row [$block getRows] {
+    set bbox [$row getBBox]
+    if {[$bbox xMin] < $strip_high && [$bbox xMax] > $strip_low} {
+      lappend rows [list [expr {abs([$bbox yMin] - $target_y)}] $row]
+    }
   }
+  set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
+  set row_index 0
+  set x ""
+  foreach inst $insts {
+    set width [[$inst getMaster] getWidth]
+    while {1} {
+      if {$row_index >= [llength $rows]} {
+        error "place: no room for the $label in the west strip"
+      }
+      set row [lindex $rows $row_index]
+      set site [[$row getSite] getWidth]
+      lassign [$row getOrigin] origin_x origin_y
+      if {$x eq ""} {
+        set x [expr {$origin_x + (($strip_low - $origin_x + $site - 1) / $site) * $site}]
+      }
+      set row_end [expr {min($strip_high, [[$row getBBox] xMax])}]
+      set clear [expr {$x + $width <= $row_end}]
+      if {[dict exists $taken $origin_y]} {
+        foreach span [dict get $taken $origin_y] {
+          if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
+            set clear 0
+          }
+        }
+      }
+      if {$clear} {
+        break
+      }
+      incr x $site
+      if {$x + $width > $row_end} {
+        incr row_index
+        set x ""
+      }
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $origin_y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $origin_y [list $x [expr {$x + $width}]]
+    incr x $width
+  }
+  puts "place: [llength $insts] $label cells fixed in [expr {$row_index + 1}] rows"
 }
-set rows [lmap entry [lsort -integer -index 0 $rows] {lindex $entry 1}]
-set taken [dict create]
+
+proc insts_matching {pattern} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match $pattern [$inst getName]]} {
+      lappend found $inst
+    }
+  }
+  return [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $found]
+}
+
+set ::taken [dict create]
 foreach inst [$block getInsts] {
   if {[$inst isFixed] && ![[$inst getMaster] isBlock]} {
     set bbox [$inst getBBox]
-    dict lappend taken [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
+    dict lappend ::taken [$bbox yMin] [list [$bbox xMin] [$bbox xMax]]
   }
 }
 
-# Fill the rows site by site
-set fill_register {}
-foreach inst [$block getInsts] {
-  if {[string match fill_path.fill_out_* [$inst getName]]} {
-    lappend fill_register $inst
-  }
-}
-set fill_register [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $fill_register]
+set fill_register [insts_matching fill_path.fill_out_*]
 if {[llength $fill_register] == 0} {
   error "place: no fill register found"
 }
-set row_index 0
-set x ""
-foreach inst $fill_register {
-  set width [[$inst getMaster] getWidth]
-  while {1} {
-    if {$row_index >= [llength $rows]} {
-      error "place: no room for the fill register in the west strip"
-    }
-    set row [lindex $rows $row_index]
-    set site [[$row getSite] getWidth]
-    lassign [$row getOrigin] origin_x origin_y
-    if {$x eq ""} {
-      set x [expr {$origin_x + (($strip_low - $origin_x + $site - 1) / $site) * $site}]
-    }
-    set row_end [expr {min($strip_high, [[$row getBBox] xMax])}]
-    set clear [expr {$x + $width <= $row_end}]
-    if {[dict exists $taken $origin_y]} {
-      foreach span [dict get $taken $origin_y] {
-        if {$x < [lindex $span 1] && $x + $width > [lindex $span 0]} {
-          set clear 0
-        }
-      }
-    }
-    if {$clear} {
-      break
-    }
-    incr x $site
-    if {$x + $width > $row_end} {
-      incr row_index
-      set x ""
-    }
-  }
-  $inst setOrient [$row getOrient]
-  $inst setLocation $x $origin_y
-  $inst setPlacementStatus FIRM
-  dict lappend taken $origin_y [list $x [expr {$x + $width}]]
-  incr x $width
+hold_in_strip $fill_register $strip_low $strip_high $middle "fill register"
+
+# Pre-place the core reset synchronizer at the west end of the strip beside
+# the rst_n pin's channel. Its output gates req_ready, ray_ready and
+# res_valid, whose pins are in the channels above and below, and left to
+# itself the placer puts it among the tiles' reset pins in the east strip,
+# 400 um from those ports (top-3: res_valid at -78.5 ps).
+set reset_sync [insts_matching reset_sync.*]
+if {[llength $reset_sync] == 0} {
+  error "place: no reset synchronizer found"
 }
-puts "place: [llength $fill_register] fill register bits fixed in [expr {$row_index + 1}] rows at the middle"
+set rst_pin [$block findBTerm rst_n]
+if {$rst_pin eq "NULL"} {
+  error "place: no rst_n pin"
+}
+set rst_box [$rst_pin getBBox]
+hold_in_strip $reset_sync $strip_low $strip_high [expr {([$rst_box yMin] + [$rst_box yMax]) / 2}] "reset synchronizer"

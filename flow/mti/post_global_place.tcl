@@ -2,15 +2,29 @@
 
 set block [ord::get_db_block]
 
-# Release the fill register, which place.tcl held at the middle, for repair and legalization
+# Release the fill register and the reset synchronizer, which place.tcl held
+# in the west strip, for repair and legalization
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match fill_path.fill_out_* [$inst getName]]} {
+  if {[string match fill_path.fill_out_* [$inst getName]] || [string match reset_sync.* [$inst getName]]} {
     $inst setPlacementStatus PLACED
     incr count
   }
 }
-puts "post_global_place: $count fill register bits released"
+puts "post_global_place: $count held cells released"
+
+# Buffer test_mode at its pin. Its case analysis makes buffer_ports skip it,
+# and repair_design then leaves the port's net across the tiles unbuffered
+# (top-3: 1.76 ns slew). repair_design buffers the net behind this buffer.
+set test_pin [$block findBTerm test_mode]
+if {$test_pin eq "NULL"} {
+  error "post_global_place: no test_mode pin"
+}
+set test_box [$test_pin getBBox]
+set test_x [ord::dbu_to_microns [expr {[$test_box xMax] + [ord::microns_to_dbu 1.0]}]]
+set test_y [ord::dbu_to_microns [expr {([$test_box yMin] + [$test_box yMax]) / 2}]]
+insert_buffer -net test_mode -buffer_cell BUFx4_ASAP7_75t_R -location [list $test_x $test_y] -buffer_name test_mode_input_buffer
+puts "post_global_place: test_mode buffered at ($test_x, $test_y)"
 
 # Push the cells that the global placer let spill into the keep-out across its
 # nearest edge. The placer only weighs a blockage by density, and detailed
@@ -41,3 +55,13 @@ foreach blockage [$block getBlockages] {
   }
 }
 puts "post_global_place: $moved cells moved out of the keep-out"
+
+# Stitch the chains by location: chain k behind tile k's four chains through
+# the spine's clk flops on that tile's side, and chain 8 through the hclk flops
+source $::env(MTI_FLOW_COMMON)/scan.tcl
+set chains [scan::stitch_top {*stage1_q*}]
+scan::report $::env(REPORTS_DIR)/scan_chains.tsv $chains
+foreach chain $chains {
+  lassign $chain index clock insts
+  puts "scan: chain $index on $clock through [llength $insts] spine flops"
+}
