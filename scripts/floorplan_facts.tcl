@@ -19,9 +19,11 @@ foreach name {M4 M6} {
     puts "tracks $name [um [lindex $ys 0]] [um [expr {[lindex $ys 1] - [lindex $ys 0]}]]"
 }
 
-# Cells: area by kind, flops without a scan twin, and macros
+# Cells: area and count by kind, flops without a scan twin, and macros
 set cell_area 0.0
 set logic_area 0.0
+set logic_cells 0
+set slvt_cells 0
 set scan_flops 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -30,8 +32,14 @@ foreach inst [$block getInsts] {
         puts "macro [$inst getName] [$master getName] [$inst getOrient] [box [$inst getBBox]] [$inst getPlacementStatus]"
         continue
     }
-    set cell_area [expr {$cell_area + $area}]
-    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} { set logic_area [expr {$logic_area + $area}] }
+
+    # Count taps into the placed area, as at placement, and leave fill and decap out
+    if {![regexp {^(FILLER|DECAP)} [$master getName]]} { set cell_area [expr {$cell_area + $area}] }
+    if {![regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
+        set logic_area [expr {$logic_area + $area}]
+        incr logic_cells
+        if {[string match *_SL [$master getName]]} { incr slvt_cells }
+    }
     if {[string match SDFH* [$master getName]]} { incr scan_flops }
     if {[$master isSequential] && ![regexp {^(SDFH|ICG)} [$master getName]]} {
         puts "plain_flop [$inst getName] [$master getName]"
@@ -43,6 +51,8 @@ foreach inst [$block getInsts] {
 puts "cell_area [format %.2f $cell_area]"
 puts "logic_area [format %.2f $logic_area]"
 puts "scan_flops $scan_flops"
+puts "logic_cells $logic_cells"
+puts "slvt_cells $slvt_cells"
 
 # Ports: layer and shape of each pin
 foreach port [$block getBTerms] {

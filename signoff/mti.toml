@@ -118,3 +118,11 @@ reason = "the slave supports single transfers and ignores the burst and protecti
 
 [power]
 workload = "test=workload"
+
+# The floorplan check must reject a cell in the keep-out of the routed top
+[[fault]]
+name = "top_keepout_cell"
+build = "FAULT_DB=build/mti/results/asap7/mti/base/6_final.odb openroad -no_init -no_splash -exit tests/cases/keepout_fault.tcl"
+command = "scripts/check_floorplan top build/mti/results/asap7/mti/base/6_final.odb"
+says = "FAIL top keep-out empty"
+needs = ["build/mti/results/asap7/mti/base/6_final.odb"]

@@ -54,3 +54,11 @@ build = "cp tests/cases/floorplan_fault.mk flow/mti_tile/floorplan.mk"
 command = "scripts/check_floorplan tile build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"
 says = "FAIL tile outline grid"
 needs = ["build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"]
+
+# The floorplan check must reject a tile over the SLVT share
+[[fault]]
+name = "tile_slvt_over"
+build = "FAULT_DB=build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb openroad -no_init -no_splash -exit tests/cases/slvt_fault.tcl"
+command = "scripts/check_floorplan tile build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"
+says = "FAIL tile SLVT share"
+needs = ["build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"]
