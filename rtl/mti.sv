@@ -118,8 +118,11 @@ module mti
   // Ignore the tiles in the first cycle after reset, because their reset
   // passes a pin register and ends one cycle after the spine's. A one-cycle
   // rst_n pulse would otherwise count their outputs from before the reset.
-  assign tile_credit = core_active ? op_credit : '0;
-  assign tile_result = core_active ? result_valid : '0;
+  // Gate with the register alone, which keeps the synchronizer off the
+  // collector's long paths. In the cycle in which it lags the falling reset,
+  // every pointer and credit that reads the tile outputs is being reset.
+  assign tile_credit = core_run_q ? op_credit : '0;
+  assign tile_result = core_run_q ? result_valid : '0;
 
   // Synchronize dispatch_enable from CTRL
   mti_sync dispatch_enable_sync (
