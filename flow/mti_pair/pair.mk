@@ -10,7 +10,7 @@ PAIR_INPUTS = flow/mti_pair/pair.mk flow/mti_pair/design.json flow/common/design
 	flow/mti_pair/netlist.tcl flow/mti_pair/pair.tcl flow/mti_pair/stream.py \
 	$(PAIR_RTL) $(MTI_PAIR_LEF) $(MTI_PAIR_GDS)
 
-.PHONY: pair
+.PHONY: pair pair-seam
 
 $(PAIR_WORK)/stamps/pair.stamp: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(PAIR_INPUTS) -- "FLOW_HOME=$(FLOW_HOME)"
@@ -29,3 +29,12 @@ $(PAIR_WORK)/stamps/pair.done: $(PAIR_WORK)/stamps/pair.stamp
 	touch $@
 
 pair: $(PAIR_WORK)/stamps/pair.done
+
+# The flow's deck over the whole seam, which sign-off samples, against the
+# same band with the macros pulled apart
+$(PAIR_WORK)/stamps/seam.done: $(PAIR_WORK)/stamps/pair.done flow/mti_pair/seam_drc.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/mti_pair/seam_drc.py --gds $(PAIR_WORK)/mti_pair.gds \
+	  --out $(PAIR_WORK)/seam --threads $(NUM_CORES) | tee $(PAIR_WORK)/logs/seam.log
+	touch $@
+
+pair-seam: $(PAIR_WORK)/stamps/seam.done
