@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 """Liberty view with a deliberate test bug: the first setup arc is 20 ps late"""
+import os
 import re
 import sys
 
@@ -13,6 +14,7 @@ arc = re.search(r"timing_type : setup_rising;\s*rise_constraint\([^)]*\) \{[^}]*
 if not arc:
     sys.exit(f"{source} has no setup arc")
 shifted = ",".join(f"{float(value) + SHIFT_PS:.5f}" for value in arc.group(1).split(","))
+os.makedirs(os.path.dirname(os.path.abspath(target)), exist_ok=True)
 with open(target, "w") as handle:
     handle.write(text[:arc.start(1)] + shifted + text[arc.end(1):])
 print(f"shifted a setup arc of {source} by {SHIFT_PS:g} ps into {target}")
