@@ -15,6 +15,9 @@ report_parasitic_annotation
 foreach {name period} $::env(VIEWS_CLOCKS) { create_clock -name $name -period $period [get_ports $name] }
 set_propagated_clock [all_clocks]
 
+# Hold the mode ports that the level's views assume
+foreach {port value} $::env(VIEWS_CASE) { set_case_analysis $value [get_ports $port] }
+
 # Derate for on-chip variation, and the SRAMs by 10% because their Liberty is typical only
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
