@@ -77,3 +77,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # Stitch scan after global placement, buffering scan_out[8], which is tied
 # low until then, as buffer_ports does the other ports
 export MTI_PORT_BUFFER = BUFx2_ASAP7_75t_L
+
+# Clock tree, routing and final stages
+include $(MTI_FLOW_DIR)/backend.mk

@@ -1,0 +1,32 @@
+# Clock tree, routing and final settings of mti
+
+export MTI_ROOT
+export MTI_FLOW_SDC = $(MTI_ROOT)/constraints/mti.sdc
+
+# Typical libraries, read only by the views step
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_typical.lib $(SRAM_LIBS)
+
+# Margins of the repairs after the tree and at global route. The flow's
+# floorplan stage reads SETUP_SLACK_MARGIN too, so the hooks set it.
+export MTI_SETUP_MARGIN = 10
+export MTI_HOLD_MARGIN  = 15
+
+# Clock tree
+export PRE_CTS_TCL            = $(MTI_FLOW_DIR)/pre_cts.tcl
+export POST_CTS_TCL           = $(MTI_FLOW_DIR)/post_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
+
+# Global and detailed route. The platform's technology LEF has no antenna
+# rules, so antenna repair has nothing to do.
+export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+
+# Final report and GDS, merged with the routed tile
+TILE_GDS ?= $(MTI_ROOT)/build/mti_tile/results/asap7/mti_tile/base/6_final.gds
+export ADDITIONAL_GDS        = $(TILE_GDS)
+export PRE_FINAL_REPORT_TCL  = $(MTI_FLOW_DIR)/pre_final_report.tcl
+export POST_FINAL_REPORT_TCL = $(MTI_FLOW_DIR)/post_final_report.tcl

@@ -1,0 +1,152 @@
+# After the clock tree of mti
+
+set block [ord::get_db_block]
+source $::env(MTI_FLOW_DIR)/clock_report.tcl
+
+# Put a clock buffer in front of a clock pin. A macro's buffer goes just
+# outside the edge that holds the pin.
+proc buffer_clock_pin {inst pin_name name} {
+  set pin [$inst findITerm $pin_name]
+  lassign [$pin getAvgXY] found x y
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set offset [ord::microns_to_dbu 2.0]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+      set x [expr {[$box xMin] - $offset}]
+    } else {
+      set x [expr {[$box xMax] + $offset}]
+    }
+  }
+  set location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins [get_pins [$inst getName]/$pin_name] \
+    -location $location -buffer_name $name -net_name ${name}_net
+  [$pin getNet] setSigType CLOCK
+}
+
+# Return the clock gate above a clock net, or an empty string
+proc gate_above {net} {
+  while {1} {
+    set driver ""
+    foreach pin [$net getITerms] {
+      if {[$pin isOutputSignal]} {
+        set driver [$pin getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    if {![regexp {^(BUF|CKINV|INV)} [[$driver getMaster] getName]]} {
+      return ""
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+  }
+}
+
+# Hang each SRAM's clock pin on the root of the register tree through a
+# buffer of its own at the pin. The balancing below then delays it to the
+# registers' arrival. Tapped straight off a leaf, the pin's 25 fF at the end
+# of a long wire came 100 ps after the registers.
+set root [$block findNet clk_regs]
+if {$root eq "NULL"} {
+  error "post_cts: the tree builder made no clk_regs net"
+}
+foreach name $::mti_sram_clocks {
+  [[$block findInst $name] findITerm clk] connect $root
+}
+estimate_parasitics -placement
+foreach name $::mti_sram_clocks {
+  buffer_clock_pin [$block findInst $name] clk sram_clock_buffer
+}
+estimate_parasitics -placement
+puts "post_cts: [llength $::mti_sram_clocks] SRAM clock pins on clk_regs"
+
+# List what can be delayed: each tile with its own latency from its Liberty
+# view, each SRAM, and each clock gate with the registers below it
+set tile_latency [dict get [mti_tile_latency] slow]
+set gated {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  set gate [gate_above $net]
+  if {$gate ne ""} {
+    dict lappend gated [$gate getName] $pin
+  }
+}
+set groups {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {$master eq "mti_tile"} {
+    lappend groups [list $inst clk [list [get_pins [$inst getName]/clk]] $tile_latency]
+  } elseif {[string match fakeram* $master]} {
+    lappend groups [list $inst clk [list [get_pins [$inst getName]/clk]] 0.0]
+  } elseif {[string match ICG* $master]} {
+    lappend groups [list $inst CLK [dict get $gated [$inst getName]] 0.0]
+  }
+}
+
+proc mean_arrival {pins latency} {
+  set sum 0.0
+  foreach pin $pins {
+    set sides [dict get [mti_arrivals $pin clk] slow]
+    set sum [expr {$sum + ([dict get $sides min] + [dict get $sides max]) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins] + $latency}]
+}
+
+# Delay every group that arrives more than half a buffer ahead of the
+# spine's registers at the slow corner. The tree builder balanced the tiles
+# and the clock gates against each other by estimate, which left the tiles
+# about 50 ps early and the gated registers 80 ps apart.
+set spine {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend spine $pin
+  }
+}
+set target [mean_arrival $spine 0.0]
+set step 25.0
+for {set round 1} {$round <= 6} {incr round} {
+  set delayed 0
+  foreach group $groups {
+    lassign $group inst pin_name sinks latency
+    if {$target - [mean_arrival $sinks $latency] > $step / 2} {
+      buffer_clock_pin $inst $pin_name clock_delay
+      incr delayed
+    }
+  }
+  puts [format "post_cts: round %d, %d clock pins delayed toward %.1f ps" $round $delayed $target]
+  if {!$delayed} {
+    break
+  }
+  estimate_parasitics -placement
+}
+mti_clock_report tree
+
+# Read the constraints again now that the tree is built, so that the port
+# delays count from the mean arrival of clk, then repair and legalize. The
+# flow has unset SDC_FILE by this stage, and the constraints find their
+# shared part beside it.
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
+read_sdc $::env(MTI_FLOW_SDC)
+estimate_parasitics -placement
+
+# Repair with the margins of the back end
+set ::env(SETUP_SLACK_MARGIN) $::env(MTI_SETUP_MARGIN)
+set ::env(HOLD_SLACK_MARGIN) $::env(MTI_HOLD_MARGIN)
+repair_timing_helper
+detailed_placement
+estimate_parasitics -placement
+
+# Keep SLVT within its share after repair
+source $::env(MTI_FLOW_COMMON)/vt_plan.tcl
+if {[vt::limit 27.0 30.0]} {
+  detailed_placement
+  estimate_parasitics -placement
+}
+puts [vt::report cts]
+mti_clock_report cts
