@@ -87,23 +87,34 @@ tile-cts: $(TILE_STAMPS)/cts.done
 tile-route: $(TILE_STAMPS)/route.done
 tile tile-views: $(TILE_STAMPS)/final.done
 
-# Top level, whose flow reads the tile's views from $(TILE_VIEWS)
+# Top level, whose flow reads the tile's views from $(TILE_VIEWS) and merges
+# the tile's GDS
 TOP_WORK := build/mti
 TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_VIEWS := $(TOP_WORK)/views
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/mti/config.mk \
 	WORK_HOME=$(ROOT)/$(TOP_WORK) \
 	NUM_CORES=$(NUM_CORES) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
 TOP_SETTINGS := $(TILE_SETTINGS)
-TOP_COMMON = flow/mti/config.mk $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) \
-	constraints/mti.sdc constraints/mti_common.sdc
-TOP_INPUTS_synth = $(TOP_COMMON) $(TILE_VIEWS)/mti_tile.lef $(TILE_VIEWS)/mti_tile.lib
-TOP_INPUTS_floorplan = $(TOP_COMMON)
-TOP_INPUTS_place = $(TOP_COMMON)
-TOP_INPUTS_cts = $(TOP_COMMON)
-TOP_INPUTS_route = $(TOP_COMMON)
-TOP_INPUTS_final = $(TOP_COMMON)
+
+# Inputs of each top stage group. config.mk includes backend.mk, which only
+# the stages from the clock tree on read. CI's synthesis below takes
+# TOP_COMMON as a whole.
+TOP_CONFIG = flow/mti/config.mk
+TOP_COMMON = $(TOP_CONFIG) $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) constraints/mti.sdc constraints/mti_common.sdc
+TOP_SDC = constraints/mti.sdc constraints/mti_common.sdc
+TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl
+TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(TILE_VIEWS)/mti_tile.lef $(TILE_VIEWS)/mti_tile.lib
+TOP_INPUTS_floorplan = $(TOP_CONFIG) flow/mti/floorplan.tcl flow/mti/post_floorplan.tcl flow/mti/keepout.tcl \
+	flow/mti/macro_place.tcl flow/mti/pdn.tcl flow/mti/post_pdn.tcl flow/mti/pins.tcl flow/common/scan.tcl
+TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/common/scan.tcl
+TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
+TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
+TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
+	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS)/mti_tile_typical.lib \
+	$(TILE_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/%.stamp: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(TOP_INPUTS_$*) -- "$(TOP_SETTINGS)"
@@ -128,12 +139,19 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
 	$(TOP_ORFS) do-route
 	touch $@
 
+# Write the views one corner to a session, as for the tile
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.stamp
 	$(TOP_ORFS) do-finish do-gds
+	for corner in slow typical fast; do \
+	  $(TOP_ORFS) CORNERS=$$corner MTI_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/mti/views.tcl run; \
+	done
 	touch $@
 
+.PHONY: top-cts top-route top-views
 top-place: $(TOP_STAMPS)/place.done
-top: $(TOP_STAMPS)/final.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-route: $(TOP_STAMPS)/route.done
+top top-views: $(TOP_STAMPS)/final.done
 
 # Top synthesis for CI's early sign-off, with the tiles as black boxes so
 # that it needs no tile views
