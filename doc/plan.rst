@@ -414,6 +414,29 @@ registers. Both levels count these budgets from the mean clock arrival at
 their registers, and the insertion-delay split keeps the arrivals of the
 two levels within the 100 ps skew.
 
+Power grid
+----------
+
+The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
+1.6 um straps on M8 and M9 at a pitch of 21.6 um, and the M9 straps are the
+macro's supply pins. The macro is fed from micro-bumps above M9. Each rail's
+bumps stand 43.2 um apart in both directions, over every second M9 strap of
+that rail, and the VSS array is offset from the VDD array by 24.8 um in x and
+21.6 um in y, so that neighbouring bumps are 33 um apart. With the die 280 um
+wide, that gives seven VDD columns (x = 4.8 um to 264.0 um) of ten bumps and
+six VSS columns (x = 29.6 um to 245.6 um) of nine, centred in the height.
+
+The pitch follows from the static drop. The macro draws about 200 mW at the
+typical corner (eight tiles at 17 mW, 32 mW in the SRAMs and the spine's
+logic and clock), which is 2.4 A/mm2 at 0.7 V. The M8 and M9 straps of one
+rail form a mesh of about 5.4 ohm a square (0.4 ohm a square at 1.6 um in
+every 21.6 um). The drop from a 16 um pad to the middle between bumps is
+about J P^2 R / (2 pi) x (ln(P / 16 um) + 0.6), with J the current density,
+P the pitch and R the mesh's sheet resistance. That is 6 mV (0.9%) at a
+43.2 um pitch and 17 mV (2.5%) at 64.8 um, so the smaller pitch leaves about
+half of the top's 2.0% for the straps and rails below M8. Sign-off feeds each
+bump at three points 6 um apart along the strap under its pad.
+
 Test
 ----
 

@@ -119,6 +119,138 @@ reason = "the slave supports single transfers and ignores the burst and protecti
 [power]
 workload = "test=workload"
 
+# Micro-bumps over the M9 straps, 43.2 um apart for each rail, with the VSS
+# array offset by (24.8, 21.6) um. Each bump feeds its strap at three points
+# under its 16 um pad.
+sources.VDD = [
+  ["M9", 4.8, 9.6], ["M9", 4.8, 15.6], ["M9", 4.8, 21.6],
+  ["M9", 48.0, 9.6], ["M9", 48.0, 15.6], ["M9", 48.0, 21.6],
+  ["M9", 91.2, 9.6], ["M9", 91.2, 15.6], ["M9", 91.2, 21.6],
+  ["M9", 134.4, 9.6], ["M9", 134.4, 15.6], ["M9", 134.4, 21.6],
+  ["M9", 177.6, 9.6], ["M9", 177.6, 15.6], ["M9", 177.6, 21.6],
+  ["M9", 220.8, 9.6], ["M9", 220.8, 15.6], ["M9", 220.8, 21.6],
+  ["M9", 264.0, 9.6], ["M9", 264.0, 15.6], ["M9", 264.0, 21.6],
+  ["M9", 4.8, 52.8], ["M9", 4.8, 58.8], ["M9", 4.8, 64.8],
+  ["M9", 48.0, 52.8], ["M9", 48.0, 58.8], ["M9", 48.0, 64.8],
+  ["M9", 91.2, 52.8], ["M9", 91.2, 58.8], ["M9", 91.2, 64.8],
+  ["M9", 134.4, 52.8], ["M9", 134.4, 58.8], ["M9", 134.4, 64.8],
+  ["M9", 177.6, 52.8], ["M9", 177.6, 58.8], ["M9", 177.6, 64.8],
+  ["M9", 220.8, 52.8], ["M9", 220.8, 58.8], ["M9", 220.8, 64.8],
+  ["M9", 264.0, 52.8], ["M9", 264.0, 58.8], ["M9", 264.0, 64.8],
+  ["M9", 4.8, 96.0], ["M9", 4.8, 102.0], ["M9", 4.8, 108.0],
+  ["M9", 48.0, 96.0], ["M9", 48.0, 102.0], ["M9", 48.0, 108.0],
+  ["M9", 91.2, 96.0], ["M9", 91.2, 102.0], ["M9", 91.2, 108.0],
+  ["M9", 134.4, 96.0], ["M9", 134.4, 102.0], ["M9", 134.4, 108.0],
+  ["M9", 177.6, 96.0], ["M9", 177.6, 102.0], ["M9", 177.6, 108.0],
+  ["M9", 220.8, 96.0], ["M9", 220.8, 102.0], ["M9", 220.8, 108.0],
+  ["M9", 264.0, 96.0], ["M9", 264.0, 102.0], ["M9", 264.0, 108.0],
+  ["M9", 4.8, 139.2], ["M9", 4.8, 145.2], ["M9", 4.8, 151.2],
+  ["M9", 48.0, 139.2], ["M9", 48.0, 145.2], ["M9", 48.0, 151.2],
+  ["M9", 91.2, 139.2], ["M9", 91.2, 145.2], ["M9", 91.2, 151.2],
+  ["M9", 134.4, 139.2], ["M9", 134.4, 145.2], ["M9", 134.4, 151.2],
+  ["M9", 177.6, 139.2], ["M9", 177.6, 145.2], ["M9", 177.6, 151.2],
+  ["M9", 220.8, 139.2], ["M9", 220.8, 145.2], ["M9", 220.8, 151.2],
+  ["M9", 264.0, 139.2], ["M9", 264.0, 145.2], ["M9", 264.0, 151.2],
+  ["M9", 4.8, 182.4], ["M9", 4.8, 188.4], ["M9", 4.8, 194.4],
+  ["M9", 48.0, 182.4], ["M9", 48.0, 188.4], ["M9", 48.0, 194.4],
+  ["M9", 91.2, 182.4], ["M9", 91.2, 188.4], ["M9", 91.2, 194.4],
+  ["M9", 134.4, 182.4], ["M9", 134.4, 188.4], ["M9", 134.4, 194.4],
+  ["M9", 177.6, 182.4], ["M9", 177.6, 188.4], ["M9", 177.6, 194.4],
+  ["M9", 220.8, 182.4], ["M9", 220.8, 188.4], ["M9", 220.8, 194.4],
+  ["M9", 264.0, 182.4], ["M9", 264.0, 188.4], ["M9", 264.0, 194.4],
+  ["M9", 4.8, 225.6], ["M9", 4.8, 231.6], ["M9", 4.8, 237.6],
+  ["M9", 48.0, 225.6], ["M9", 48.0, 231.6], ["M9", 48.0, 237.6],
+  ["M9", 91.2, 225.6], ["M9", 91.2, 231.6], ["M9", 91.2, 237.6],
+  ["M9", 134.4, 225.6], ["M9", 134.4, 231.6], ["M9", 134.4, 237.6],
+  ["M9", 177.6, 225.6], ["M9", 177.6, 231.6], ["M9", 177.6, 237.6],
+  ["M9", 220.8, 225.6], ["M9", 220.8, 231.6], ["M9", 220.8, 237.6],
+  ["M9", 264.0, 225.6], ["M9", 264.0, 231.6], ["M9", 264.0, 237.6],
+  ["M9", 4.8, 268.8], ["M9", 4.8, 274.8], ["M9", 4.8, 280.8],
+  ["M9", 48.0, 268.8], ["M9", 48.0, 274.8], ["M9", 48.0, 280.8],
+  ["M9", 91.2, 268.8], ["M9", 91.2, 274.8], ["M9", 91.2, 280.8],
+  ["M9", 134.4, 268.8], ["M9", 134.4, 274.8], ["M9", 134.4, 280.8],
+  ["M9", 177.6, 268.8], ["M9", 177.6, 274.8], ["M9", 177.6, 280.8],
+  ["M9", 220.8, 268.8], ["M9", 220.8, 274.8], ["M9", 220.8, 280.8],
+  ["M9", 264.0, 268.8], ["M9", 264.0, 274.8], ["M9", 264.0, 280.8],
+  ["M9", 4.8, 312.0], ["M9", 4.8, 318.0], ["M9", 4.8, 324.0],
+  ["M9", 48.0, 312.0], ["M9", 48.0, 318.0], ["M9", 48.0, 324.0],
+  ["M9", 91.2, 312.0], ["M9", 91.2, 318.0], ["M9", 91.2, 324.0],
+  ["M9", 134.4, 312.0], ["M9", 134.4, 318.0], ["M9", 134.4, 324.0],
+  ["M9", 177.6, 312.0], ["M9", 177.6, 318.0], ["M9", 177.6, 324.0],
+  ["M9", 220.8, 312.0], ["M9", 220.8, 318.0], ["M9", 220.8, 324.0],
+  ["M9", 264.0, 312.0], ["M9", 264.0, 318.0], ["M9", 264.0, 324.0],
+  ["M9", 4.8, 355.2], ["M9", 4.8, 361.2], ["M9", 4.8, 367.2],
+  ["M9", 48.0, 355.2], ["M9", 48.0, 361.2], ["M9", 48.0, 367.2],
+  ["M9", 91.2, 355.2], ["M9", 91.2, 361.2], ["M9", 91.2, 367.2],
+  ["M9", 134.4, 355.2], ["M9", 134.4, 361.2], ["M9", 134.4, 367.2],
+  ["M9", 177.6, 355.2], ["M9", 177.6, 361.2], ["M9", 177.6, 367.2],
+  ["M9", 220.8, 355.2], ["M9", 220.8, 361.2], ["M9", 220.8, 367.2],
+  ["M9", 264.0, 355.2], ["M9", 264.0, 361.2], ["M9", 264.0, 367.2],
+  ["M9", 4.8, 398.4], ["M9", 4.8, 404.4], ["M9", 4.8, 410.4],
+  ["M9", 48.0, 398.4], ["M9", 48.0, 404.4], ["M9", 48.0, 410.4],
+  ["M9", 91.2, 398.4], ["M9", 91.2, 404.4], ["M9", 91.2, 410.4],
+  ["M9", 134.4, 398.4], ["M9", 134.4, 404.4], ["M9", 134.4, 410.4],
+  ["M9", 177.6, 398.4], ["M9", 177.6, 404.4], ["M9", 177.6, 410.4],
+  ["M9", 220.8, 398.4], ["M9", 220.8, 404.4], ["M9", 220.8, 410.4],
+  ["M9", 264.0, 398.4], ["M9", 264.0, 404.4], ["M9", 264.0, 410.4],
+]
+sources.VSS = [
+  ["M9", 29.6, 31.2], ["M9", 29.6, 37.2], ["M9", 29.6, 43.2],
+  ["M9", 72.8, 31.2], ["M9", 72.8, 37.2], ["M9", 72.8, 43.2],
+  ["M9", 116.0, 31.2], ["M9", 116.0, 37.2], ["M9", 116.0, 43.2],
+  ["M9", 159.2, 31.2], ["M9", 159.2, 37.2], ["M9", 159.2, 43.2],
+  ["M9", 202.4, 31.2], ["M9", 202.4, 37.2], ["M9", 202.4, 43.2],
+  ["M9", 245.6, 31.2], ["M9", 245.6, 37.2], ["M9", 245.6, 43.2],
+  ["M9", 29.6, 74.4], ["M9", 29.6, 80.4], ["M9", 29.6, 86.4],
+  ["M9", 72.8, 74.4], ["M9", 72.8, 80.4], ["M9", 72.8, 86.4],
+  ["M9", 116.0, 74.4], ["M9", 116.0, 80.4], ["M9", 116.0, 86.4],
+  ["M9", 159.2, 74.4], ["M9", 159.2, 80.4], ["M9", 159.2, 86.4],
+  ["M9", 202.4, 74.4], ["M9", 202.4, 80.4], ["M9", 202.4, 86.4],
+  ["M9", 245.6, 74.4], ["M9", 245.6, 80.4], ["M9", 245.6, 86.4],
+  ["M9", 29.6, 117.6], ["M9", 29.6, 123.6], ["M9", 29.6, 129.6],
+  ["M9", 72.8, 117.6], ["M9", 72.8, 123.6], ["M9", 72.8, 129.6],
+  ["M9", 116.0, 117.6], ["M9", 116.0, 123.6], ["M9", 116.0, 129.6],
+  ["M9", 159.2, 117.6], ["M9", 159.2, 123.6], ["M9", 159.2, 129.6],
+  ["M9", 202.4, 117.6], ["M9", 202.4, 123.6], ["M9", 202.4, 129.6],
+  ["M9", 245.6, 117.6], ["M9", 245.6, 123.6], ["M9", 245.6, 129.6],
+  ["M9", 29.6, 160.8], ["M9", 29.6, 166.8], ["M9", 29.6, 172.8],
+  ["M9", 72.8, 160.8], ["M9", 72.8, 166.8], ["M9", 72.8, 172.8],
+  ["M9", 116.0, 160.8], ["M9", 116.0, 166.8], ["M9", 116.0, 172.8],
+  ["M9", 159.2, 160.8], ["M9", 159.2, 166.8], ["M9", 159.2, 172.8],
+  ["M9", 202.4, 160.8], ["M9", 202.4, 166.8], ["M9", 202.4, 172.8],
+  ["M9", 245.6, 160.8], ["M9", 245.6, 166.8], ["M9", 245.6, 172.8],
+  ["M9", 29.6, 204.0], ["M9", 29.6, 210.0], ["M9", 29.6, 216.0],
+  ["M9", 72.8, 204.0], ["M9", 72.8, 210.0], ["M9", 72.8, 216.0],
+  ["M9", 116.0, 204.0], ["M9", 116.0, 210.0], ["M9", 116.0, 216.0],
+  ["M9", 159.2, 204.0], ["M9", 159.2, 210.0], ["M9", 159.2, 216.0],
+  ["M9", 202.4, 204.0], ["M9", 202.4, 210.0], ["M9", 202.4, 216.0],
+  ["M9", 245.6, 204.0], ["M9", 245.6, 210.0], ["M9", 245.6, 216.0],
+  ["M9", 29.6, 247.2], ["M9", 29.6, 253.2], ["M9", 29.6, 259.2],
+  ["M9", 72.8, 247.2], ["M9", 72.8, 253.2], ["M9", 72.8, 259.2],
+  ["M9", 116.0, 247.2], ["M9", 116.0, 253.2], ["M9", 116.0, 259.2],
+  ["M9", 159.2, 247.2], ["M9", 159.2, 253.2], ["M9", 159.2, 259.2],
+  ["M9", 202.4, 247.2], ["M9", 202.4, 253.2], ["M9", 202.4, 259.2],
+  ["M9", 245.6, 247.2], ["M9", 245.6, 253.2], ["M9", 245.6, 259.2],
+  ["M9", 29.6, 290.4], ["M9", 29.6, 296.4], ["M9", 29.6, 302.4],
+  ["M9", 72.8, 290.4], ["M9", 72.8, 296.4], ["M9", 72.8, 302.4],
+  ["M9", 116.0, 290.4], ["M9", 116.0, 296.4], ["M9", 116.0, 302.4],
+  ["M9", 159.2, 290.4], ["M9", 159.2, 296.4], ["M9", 159.2, 302.4],
+  ["M9", 202.4, 290.4], ["M9", 202.4, 296.4], ["M9", 202.4, 302.4],
+  ["M9", 245.6, 290.4], ["M9", 245.6, 296.4], ["M9", 245.6, 302.4],
+  ["M9", 29.6, 333.6], ["M9", 29.6, 339.6], ["M9", 29.6, 345.6],
+  ["M9", 72.8, 333.6], ["M9", 72.8, 339.6], ["M9", 72.8, 345.6],
+  ["M9", 116.0, 333.6], ["M9", 116.0, 339.6], ["M9", 116.0, 345.6],
+  ["M9", 159.2, 333.6], ["M9", 159.2, 339.6], ["M9", 159.2, 345.6],
+  ["M9", 202.4, 333.6], ["M9", 202.4, 339.6], ["M9", 202.4, 345.6],
+  ["M9", 245.6, 333.6], ["M9", 245.6, 339.6], ["M9", 245.6, 345.6],
+  ["M9", 29.6, 376.8], ["M9", 29.6, 382.8], ["M9", 29.6, 388.8],
+  ["M9", 72.8, 376.8], ["M9", 72.8, 382.8], ["M9", 72.8, 388.8],
+  ["M9", 116.0, 376.8], ["M9", 116.0, 382.8], ["M9", 116.0, 388.8],
+  ["M9", 159.2, 376.8], ["M9", 159.2, 382.8], ["M9", 159.2, 388.8],
+  ["M9", 202.4, 376.8], ["M9", 202.4, 382.8], ["M9", 202.4, 388.8],
+  ["M9", 245.6, 376.8], ["M9", 245.6, 382.8], ["M9", 245.6, 388.8],
+]
+
 # The floorplan check must reject a cell in the keep-out of the routed top
 [[fault]]
 name = "top_keepout_cell"
