@@ -93,6 +93,51 @@ the fix.
      -
      - 10 passed, 0 failed in 1,548 s; bench 333.3 tests per 1,000 cycles,
        latency 70 cycles; mutants pass at both levels
+   * - ``top-4``
+     - c3b658b (RTL of 07ba8c0)
+     - detailed placement
+     - -133.9
+     - -29,650
+     - not run
+     - not run
+     - not run
+     - no scan at the top
+   * - ``top-5``
+     - c3b658b (RTL of 07ba8c0)
+     - detailed placement
+     - -202.4
+     - -50,840
+     - not run
+     - not run
+     - not run
+     - scan stitched, 9 chains
+   * - ``top-6``
+     - 2bc5653
+     - detailed placement
+     - -65.7
+     - -522
+     - not run
+     - not run
+     - not run
+     - 21,885 cells synthesized
+   * - ``top-7``
+     - 1a11a8d
+     - detailed placement
+     - -57.6
+     - -2,832
+     - not run
+     - not run
+     - not run
+     - 21,885 cells synthesized
+   * - ``top-8``
+     - 1f6a450
+     - detailed placement
+     - +0.9
+     - 0
+     - not run
+     - not run
+     - not run
+     - 32,642 instances placed, 4.4% SLVT
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -43,3 +43,101 @@ The spine's logic sits mostly in the west strip, next to the west-edge
 pins, while links to the east tiles cross the SRAM columns. Timing of the
 top is estimated from placement only, and clock tree, routing and sign-off
 of the top have not been run.
+
+top-4 to top-8: reset gating, scan and the collector
+====================================================
+
+These placements ran with the routed tile's views from ``tile-1`` and the
+same floorplan as ``top-3``. ``top-4`` and ``top-5`` ran the flow of
+c3b658b on the RTL of 07ba8c0, and ``top-4`` had no scan flip-flops at the
+top yet. Each one changed the cause that the previous
+one showed, and ``top-8`` is the first within the phase's -45 ps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 40 12 12 14
+
+   * - Run
+     - Commit
+     - Change
+     - Global place (ps)
+     - Placed WNS (ps)
+     - Placed TNS (ps)
+   * - ``top-3``
+     - 23d94d3
+     - (earlier record)
+     - -108.8
+     - -78.5
+     - -334
+   * - ``top-4``
+     - c3b658b (RTL of 07ba8c0)
+     - reset synchronizer held beside the ``rst_n`` channel, ``test_mode``
+       buffered at its pin
+     - -133.1
+     - -133.9
+     - -29,650
+   * - ``top-5``
+     - c3b658b (RTL of 07ba8c0)
+     - scan flip-flops swapped in and stitched into nine chains
+     - -197.3
+     - -202.4
+     - -50,840
+   * - ``top-6``
+     - 2bc5653
+     - the completion queue's oldest mask in a register
+     - -13.2
+     - -65.7
+     - -522
+   * - ``top-7``
+     - 1a11a8d
+     - tile outputs gated by ``core_run_q`` alone
+     - -14.6
+     - -57.6
+     - -2,832
+   * - ``top-8``
+     - 1f6a450
+     - setup repair after ``repair_design``
+     - -14.6
+     - +0.9
+     - 0
+
+With the synchronizer next to the west pins, ``res_valid``, ``req_ready``
+and ``ray_ready`` met their 400 ps output budget in ``top-4``, but the
+placement moved the collector apart and exposed its selection path: the
+read pointer chose one of 32 completion masks, a priority encoder picked
+the tile, and the tile and its release pointer selected one of 32 entries
+of 159 bits for the output and skid registers. Scan flip-flops, which are
+slower and larger, took that path to -202 ps in ``top-5``. Keeping the
+oldest mask in a register (``head_mask_q``, loaded from the next slot, or
+from ``result_valid`` when that slot is written in the same cycle) removed
+the 32-way mux from the path, and ``top-6`` read -65.7 ps.
+
+The worst path of ``top-6`` started at the reset synchronizer, which now
+sits at the west edge: the synchronized reset gated the tiles' credit and
+result outputs, which feed the completion queue. The gate now uses
+``core_run_q`` alone. In the one cycle in which that register lags the
+falling reset, every pointer and credit that reads the tile outputs is being
+reset, so behaviour is unchanged, and the bench and the four-state check
+pass as before.
+
+In ``top-7`` global placement read -14.6 ps, but ``repair_design`` buffered
+the long nets of the spine and left -57.7 ps on the output register's
+selection, a net of about 1,100 loads. The tile's flow repairs setup right
+after ``repair_design``, and the top now does the same. ``top-8`` reads:
+
+::
+
+   resizer report_wns           wns max -57.74
+   repair_timing                Found 144 endpoints with setup violations.
+                                Resized 21 instances: 3 up, 0 up match, 0 down, 18 VT
+   vt: placement LVT 12595 RVT 11453 SLVT 1103, SLVT share 4.4%
+   detailed place report_worst_slack   worst slack max 0.89
+   clk period_min = 888.11 fmax = 1125.99
+
+Synthesis gave 21,885 cells for the top's own logic, 8,054 of them
+flip-flops, and the stitch made eight ``clk`` chains of 1,395 or 1,396 spine
+flip-flops behind tiles 0 to 3 and 605 or 606 behind tiles 4 to 7, because
+most of the spine's logic sits in the west strip, plus one ``hclk`` chain of
+57. These are placement figures with ideal clocks. The one hold miss in the
+report, -10.9 ps at an SRAM data pin at the fast corner, is left to the
+repair after the clock tree.
