@@ -26,7 +26,7 @@ commits given in `runs/index.rst`.
 | Tile setup at SS, placed | -45 ps or better in this phase | -4.4 ps | `tile-1` (1114d2d) |
 | Tile setup and hold, routed, every corner | 0 ps or better | +23.0 ps setup, +6.2 ps hold | `tile-signoff-1` (98755ed) |
 | Tile power, workload | | 16.96 mW, IR drop within 1% | `tile-signoff-1` (98755ed) |
-| Top setup at SS, placed | -45 ps or better in this phase | -78.5 ps with the routed tile's views (-62.5 ps with its clock-tree views) | `top-3` (23d94d3), `top-2` (2f76567) |
+| Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps with scan at the top and the routed tile's views | `top-8` (1f6a450) |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` (23d94d3) |
 | Tile utilization | 58% | 59% at placement, 63.5% routed | `tile-1` (1114d2d) |
 | `clk` skew | 100 ps | 157 ps inside the tile (flow estimate); the tile's sign-off clock check passes | `tile-1`, `tile-signoff-1` |
@@ -42,9 +42,7 @@ every level and mode, the tile flow to GDS and the top through placement.
 The sign-off command's `lock`, `design` and `bench` checks pass at both
 levels, and its mutant check passes at both levels.
 
-Open, each with its figure above or in `signoff/pending`: setup at the top
-(-78.5 ps placed, on `res_valid`, which the reset synchronizer gates across
-the spine), the tile's rebuild with its `scan_out` buffers, the tile's clock
+Open, each with its figure above or in `signoff/pending`: the tile's rebuild with its `scan_out` buffers, the tile's clock
 latency (about 290 ps against its 250 ps share),
 the top's clock tree, routing and GDS, the pair of abutted instances, the
 Liberty views against the macro's own timing, power and IR drop, and a whole
