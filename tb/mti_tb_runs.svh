@@ -722,6 +722,22 @@
     if (ahb_read_data[ids[8]] <= ahb_read_data[ids[7]]) fail("two CNT_CYCLES reads in a row return the same snapshot");
   endtask
 
+  // Cut short with a core reset a counter read that still waits out the settling after hresetn
+  task automatic read_settling_at_core_reset();
+    int id;
+    void'(ahb_push_reset(2));
+    id = ahb_push_read(ADDR_COUNTERS + 12'(4 * CNT_RESULTS));
+    while (ahb_hreadyout) hclk_cycles(1);
+    clk_cycles(1);
+    core_reset_assert();
+    ahb_wait(id);
+    if (ahb_response[id] != AHB_ERROR || ahb_wait_states[id] > 24)
+      fail($sformatf("counter read settling after hresetn when rst_n fell: response %0d after %0d wait states", ahb_response[id], ahb_wait_states[id]));
+    clk_cycles(8);
+    core_reset_release();
+    wait_edge(core_up_edge);
+  endtask
+
   // AHB-Lite registers, counters and protocol
   task automatic run_ahb();
     index_list_t lower = select_tests(LABEL_RANDOM, 0, 32);
@@ -863,6 +879,11 @@
     wait_edge(core_up_edge);
     clk_cycles(60);
     ahb_checked(CHECK_STATUS, ADDR_STATUS);
+    ahb_checked(CHECK_COUNTERS, '0);
+
+    // End a settling counter read with a core reset
+    progress("ahb: counter read settling after hresetn when rst_n falls");
+    read_settling_at_core_reset();
     ahb_checked(CHECK_COUNTERS, '0);
 
     // Traffic after the reset
