@@ -2,10 +2,14 @@
 include = "signoff/mti.limits.toml"
 design = "design.json"
 
+# The top's flow results, which a trial run may take from another work folder
+[vars]
+top = "build/mti/results/asap7/mti/base"
+
 [files]
-synth = "build/mti/results/asap7/mti/base/1_2_yosys.v"
-odb = "build/mti/results/asap7/mti/base/6_final.odb"
-gds = "build/mti/results/asap7/mti/base/6_final.gds"
+synth = "$top/1_2_yosys.v"
+odb = "$top/6_final.odb"
+gds = "$top/6_final.gds"
 
 # Modes
 [[mode]]
