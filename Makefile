@@ -43,7 +43,7 @@ TILE_INPUTS_final = $(TILE_COMMON) flow/mti_tile/views.tcl constraints/mti_tile_
 .PHONY: tile-synth tile-floorplan tile-place tile-cts tile-route tile tile-views top-place top top-synth-ci FORCE
 FORCE:
 
-all: tile top
+all: tile top pair
 
 # Content stamps: each is rewritten only when the hash of its inputs changes
 $(TILE_STAMPS)/%.stamp: FORCE
@@ -109,7 +109,8 @@ TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl
 TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(TILE_VIEWS)/mti_tile.lef $(TILE_VIEWS)/mti_tile.lib
 TOP_INPUTS_floorplan = $(TOP_CONFIG) flow/mti/floorplan.tcl flow/mti/post_floorplan.tcl flow/mti/keepout.tcl \
 	flow/mti/macro_place.tcl flow/mti/pdn.tcl flow/mti/post_pdn.tcl flow/mti/pins.tcl flow/common/scan.tcl
-TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/common/scan.tcl
+TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/mti/post_resize.tcl \
+	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
@@ -169,12 +170,17 @@ $(CI_TOP_WORK)/stamps/synth.done: $(CI_TOP_WORK)/stamps/synth.stamp
 
 top-synth-ci: $(CI_TOP_WORK)/stamps/synth.done
 
+# The pair of abutted macros, for the layout sign-off of the stack
+include flow/mti_pair/pair.mk
+
+$(PAIR_WORK)/stamps/pair.stamp: $(TOP_STAMPS)/final.done
+
 # Checks that CI runs
 test:
 	$(PYTHON) scripts/run_tests ci
 
 # Every level to GDS, then sign-off of each and the project's own scripts
-signoff: tile top
+signoff: tile top pair
 	$(PYTHON) scripts/run_tests signoff
 
 # Model, vectors and testbenches
