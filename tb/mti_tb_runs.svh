@@ -358,15 +358,18 @@
     wait_edge(core_up_edge);
   endtask
 
-  // Requests back to back and res_ready high for the first high of every period cycles, counted from phase,
-  // then held low. Each pattern leaves the last free result entry a different distance past the round-robin
-  // pointer, from one to six tiles, where the dispatcher must still find it. They were found by a search over
-  // such patterns on this RTL, and each starts from a core reset, which puts the pointer at tile 0.
-  localparam int PATTERNS = 6;
-  localparam int PATTERN_PERIOD [PATTERNS] = '{7, 11, 7, 10, 5, 7};
-  localparam int PATTERN_HIGH [PATTERNS] = '{1, 3, 2, 3, 1, 1};
-  localparam int PATTERN_PHASE [PATTERNS] = '{0, 9, 6, 0, 1, 1};
-  localparam int PATTERN_LENGTH [PATTERNS] = '{400, 600, 400, 550, 300, 400};
+  // Requests gap cycles apart and res_ready high for the first high of every period cycles, counted from phase,
+  // then held low. The first six patterns send back to back and leave the last free result entry a different
+  // distance past the round-robin pointer, from one to six tiles, where the dispatcher must still find it. The
+  // seventh spaces the requests four cycles apart, so the tiles fill unevenly, and a dispatcher that returns to
+  // the tile it has just served is left with that tile as the only one with free entries. They were found by a
+  // search over such patterns on this RTL, and each starts from a core reset, which puts the pointer at tile 0.
+  localparam int PATTERNS = 7;
+  localparam int PATTERN_GAP [PATTERNS] = '{0, 0, 0, 0, 0, 0, 3};
+  localparam int PATTERN_PERIOD [PATTERNS] = '{7, 11, 7, 10, 5, 7, 4};
+  localparam int PATTERN_HIGH [PATTERNS] = '{1, 3, 2, 3, 1, 1, 3};
+  localparam int PATTERN_PHASE [PATTERNS] = '{0, 9, 6, 0, 1, 1, 0};
+  localparam int PATTERN_LENGTH [PATTERNS] = '{400, 600, 400, 550, 300, 400, 260};
 
   task automatic fill_after_pattern(input index_list_t picked, input int pattern);
     int length = PATTERN_LENGTH[pattern];
@@ -376,7 +379,8 @@
     ready_origin = origin - PATTERN_PHASE[pattern];
     ready_period = PATTERN_PERIOD[pattern];
     ready_high = PATTERN_HIGH[pattern];
-    for (int member = 0; member < length + 2 * HELD_TESTS; member++) void'(queue_test(LABEL_RANDOM, picked[member % picked.size()]));
+    for (int member = 0; member < length + 2 * HELD_TESTS; member++)
+      void'(queue_test(LABEL_RANDOM, picked[member % picked.size()], PATTERN_GAP[pattern]));
     wait_edge(origin + length);
     ready_period = 0;
     ready_percent = 0;
