@@ -61,13 +61,19 @@ Known weaknesses:
   the platform's zero-delay cell models showed a race between the
   free-running pin registers and the gated datapath clock, which
   disappears with a 20 ps flip-flop delay.
-- Four mutants of the last draws survive: `rtl/mti_dispatcher.sv:168`
-  (`chosen_found` inverted, which acts only when the sole eligible tile is
-  the one just served), `rtl/mti_counters.sv:74` (`armed_q`, which the
-  settle counter hides at the specified clocks), and with `--seed 3`
-  `rtl/mti_ray_buffer.sv:35` (extra SRAM writes only) and
-  `rtl/mti_dispatcher.sv:184` (which busy tile is chosen). A fifth,
+- Three mutants of the last draws survive, and no test at the specified
+  clocks reaches them: `rtl/mti_counters.sv:74` (`armed_q`, because a
+  request that spans a core reset falls before the core's settling ends
+  with `hclk` at 500 MHz and `clk` at 1.125 GHz), and with `--seed 3`
+  `rtl/mti_ray_buffer.sv:35` (extra SRAM writes of the last record to its
+  own slot) and `rtl/mti_dispatcher.sv:184` (which of several eligible
+  tiles is chosen, which the specification leaves open). A fourth,
   `rtl/mti_fp_normalize.sv:32`, reads a sum bit that is never set.
+- With `hclk` below about 300 MHz, a `CNT_CLEAR` that is raised as a short
+  core reset ends is answered by the core after the reset while the bus
+  access ends with ERROR, so the counters clear although the access failed.
+  At the specified 500 MHz the core's settling covers it; a slower fabric
+  clock needs a longer settling count.
 
 ## Building and testing
 
