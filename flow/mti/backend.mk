@@ -7,9 +7,11 @@ export MTI_FLOW_SDC = $(MTI_ROOT)/constraints/mti.sdc
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_typical.lib $(SRAM_LIBS)
 
 # Margins of the repairs after the tree and at global route. The flow's
-# floorplan stage reads SETUP_SLACK_MARGIN too, so the hooks set it.
+# floorplan stage reads SETUP_SLACK_MARGIN too, so the hooks set it. At a
+# hold margin of 15 ps, 6,436 endpoints needed repair after the tree, most of
+# them scan inputs, against 3,952 at 5 ps.
 export MTI_SETUP_MARGIN = 10
-export MTI_HOLD_MARGIN  = 15
+export MTI_HOLD_MARGIN  = 5
 
 # Clock tree
 export PRE_CTS_TCL            = $(MTI_FLOW_DIR)/pre_cts.tcl

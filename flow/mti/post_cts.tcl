@@ -46,23 +46,99 @@ proc gate_above {net} {
   }
 }
 
-# Hang each SRAM's clock pin on the root of the register tree through a
-# buffer of its own at the pin. The balancing below then delays it to the
-# registers' arrival. Tapped straight off a leaf, the pin's 25 fF at the end
-# of a long wire came 100 ps after the registers.
-set root [$block findNet clk_regs]
-if {$root eq "NULL"} {
+proc driver_of {net} {
+  foreach pin [$net getITerms] {
+    if {[$pin isOutputSignal]} {
+      return [$pin getInst]
+    }
+  }
+  return ""
+}
+
+# Return the middle of the slow corner's rising arrival at a net's driver
+proc net_arrival {net} {
+  set driver [driver_of $net]
+  if {$driver eq ""} {
+    return 0.0
+  }
+  foreach pin [$driver getITerms] {
+    if {[$pin isOutputSignal]} {
+      set name [$pin getName]
+    }
+  }
+  set sides [dict get [mti_arrivals [get_pins $name] clk] slow]
+  return [expr {([dict get $sides min] + [dict get $sides max]) / 2.0}]
+}
+
+proc mean_arrival {pins latency} {
+  set sum 0.0
+  foreach pin $pins {
+    set sides [dict get [mti_arrivals $pin clk] slow]
+    set sum [expr {$sum + ([dict get $sides min] + [dict get $sides max]) / 2.0}]
+  }
+  return [expr {$sum / [llength $pins] + $latency}]
+}
+
+# Take the spine's registers' mean arrival at the slow corner as the target
+set spine {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
+    lappend spine $pin
+  }
+}
+set target [mean_arrival $spine 0.0]
+
+# Clock the SRAMs 30 ps ahead of the registers, within the skew budget, to
+# give their inputs' 50 ps of hold some room
+set sram_offset -30.0
+
+# Hang the SRAMs' clock pins on the register tree's delay chain through a
+# trunk buffer amid them and a buffer of each at its pin. The tap is the
+# first net up the chain from clk_regs that leaves 180 ps for those two
+# buffers and their wires (150 ps from clk_regs at the slow corner), and the
+# balancing below adds the rest. Tapped off
+# a leaf, the pin's 25 fF at the end of a long wire came 100 ps after the
+# registers, and ten wires on clk_regs made the free-running registers 40 ps
+# later than the gated ones.
+set tap [$block findNet clk_regs]
+if {$tap eq "NULL"} {
   error "post_cts: the tree builder made no clk_regs net"
 }
-foreach name $::mti_sram_clocks {
-  [[$block findInst $name] findITerm clk] connect $root
+while {[net_arrival $tap] > $target + $sram_offset - 180.0} {
+  set driver [driver_of $tap]
+  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+    break
+  }
+  foreach pin [$driver getITerms] {
+    if {[$pin isInputSignal]} {
+      set tap [$pin getNet]
+    }
+  }
 }
+set sum_x 0
+set sum_y 0
+set sram_pins {}
+foreach name $::mti_sram_clocks {
+  set pin [[$block findInst $name] findITerm clk]
+  $pin connect $tap
+  lassign [$pin getAvgXY] found x y
+  incr sum_x $x
+  incr sum_y $y
+  lappend sram_pins [get_pins $name/clk]
+}
+estimate_parasitics -placement
+set count [llength $::mti_sram_clocks]
+set trunk [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
+insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sram_pins -location $trunk \
+  -buffer_name sram_clock_trunk -net_name sram_clock_trunk_net
+[[[$block findInst [lindex $::mti_sram_clocks 0]] findITerm clk] getNet] setSigType CLOCK
 estimate_parasitics -placement
 foreach name $::mti_sram_clocks {
   buffer_clock_pin [$block findInst $name] clk sram_clock_buffer
 }
 estimate_parasitics -placement
-puts "post_cts: [llength $::mti_sram_clocks] SRAM clock pins on clk_regs"
+puts [format "post_cts: %d SRAM clock pins on %s at %.1f ps" $count [$tap getName] [net_arrival $tap]]
 
 # List what can be delayed: each tile with its own latency from its Liberty
 # view, each SRAM, and each clock gate with the registers below it
@@ -81,44 +157,28 @@ foreach inst [$block getInsts] {
   if {$master eq "mti_tile"} {
     lappend groups [list $inst clk [list [get_pins [$inst getName]/clk]] $tile_latency]
   } elseif {[string match fakeram* $master]} {
-    lappend groups [list $inst clk [list [get_pins [$inst getName]/clk]] 0.0]
+    lappend groups [list $inst clk [list [get_pins [$inst getName]/clk]] [expr {-$sram_offset}]]
   } elseif {[string match ICG* $master]} {
     lappend groups [list $inst CLK [dict get $gated [$inst getName]] 0.0]
   }
 }
 
-proc mean_arrival {pins latency} {
-  set sum 0.0
-  foreach pin $pins {
-    set sides [dict get [mti_arrivals $pin clk] slow]
-    set sum [expr {$sum + ([dict get $sides min] + [dict get $sides max]) / 2.0}]
-  }
-  return [expr {$sum / [llength $pins] + $latency}]
-}
-
-# Delay every group that arrives more than half a buffer ahead of the
-# spine's registers at the slow corner. The tree builder balanced the tiles
-# and the clock gates against each other by estimate, which left the tiles
-# about 50 ps early and the gated registers 80 ps apart.
-set spine {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
-  if {![$master isBlock] && ![string match ICG* [$master getName]]} {
-    lappend spine $pin
-  }
-}
-set target [mean_arrival $spine 0.0]
+# Delay every group that arrives more than half a buffer ahead of its
+# target, by as many buffers as the gap holds. The tree builder balanced the
+# tiles and the clock gates against each other by estimate, which left the
+# tiles about 50 ps early and the gated registers 80 ps apart.
 set step 25.0
 for {set round 1} {$round <= 6} {incr round} {
   set delayed 0
   foreach group $groups {
     lassign $group inst pin_name sinks latency
-    if {$target - [mean_arrival $sinks $latency] > $step / 2} {
+    set buffers [expr {int(($target - [mean_arrival $sinks $latency]) / $step + 0.5)}]
+    for {set index 0} {$index < $buffers} {incr index} {
       buffer_clock_pin $inst $pin_name clock_delay
       incr delayed
     }
   }
-  puts [format "post_cts: round %d, %d clock pins delayed toward %.1f ps" $round $delayed $target]
+  puts [format "post_cts: round %d, %d delay buffers toward %.1f ps" $round $delayed $target]
   if {!$delayed} {
     break
   }
@@ -135,10 +195,15 @@ set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
 read_sdc $::env(MTI_FLOW_SDC)
 estimate_parasitics -placement
 
-# Repair with the margins of the back end
+# Repair with the margins of the back end. Setup repair works on the worst
+# tenth of the failing endpoints, because at 100% it spent 20 minutes on the
+# rest without moving the worst. Hold repair may add buffers up to 40% of the
+# instances, since the SRAMs' 50 ps hold and the scan chains between clock
+# groups took more than the default 20%.
 set ::env(SETUP_SLACK_MARGIN) $::env(MTI_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(MTI_HOLD_MARGIN)
-repair_timing_helper
+set ::env(TNS_END_PERCENT) 10
+repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement
 
