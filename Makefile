@@ -35,7 +35,7 @@ TILE_INPUTS_synth = $(TILE_COMMON) $(TILE_RTL) $(TILE_SDC) flow/common/synth_rep
 TILE_INPUTS_floorplan = $(TILE_COMMON) flow/mti_tile/floorplan.mk flow/mti_tile/pins.tcl flow/mti_tile/pdn.tcl flow/mti_tile/post_floorplan.tcl flow/common/scan.tcl
 TILE_INPUTS_place = $(TILE_COMMON) flow/mti_tile/place.mk flow/mti_tile/post_global_place.tcl flow/mti_tile/post_resize.tcl \
 	flow/mti_tile/post_place.tcl flow/common/scan.tcl flow/common/vt_plan.tcl
-TILE_INPUTS_cts = $(TILE_COMMON) flow/mti_tile/cts.mk $(TILE_SDC) flow/mti_tile/post_cts.tcl flow/common/vt_plan.tcl
+TILE_INPUTS_cts = $(TILE_COMMON) flow/mti_tile/cts.mk $(TILE_SDC) flow/mti_tile/pre_cts.tcl flow/mti_tile/post_cts.tcl flow/common/scan.tcl flow/common/vt_plan.tcl
 TILE_INPUTS_route = $(TILE_COMMON) flow/mti_tile/cts.mk
 TILE_INPUTS_final = $(TILE_COMMON) flow/mti_tile/views.tcl constraints/mti_tile_views.sdc
 
