@@ -7,7 +7,10 @@ MAKEFLAGS += --no-builtin-rules
 
 ROOT := $(CURDIR)
 FLOW_HOME ?= /opt/orfs/flow
+# Threads of each flow run, pinned so that runs repeat exactly. The top's
+# detailed route is the longest stage of the build, so the top takes eight.
 NUM_CORES ?= 4
+TOP_CORES ?= 8
 PYTHON ?= python3
 
 # Tile flow, with its own ORFS work folder. Yosys would map every flop to
@@ -95,9 +98,9 @@ TOP_VIEWS := $(TOP_WORK)/views
 TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/mti/config.mk \
 	WORK_HOME=$(ROOT)/$(TOP_WORK) \
-	NUM_CORES=$(NUM_CORES) \
+	NUM_CORES=$(TOP_CORES) \
 	DONT_USE_CELLS="$(TILE_DONT_USE)"
-TOP_SETTINGS := $(TILE_SETTINGS)
+TOP_SETTINGS := $(TILE_SETTINGS) TOP_CORES=$(TOP_CORES)
 
 # Inputs of each top stage group. config.mk includes backend.mk, which only
 # the stages from the clock tree on read. CI's synthesis below takes
