@@ -1,5 +1,7 @@
 # After global routing of mti
 
-# Report the clock and the slack on global-route parasitics
+# Report the clock, the slack and the worst endpoints on global-route parasitics
 source $::env(MTI_FLOW_DIR)/clock_report.tcl
 mti_clock_report global_route
+report_checks -path_delay max -format end -group_path_count 5 -digits 1
+report_checks -path_delay min -format end -group_path_count 5 -digits 1
