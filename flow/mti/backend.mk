@@ -13,16 +13,23 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_typical.l
 export MTI_SETUP_MARGIN = 10
 export MTI_HOLD_MARGIN  = 5
 
-# Clock tree
+# Clock tree. Its nets get no routing rule, because a congested global route
+# took the rules off one clock net at a time and restarted at each.
 export PRE_CTS_TCL            = $(MTI_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(MTI_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L
 
 # Global and detailed route. The platform's technology LEF has no antenna
 # rules, so antenna repair has nothing to do.
 export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
+
+# Let global routing end with what overflow is left after 15 rounds, where
+# it levelled off, and leave it to the detailed router, whose rounds are
+# bounded so that a stuck route ends with its violations counted.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+export DETAILED_ROUTE_END_ITERATION = 32
 export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1

@@ -82,10 +82,14 @@ $ray_sram setLocation $west_x $ray_y
 $ray_sram setPlacementStatus FIRM
 puts "macro_place: [$ray_sram getName] R0 at ([ord::dbu_to_microns $west_x], [ord::dbu_to_microns $ray_y])"
 
-# Stack the vertex buffer above and below it, always filling the free slot nearest the middle
+# Stack the vertex buffer above and below it, always filling the free slot
+# nearest the middle. Leave a gap between SRAMs, because the columns block M1
+# to M4, and without gaps the operand bus and the east tiles' results cross
+# them on M6 alone, which overflowed global routing beside the ray buffer.
+set gap [expr {round(5.0 * $dbu)}]
 set cursors [dict create \
-  {west up} [expr {$ray_y + $ray_height}] {east up} [expr {$ray_y + $ray_height}] \
-  {west down} $ray_y {east down} $ray_y]
+  {west up} [expr {$ray_y + $ray_height + $gap}] {east up} [expr {$ray_y + $ray_height + $gap}] \
+  {west down} [expr {$ray_y - $gap}] {east down} [expr {$ray_y - $gap}]]
 set middle [expr {[$die yMax] / 2}]
 foreach sram $vertex_srams {
   set best ""
@@ -106,9 +110,9 @@ foreach sram $vertex_srams {
   $sram setLocation $x $y
   $sram setPlacementStatus FIRM
   if {[lindex $cursor 1] eq "up"} {
-    dict set cursors $cursor [expr {$y + $sram_height}]
+    dict set cursors $cursor [expr {$y + $sram_height + $gap}]
   } else {
-    dict set cursors $cursor $y
+    dict set cursors $cursor [expr {$y - $gap}]
   }
   puts "macro_place: [$sram getName] $orient at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }

@@ -203,6 +203,11 @@ estimate_parasitics -placement
 set ::env(SETUP_SLACK_MARGIN) $::env(MTI_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(MTI_HOLD_MARGIN)
 set ::env(TNS_END_PERCENT) 10
+
+# Free the kit's hold buffers for this repair only. The platform bars every
+# *xp* cell, and with BUFx2 alone the scan inputs took 6,290 hold buffers,
+# whose crowding overflowed global routing beside the SRAM columns.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_timing_helper -max_buffer_percent 40
 detailed_placement
 estimate_parasitics -placement
