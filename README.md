@@ -11,7 +11,7 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 <img src="doc/images/mti_place.png" width="200" alt="mti after detailed placement (run top-3)">
 
-The design is **not signed off**. RTL is not frozen. The first pass has the
+The design is **not signed off**. The RTL is frozen (see below). The first pass has the
 full-size design through placement at both levels and the tile through
 routing. The tile's first whole sign-off run passed 26 checks, among them
 slack, gate-level simulation, equivalence, DRC, LVS and IR drop, and failed
@@ -74,6 +74,20 @@ Known weaknesses:
   access ends with ERROR, so the counters clear although the access failed.
   At the specified 500 MHz the core's settling covers it; a slower fabric
   clock needs a longer settling count.
+
+## RTL freeze
+
+The RTL of the macro is frozen at commit 1a11a8d. The last two changes came
+from the top's placement runs: the completion queue keeps its oldest mask in
+a register (`top-4` read -133.9 ps through the 32-slot read mux), and the
+tiles' credit and result outputs are gated by `core_run_q` alone (`top-6`
+read -65.7 ps from the reset synchronizer). From here on an RTL change needs
+a reason from a report, a review or a failing test, and its commit names it.
+
+The outline that the tile's 58% utilization and the channels give is
+280 x 420 um, 117,600 um2: tiles of 91.584 x 95.040 um in two columns of
+four rows, 106.944 um apart with 11.904 um channels, and a 96.8 um spine
+between the columns.
 
 ## Building and testing
 
