@@ -141,3 +141,58 @@ most of the spine's logic sits in the west strip, plus one ``hclk`` chain of
 57. These are placement figures with ideal clocks. The one hold miss in the
 report, -10.9 ps at an SRAM data pin at the fast corner, is left to the
 repair after the clock tree.
+
+top-9 and top-10: hold buffers and the SRAM columns
+===================================================
+
+The first clock tree of the top (``top-back-1``) took 6,290 hold buffers, 3,736
+of them on scan inputs, and its global route did not converge: overflow
+stood at 1,694 after 15 rounds. A trial global route read the congestion
+report by region. Of 1,768 overflowed gcells, 1,440 lay in the spine at x
+120 to 140 um and y 150 to 210 um, where the operand bus (``op_data``) and
+the east tiles' results cross the SRAM columns beside the ray buffer. The
+stacked SRAMs block M1 to M4 over their whole height, so only M6 crossed
+them. Most of the rest was vertical, over the west tiles next to the west
+edge, from the result port's pins in the bottom channel.
+
+``top-9`` repeated the tree on the ``top-8`` placement with the kit's hold
+buffers (HB1xp67 to HB4xp67) freed for the repair after the tree. It took
+3,664 hold buffers, with setup +10.4 ps and hold -3.0 ps after repair. That
+run also tried the tile's clusters of 30 sinks within 60 um, which put
+insertion at 596.8 ps, so they were left out.
+
+``top-10`` leaves 5 um between stacked SRAMs (d3391a1), builds the tree
+without routing rules, and lets global routing end after 15 rounds. The
+gaps moved the congestion off the SRAM columns:
+
+::
+
+   Layer  Resource  Demand  Usage   Max H / Max V / Total Overflow
+   M3     1428360   515759  36.11%  0 / 1 / 326
+   M4     1102087   258717  23.48%  1 / 0 / 11
+   M6      802338   189685  23.64%  1 / 0 / 1
+   Total  6403857  1739275  27.16%  2 / 1 / 338
+
+The 338 left are vertical, within 20 um of the west edge between y 90 and
+210 um, where nets from the bottom channel's pins climb over the west tile
+to reach the collector's output registers (mean y 147 um). The detailed
+router takes them on M7, which is free there.
+
+The clock tree of ``top-10`` is about 50 ps longer than that of
+``top-back-1`` on the earlier placement, and misses both budgets at the slow
+corner:
+
+::
+
+   clock_report: cts slow registers   339 pins, mean  606.7 ps,  593.9 to  623.6 ps
+   clock_report: cts slow gated      7666 pins, mean  587.5 ps,  563.0 to  635.3 ps
+   clock_report: cts slow srams        10 pins, mean  556.0 ps,  527.2 to  574.9 ps
+   clock_report: cts slow tile_pins     8 pins, mean  374.8 ps,  365.9 to  382.2 ps
+   clock_report: cts slow flat insertion 635.3 ps, skew 108.1 ps
+   clock_report: cts fast flat insertion 384.0 ps, skew 67.7 ps
+
+After the repair, setup was -11.3 ps and hold +2.0 ps, with 3,737 hold
+buffers and 10.9% SLVT. The insertion delay (635.3 ps against 595 ps) and
+the skew (108.1 ps against 100 ps) stay open. The tree's own depth, not the
+post-tree balancing, sets them: the spine's registers already arrived at
+607 ps before the tiles and SRAMs were delayed to them.
