@@ -47,6 +47,24 @@ the fix.
      - 0
      - 0
      - 26 checks pass; electrical and record fail; 16.96 mW
+   * - ``tile-2``
+     - ae5aa2a
+     - routed, GDS, views
+     - +1.7
+     - 0
+     - +7.0
+     - 0
+     - 0
+     - 42,410 cells, 5,329 um2, 64.2%; mean clock arrival 234 ps at SS
+   * - ``tile-signoff-2``
+     - ae5aa2a
+     - whole ``signoff run`` of the routed ``tile-2``
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - VERDICT
    * - ``top-1``
      - 4555047
      - detailed placement
@@ -138,6 +156,25 @@ the fix.
      - not run
      - not run
      - 32,642 instances placed, 4.4% SLVT
+   * - ``bench-2``
+     - 1a11a8d
+     - sign-off ``bench`` of ``mti`` after the last RTL change
+     -
+     -
+     -
+     -
+     -
+     - 14 of 14 items pass, 333.3 tests per 1,000 cycles, latency 70 cycles;
+       ``scripts/xcheck`` 11 passed, stack simulation 1 passed
+   * - ``ci-2``
+     - d3391a1
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,601 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
