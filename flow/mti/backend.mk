@@ -30,6 +30,11 @@ export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
 # bounded so that a stuck route ends with its violations counted.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
 export DETAILED_ROUTE_END_ITERATION = 32
+
+# Skip the repair at global route. Its incremental route does not take the
+# allowance of congestion and stopped with GRT-0232 after an hour (top-10),
+# so timing repair ends with the repair after the tree.
+export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
