@@ -9,46 +9,70 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_place.png" width="200" alt="mti after detailed placement (run top-3)">
+<img src="doc/images/mti_place.png" width="200" alt="mti after its clock tree (run top-10)"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)">
 
-The design is **not signed off**. The RTL is frozen (see below). The first pass has the
-full-size design through placement at both levels and the tile through
-routing. The tile's first whole sign-off run passed 26 checks, among them
-slack, gate-level simulation, equivalence, DRC, LVS and IR drop, and failed
-two (a missing port buffer on `scan_out`, and no recorded figures yet). The figures below come from the runs named in the table, at the
-commits given in `runs/index.rst`.
+The design is **not signed off**. The RTL is frozen (see below). Both
+levels are placed at full size with scan and meet the phase's placed
+setup target at the slow corner. The tile is routed to GDS and rebuilt
+with its clock tree within its share, and its whole sign-off run is
+recorded in `runs/tile-2.rst`. The top has its clock tree but no routed
+layout yet: its last global route ended with 338 overflowed gcells near
+the west edge, and its tree misses the insertion-delay and skew budgets.
+The pair of abutted macros is assembled and its seam checked on the
+placed macro's abstract, but its DRC and LVS wait for the routed macro.
+The figures below come from the runs named in the table, at the commits
+given in `runs/index.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `ci-1` (758f113) |
-| Latency, no contention | 90 cycles or less | 70 | `ci-1` (758f113) |
-| Tile cells | about 28,000 | 34,383 synthesized | `tile-1` (1114d2d) |
-| Tile setup at SS, placed | -45 ps or better in this phase | -4.4 ps | `tile-1` (1114d2d) |
-| Tile setup and hold, routed, every corner | 0 ps or better | +23.0 ps setup, +6.2 ps hold | `tile-signoff-1` (98755ed) |
-| Tile power, workload | | 16.96 mW, IR drop within 1% | `tile-signoff-1` (98755ed) |
-| Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps with scan at the top and the routed tile's views | `top-8` (1f6a450) |
-| Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` (23d94d3) |
-| Tile utilization | 58% | 59% at placement, 63.5% routed | `tile-1` (1114d2d) |
-| `clk` skew | 100 ps | 157 ps inside the tile (flow estimate); the tile's sign-off clock check passes | `tile-1`, `tile-signoff-1` |
-| SLVT share | 28% or less | 0.4% in the tile | `tile-1` (1114d2d) |
-| Insertion delay, IR drop, Liberty views | see the plan | not measured yet | |
+| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-2` (1a11a8d), `ci-2` (d3391a1) |
+| Latency, no contention | 90 cycles or less | 70 | `bench-2`, `ci-2` |
+| RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | sign-off `mutants` (824f348) |
+| Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
+| Top cells of its own | about 16,000 | 21,885 synthesized, 8,054 flip-flops | `top-7` (1a11a8d) |
+| Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
+| Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
+| Tile `clk` arrival, slow | 250 ps share | 238.9 ps mean after the tree | `tile-2` |
+| Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 635.3 ps and 108.1 ps after the top's tree | `top-10` (d3391a1) |
+| Top global route | no overflow | 338 gcells, within 20 um of the west edge | `top-10` |
+| Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
+| Tile utilization | 58% | 58.7% at placement | `tile-2` |
+| SLVT share | 28% or less | 10.9% at the top after its tree | `top-10` |
+| Tile sign-off | SIGNOFF PASS | see `runs/tile-2.rst` | `tile-signoff-2` |
+| Top and pair sign-off | SIGNOFF PASS | not run: no routed top | |
 
 ## What is closed and what is open
 
 Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 reference model and its vectors, the full RTL at the specification's size,
 the self-checking testbench and the stack simulation, the constraints of
-every level and mode, the tile flow to GDS and the top through placement.
-The sign-off command's `lock`, `design` and `bench` checks pass at both
-levels, and its mutant check passes at both levels.
+every level and mode, the tile flow to GDS with views at each corner, the
+top through its clock tree, and placement timing at both levels. The
+sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
+checks pass at both levels. The project's own checks are written and each
+has been seen to fail on a bad input: `scripts/flat_timing` (flat timing
+and clock insertion and skew across the hierarchy), `scripts/check_views`
+(Liberty views against the block's own timing), `scripts/check_floorplan`
+(utilization, channels, keep-out, aspect, SLVT share, cells in all, scan
+chains), `scripts/scan_shift` (a shift through every chain on the netlist)
+and `scripts/xcheck` (the four-state reset check).
 
-Open, each with its figure above or in `signoff/pending`: the tile's rebuild with its `scan_out` buffers, the tile's clock
-latency (about 290 ps against its 250 ps share),
-the top's clock tree, routing and GDS, the pair of abutted instances, the
-Liberty views against the macro's own timing, power and IR drop, and a whole
-sign-off run at every level. The project's own scripts for flat timing, scan
-shift, insertion delay and the remaining targets are not written yet, except
-the four-state reset check (`scripts/xcheck`, 11 passed).
+Open, each with its figure above, in `runs/` or in `signoff/pending`:
+
+- The top's routing. Its global route ends with 338 overflowed gcells on
+  the west edge, where the result port's pins in the bottom channel climb
+  over the west tile to the collector's output registers. The next run
+  moves those pins or holds the output registers beside their channel.
+- The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
+  slow corner on the last placement, against 595 ps and 100 ps. An earlier
+  placement gave 569.3 ps and 95.6 ps with the same hooks.
+- The top's views, flat timing, scan shift, power and IR drop, and its whole
+  sign-off run, which all need the routed top.
+- The pair's DRC and LVS, which need the routed macro's GDS.
+- The tile's views read up to 55 ps off the tile's own timing in
+  `scripts/check_views` on the earlier tile; the rebuilt tile's views have
+  not been checked yet.
 
 Known weaknesses:
 
