@@ -32,12 +32,7 @@ in the flow's constraints, so its port is not buffered and its net has a
 paths or places the synchronizer beside the west ports, and buffers
 ``test_mode``.
 
-.. figure:: ../doc/images/mti_place.png
-   :width: 240px
 
-   ``top-3`` after detailed placement, drawn by ``scripts/layout_picture.py``
-   from the placed DEF: tiles at the sides, SRAM columns in the spine, the
-   keep-out (red square) and the soft blockages over the tile channels.
 
 The spine's logic sits mostly in the west strip, next to the west-edge
 pins, while links to the east tiles cross the SRAM columns. Timing of the
@@ -196,3 +191,12 @@ buffers and 10.9% SLVT. The insertion delay (635.3 ps against 595 ps) and
 the skew (108.1 ps against 100 ps) stay open. The tree's own depth, not the
 post-tree balancing, sets them: the spine's registers already arrived at
 607 ps before the tiles and SRAMs were delayed to them.
+
+.. figure:: ../doc/images/mti_place.png
+   :width: 240px
+
+   ``top-10`` after its clock tree, drawn by ``scripts/layout_picture.py``
+   from a DEF of the clock-tree database: tiles at the sides, the SRAM
+   columns with 5 um gaps in the spine, the keep-out (red square) and the
+   soft blockages over the tile channels. Most of the spine's logic sits in
+   the west strip, next to the west-edge pins.
