@@ -145,3 +145,71 @@ it. Runs named ``test=NAME`` are runs of the sign-off testbench.
        partner's registers must be balanced to it.
      - Sign-off timing of ``mti``, whose port budgets use the mean
        arrival. The Liberty views carry the same timing.
+
+Results of the covering runs
+----------------------------
+
+The runs below are named in ``runs/index.rst``. Bench runs are those of
+``bench-2`` (commit 1a11a8d, the frozen RTL) and of the clean-clone CI run
+``ci-2`` (d3391a1), which both pass every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 62 30
+
+   * - ID
+     - Result
+     - Run
+   * - R1
+     - ``test=corner`` passes with the tmax cases on every tile.
+     - ``bench-2``, ``ci-2``
+   * - R2
+     - ``test=workload`` passes with the exactly-once scoreboard, and the
+       tile's assertion never fires.
+     - ``bench-2``, ``ci-2``
+   * - R3
+     - ``test=backpressure`` passes. The gate-level runs from random and
+       all-ones states pass at the tile. At the top they are not run yet,
+       because the top has no routed netlist.
+     - ``bench-2``, ``tile-signoff-1``
+   * - R4
+     - ``test=backpressure`` and both ``test=random`` seeds pass.
+     - ``bench-2``, ``ci-2``
+   * - R5
+     - ``test=latency`` passes and gives 70 cycles.
+     - ``bench-2``, ``ci-2``
+   * - R6
+     - The stack simulation passes (1 passed), and ``test=core_reset``
+       checks ``fill_out`` in every cycle.
+     - ``make stack`` at 1a11a8d, ``bench-2``
+   * - R7
+     - ``test=fabric_reset`` and ``test=ahb`` pass.
+     - ``bench-2``, ``ci-2``
+   * - R8
+     - ``test=ahb`` passes, with the counters read after a stall and a
+       burst.
+     - ``bench-2``, ``ci-2``
+   * - R9
+     - The floorplan check passes at 58.7% utilization at global placement.
+     - ``ci-2``
+   * - R10
+     - The floorplan check passes on the tile grid. The top's detailed route
+       has not been run, so the pins' tracks are not yet shown by routing.
+     - ``ci-2``
+   * - R11
+     - ``test=latency`` passes after a long idle time on one tile, and the
+       tile's sign-off gating slack passed in its first whole run.
+     - ``bench-2``, ``tile-signoff-1``
+   * - R12
+     - ``FIGURE tests_per_kcycle`` is 333.3 at two units.
+     - ``bench-2``, ``ci-2``
+   * - R13, R14
+     - ``test=ahb`` and ``test=fabric_reset`` pass, with the read that waits
+       out the settling ended by a core reset.
+     - ``bench-2``, ``ci-2``
+   * - R15
+     - ``test=fill_traffic`` and the stack simulation on instance 3 pass.
+     - ``bench-2``, ``make stack``
+   * - R16
+     - Not shown yet: the top's sign-off timing needs the routed top.
+     - none
