@@ -203,9 +203,13 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
    * - R12
      - ``FIGURE tests_per_kcycle`` is 333.3 at two units.
      - ``bench-2``, ``ci-2``
-   * - R13, R14
+   * - R13
      - ``test=ahb`` and ``test=fabric_reset`` pass, with the read that waits
        out the settling ended by a core reset.
+     - ``bench-2``, ``ci-2``
+   * - R14
+     - ``test=workload`` gives 333.3 tests per 1,000 cycles with fills and
+       ray writes in the window, and ``test=fill_traffic`` passes.
      - ``bench-2``, ``ci-2``
    * - R15
      - ``test=fill_traffic`` and the stack simulation on instance 3 pass.
