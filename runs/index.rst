@@ -55,7 +55,7 @@ the fix.
      - +7.0
      - 0
      - 0
-     - 42,410 cells, 5,329 um2, 64.2%; mean clock arrival 234 ps at SS
+     - 42,410 cells, 5,329 um2, 64.2% of the core
    * - ``tile-signoff-2``
      - ae5aa2a
      - whole ``signoff run`` of the routed ``tile-2``
@@ -64,7 +64,8 @@ the fix.
      - +11.6
      - 0
      - 0
-     - VERDICT
+     - SIGNOFF PASS with 28 checks, 15.33 mW, mean clock arrival 234 ps
+       at SS
    * - ``top-1``
      - 4555047
      - detailed placement

@@ -1,0 +1,15 @@
+name,figure,value
+mti_tile,bench_latency_cycles,70
+mti_tile,bench_tests_per_kcycle,333.3
+mti_tile,cell_area_um2,5293.6
+mti_tile,core_area_um2,8305.7
+mti_tile,die_area_um2,8704.14
+mti_tile,excepted_endpoints,0
+mti_tile,exceptions,6
+mti_tile,hold_slack_ns,0.011573
+mti_tile,period_ns,0.889
+mti_tile,power_mw,15.3285
+mti_tile,setup_slack_ns,0.021271
+mti_tile,synth_cells,34414
+mti_tile,timed_endpoints,26286
+mti_tile,wire_length_um,191614

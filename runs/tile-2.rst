@@ -1,0 +1,152 @@
+tile-2: clock tree within the tile's share
+==========================================
+
+The tile was rebuilt from synthesis with the flow at commit ae5aa2a.
+Synthesis ran again because the register-file read is now written as a loop
+(a188d4e), and placement ran again because the stitch now buffers
+``scan_out`` (5681a76). The outline of 91.584 x 95.040 um, the rows and the
+pins are those of ``tile-1``, and the new abstract's pin shapes match the old
+ones exactly. Synthesis gave 34,414 cells and 4,322 flip-flops, and placement
+ended at -1.0 ps.
+
+Clock tree
+----------
+
+In ``tile-1`` the clock reached the registers 266 ps after ``clk`` on
+average at the slow corner, above the tile's 250 ps. The stock tree is built
+from BUFx24 with the platform's clock wire estimate of 51 ohm/um, and it put
+four levels of buffers below the clock gate and five delay buffers ahead of
+the free-running pin registers. The flow now estimates clock wires on M5
+(19 ohm/um) before the tree is built, uses BUFx16f alone and clusters up to
+30 sinks within 60 um. Trial trees on the new placement, before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Tree
+     - Mean arrival, slow (ps)
+     - Mean arrival, fast (ps)
+     - Latest register, slow (ps)
+   * - Stock (BUFx24, 51 ohm/um)
+     - 275.6
+     - 170.4
+     - 313.7
+   * - BUFx16f on M5, stock clusters
+     - 245.7
+     - 142.8
+     - 277.7
+   * - BUFx16f on M5, 20 sinks within 50 um
+     - 242.9
+     - 141.0
+     - 276.3
+   * - BUFx16f on M5, 30 sinks within 60 um
+     - 237.9
+     - 138.3
+     - 269.8
+
+BUFx12 trees, with and without a BUFx24 root, were tried on the previous
+placement and came out 13 to 27 ps later than the chosen tree. The clock gate still gets a root
+buffer and one more buffer of its own, and the pin registers still get five
+delay buffers to match the gated branch.
+
+Hold repair
+-----------
+
+The first start of this run was stopped in hold repair after the tree. The
+stitch joins the first SI of each chain straight to its ``scan_in`` port,
+and hold repair adds no delay at a port, so it stayed at -23.8 ps on
+``data_pin[1]`` while its buffer count rose. The hook after the tree now
+buffers each ``scan_in`` port beside its pin, which also gives those ports
+the buffer that the electrical check asks for.
+
+The hold margin went from 15 to 20 ps. Flat timing of the macro reads hold
+inside the tile 4 to 6 ps worse than the tile alone, and ``tile-1`` signed
+off at +6.2 ps. The margin cost 4,190 hold buffers after the tree (+7.5%
+area), against 2,888 at 15 ps in ``tile-1``. Two more starts were stopped
+while hold repair sat at -5.7 ps on ``data_pin[45]`` for hundreds of
+iterations. The second of them also passed ``-max_iterations``, which hold
+repair ignores. Run to the end, repair passed that point and finished with
+every endpoint within 0.2 ps of the margin, so the two stops cost about 45
+minutes and changed nothing.
+
+::
+
+   mean_arrival_slow_ps 238.9
+   mean_arrival_fast_ps 138.8
+   [INFO CTS-0099]  Sinks 3810
+   [INFO CTS-0100]  Leaf buffers 126
+   [INFO RSZ-0032] Inserted 4190 hold buffers.
+       final |       0 |    4190 |            0 |    +7.5% |  19.826 |   0.000 | ...
+
+Routing and views
+-----------------
+
+Global routing had no overflow. After its repair, setup stood at +7.6 ps at
+the slow corner, where ``tile-1`` had -59.0 ps. Detailed routing ended with
+no violation after nine iterations. The flow's final report gives +1.7 ps
+setup and +7.0 ps hold, with 42,410 cells and 5,329 um2 of cells, 64.2% of
+the core.
+
+The views were written one corner to a session. The fast view's
+clock-to-output on ``result_data[0]`` is 164 ps and the slow view's 289 ps
+(``tile-1``: 192 and 331 ps), so the fast view carries the fast corner's
+delays.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``tile-1``
+     - ``tile-2``
+   * - Mean clock arrival at SS, TT, FF, sign-off (ps)
+     - 266.4, 197.9, 159.9
+     - 234.0, 171.3, 137.3
+   * - Latest register at slow, fast, flow extraction (ps)
+     - 301.7, 179.2
+     - 268.5, 151.0
+   * - Spread of register arrivals at slow, fast (ps)
+     - 69.1, 47.9
+     - 66.3, 39.2
+   * - Clock buffers
+     - 243 BUFx24
+     - 177 BUFx16f
+   * - Setup, flow's final report (ps)
+     - -52.7
+     - +1.7
+   * - Setup and hold, sign-off (ps)
+     - +23.0, +6.2
+     - +21.3, +11.6
+   * - Cells placed, sign-off
+     - 39,705
+     - 41,203
+   * - Power, of it clock (mW)
+     - 16.96, 4.71
+     - 15.33, 2.96
+
+Sign-off
+--------
+
+The first whole run (``tile-signoff-2``, with ``--record``) passed every
+check that applies and failed only ``electrical`` and ``record``, on the two
+rows that ``signoff/pending`` still held for ``tile-1`` and under which
+nothing failed any more. With those rows removed, a second whole run without
+``--record`` passed and matched every recorded figure. The worst setup path
+is inside ``fma[1]`` at SS (+21.3 ps), and the worst hold path is a scan
+shift into ``unit_dot`` at FF (+11.6 ps). Both runs checked DRC in 36 of the
+die's 100 windows.
+
+::
+
+   PASS  electrical   19 of 19 items passed
+   PASS  slack        45 of 45 items passed
+   PASS  clocks       15 of 15 items passed
+   PASS  record       16 of 16 items passed
+   figures: ... power_mw=15.329 period_ns=0.889 setup_slack_ns=0.021271 hold_slack_ns=0.011573 ...
+   SIGNOFF PASS mti_tile: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals
+
+The mean arrival is within the tile's 250 ps at every corner, but the
+latest register at the slow corner sees the clock 268 ps after the pin.
+Whether the macro's 595 ps insertion delay and 100 ps skew hold is for the
+top's flat timing with these views, which has not been run. By the 4 to 6 ps
+seen between block and flat timing, hold inside the tile should read about
++6 ps there.
