@@ -13,9 +13,9 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 The design is **not signed off**. The RTL is frozen (see below). Both
 levels are placed at full size with scan and meet the phase's placed
-setup target at the slow corner. The tile is routed to GDS and rebuilt
-with its clock tree within its share, and its whole sign-off run is
-recorded in `runs/tile-2.rst`. The top has its clock tree but no routed
+setup target at the slow corner. The tile is rebuilt to GDS with its clock
+tree within its share and passes its whole sign-off run (SIGNOFF PASS,
+`runs/tile-2.rst`). The top has its clock tree but no routed
 layout yet: its last global route ended with 338 overflowed gcells near
 the west edge, and its tree misses the insertion-delay and skew budgets.
 The pair of abutted macros is assembled and its seam checked on the
@@ -33,13 +33,13 @@ given in `runs/index.rst`.
 | Top cells of its own | about 16,000 | 21,885 synthesized, 8,054 flip-flops | `top-7` (1a11a8d) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
-| Tile `clk` arrival, slow | 250 ps share | 238.9 ps mean after the tree | `tile-2` |
+| Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
 | Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 635.3 ps and 108.1 ps after the top's tree | `top-10` (d3391a1) |
 | Top global route | no overflow | 338 gcells, within 20 um of the west edge | `top-10` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
-| Tile utilization | 58% | 58.7% at placement | `tile-2` |
+| Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 10.9% at the top after its tree | `top-10` |
-| Tile sign-off | SIGNOFF PASS | see `runs/tile-2.rst` | `tile-signoff-2` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-2` (ae5aa2a) |
 | Top and pair sign-off | SIGNOFF PASS | not run: no routed top | |
 
 ## What is closed and what is open
@@ -71,8 +71,12 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   sign-off run, which all need the routed top.
 - The pair's DRC and LVS, which need the routed macro's GDS.
 - The tile's views read up to 55 ps off the tile's own timing in
-  `scripts/check_views` on the earlier tile; the rebuilt tile's views have
+  `scripts/check_views` on the earlier tile. The rebuilt tile's views have
   not been checked yet.
+- The tile's latest register sees `clk` 268.5 ps after its pin at the slow
+  corner, above the 250 ps share, although the mean is 234.0 ps. Whether the
+  macro's 595 ps and 100 ps hold across the levels needs the flat timing of
+  the routed top.
 
 Known weaknesses:
 
