@@ -171,7 +171,7 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``test=backpressure`` passes. The gate-level runs from random and
        all-ones states pass at the tile. At the top they are not run yet,
        because the top has no routed netlist.
-     - ``bench-2``, ``tile-signoff-1``
+     - ``bench-2``, ``tile-signoff-2``
    * - R4
      - ``test=backpressure`` and both ``test=random`` seeds pass.
      - ``bench-2``, ``ci-2``
@@ -198,8 +198,8 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``ci-2``
    * - R11
      - ``test=latency`` passes after a long idle time on one tile, and the
-       tile's sign-off gating slack passed in its first whole run.
-     - ``bench-2``, ``tile-signoff-1``
+       tile's sign-off gating slack passes in its whole run.
+     - ``bench-2``, ``tile-signoff-2``
    * - R12
      - ``FIGURE tests_per_kcycle`` is 333.3 at two units.
      - ``bench-2``, ``ci-2``
