@@ -33,7 +33,9 @@ export DETAILED_ROUTE_END_ITERATION = 32
 
 # Skip the repair at global route. Its incremental route does not take the
 # allowance of congestion and stopped with GRT-0232 after an hour (top-10),
-# so timing repair ends with the repair after the tree.
+# so timing repair ends with the repair after the tree. The flow's power
+# recovery routes incrementally too, and that stopped the next attempt with
+# GRT-0116, so a global route with overflow left still ends the flow here.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR          = 1
