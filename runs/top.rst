@@ -200,3 +200,18 @@ post-tree balancing, sets them: the spine's registers already arrived at
    columns with 5 um gaps in the spine, the keep-out (red square) and the
    soft blockages over the tile channels. Most of the spine's logic sits in
    the west strip, next to the west-edge pins.
+
+The route of ``top-10`` did not reach the detailed router. With
+congestion allowed, the first global route ended with 338 overflowed gcells,
+but the flow's repair after global routing routes incrementally, and that
+route does not take the allowance: after an hour it stopped with GRT-0232.
+With that repair skipped, the flow's power recovery routed incrementally as
+well and stopped with GRT-0116. A global route with overflow left therefore
+ends the flow, and the overflow itself has to go.
+
+All of it is vertical, on M3, within 20 um of the west edge at the mouths of
+the bottom and middle channels. Each mouth takes about 212 pins on the free
+M4 and M6 tracks of its 11.904 um, and the nets jog vertically there to
+reach their tracks. The next run spreads the west pins over M2 as well,
+moves the result port's pins from the bottom channel to the ones nearest the
+collector's output registers, or both, and is judged at global route.

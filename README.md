@@ -61,9 +61,11 @@ and `scripts/xcheck` (the four-state reset check).
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
 - The top's routing. Its global route ends with 338 overflowed gcells on
-  the west edge, where the result port's pins in the bottom channel climb
-  over the west tile to the collector's output registers. The next run
-  moves those pins or holds the output registers beside their channel.
+  M3 at the mouths of the west channels, where about 212 pins share the
+  free M4 and M6 tracks of each 11.904 um mouth. The flow's incremental
+  routes after global routing stop on any overflow left (GRT-0232,
+  GRT-0116), so no detailed route has run. The next run spreads the west
+  pins over M2 too and moves the result port's pins nearer the collector.
 - The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
   slow corner on the last placement, against 595 ps and 100 ps. An earlier
   placement gave 569.3 ps and 95.6 ps with the same hooks.
