@@ -168,10 +168,8 @@ gaps moved the congestion off the SRAM columns:
    M6      802338   189685  23.64%  1 / 0 / 1
    Total  6403857  1739275  27.16%  2 / 1 / 338
 
-The 338 left are vertical, within 20 um of the west edge between y 90 and
-210 um, where nets from the bottom channel's pins climb over the west tile
-to reach the collector's output registers (mean y 147 um). The detailed
-router takes them on M7, which is free there.
+The 338 left are vertical, on M3 within 20 um of the west edge between y
+90 and 210 um, at the mouths of the bottom and middle channels (see below).
 
 The clock tree of ``top-10`` is about 50 ps longer than that of
 ``top-back-1`` on the earlier placement, and misses both budgets at the slow
