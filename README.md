@@ -72,9 +72,12 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - The top's views, flat timing, scan shift, power and IR drop, and its whole
   sign-off run, which all need the routed top.
 - The pair's DRC and LVS, which need the routed macro's GDS.
-- The tile's views read up to 55 ps off the tile's own timing in
-  `scripts/check_views` on the earlier tile. The rebuilt tile's views have
-  not been checked yet.
+- The tile's Liberty views do not match the routed tile's own timing.
+  `scripts/check_views tile` on `tile-2` (sign-off netlist and parasitics
+  as the reference) finds 2,271 to 2,780 of 3,610 values more than 10 ps
+  off at each corner, the largest -147.8 ps (`rst_n` setup, slow). The views
+  are written from the flow's own extraction, so that is the first
+  suspect. The top's placement and tree were timed with these views.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps. Whether the
   macro's 595 ps and 100 ps hold across the levels needs the flat timing of
