@@ -25,17 +25,17 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
 # rules, so antenna repair has nothing to do.
 export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
 
-# Let global routing end with what overflow is left after 15 rounds, where
-# it levelled off, and leave it to the detailed router, whose rounds are
-# bounded so that a stuck route ends with its violations counted.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -allow_congestion -verbose
+# Give global routing 30 rounds. With the port buffers in their channels
+# (top-11) overflow fell to 2 gcells after 15, but the flow's later
+# incremental routes stop on any overflow left (GRT-0116). Bound the
+# detailed router's rounds, so that a stuck route ends with its violations
+# counted.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
 export DETAILED_ROUTE_END_ITERATION = 32
 
-# Skip the repair at global route. Its incremental route does not take the
-# allowance of congestion and stopped with GRT-0232 after an hour (top-10),
-# so timing repair ends with the repair after the tree. The flow's power
-# recovery routes incrementally too, and that stopped the next attempt with
-# GRT-0116, so a global route with overflow left still ends the flow here.
+# Skip the repair at global route, whose incremental route stopped top-10
+# with GRT-0232 after an hour, so timing repair ends with the repair after
+# the tree.
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR          = 1

@@ -65,3 +65,45 @@ foreach chain $chains {
   lassign $chain index clock insts
   puts "scan: chain $index on $clock through [llength $insts] spine flops"
 }
+
+# Pull a west port's buffer back to its pin's channel when the global placer
+# put it over the west tile column but across a tile from its pin. The placer
+# does not see that the tiles block routing, and such a net then crosses a
+# tile (top-10: res_data[91] and ray_data[13], placed one tile row above their
+# pins, made 326 of the 338 overflowed gcells). Buffers in the spine are
+# reached through the channel and stay where they are.
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set west_tiles {}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[[$inst getMaster] getName] eq "mti_tile" && [$box xMin] == [$die xMin]} {
+    lappend west_tiles [list [$box xMax] [$box yMin] [$box yMax]]
+  }
+}
+set pulled 0
+foreach port [$block getBTerms] {
+  set net [$port getNet]
+  set pin [$port getBBox]
+  if {$net eq "NULL" || [$pin xMin] != [$die xMin] || [llength [$net getITerms]] != 1} {
+    continue
+  }
+  set inst [[lindex [$net getITerms] 0] getInst]
+  if {[$inst isFixed] || ![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set pin_y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  lassign [$inst getLocation] x y
+  set across 0
+  foreach tile $west_tiles {
+    lassign $tile tile_x tile_low tile_high
+    if {$x < $tile_x && $tile_low < max($y, $pin_y) && $tile_high > min($y, $pin_y)} {
+      set across 1
+    }
+  }
+  if {$across} {
+    $inst setLocation [$core xMin] [expr {min($pin_y, [$core yMax] - [[$inst getMaster] getHeight])}]
+    incr pulled
+  }
+}
+puts "post_global_place: $pulled port buffers pulled back to their pins' channels"
