@@ -176,6 +176,25 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,601 s
+   * - ``top-10``
+     - d3391a1
+     - clock tree, global route
+     - -11.3
+     -
+     - +2.0
+     - 338
+     - not run
+     - 3,737 hold buffers, 10.9% SLVT, clk 635.3 ps insertion and 108.1 ps
+       skew at SS
+   * - ``top-11``
+     - ab56810
+     - global route on ``top-10``'s tree with two port buffers moved
+     -
+     -
+     -
+     - 2
+     - not run
+     - stopped by GRT-0116 after 15 rounds
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

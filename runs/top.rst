@@ -213,3 +213,31 @@ M4 and M6 tracks of its 11.904 um, and the nets jog vertically there to
 reach their tracks. The next run spreads the west pins over M2 as well,
 moves the result port's pins from the bottom channel to the ones nearest the
 collector's output registers, or both, and is judged at global route.
+
+top-11: port buffers back in their channels
+===========================================
+
+The congestion report of ``top-10`` named the nets behind its overflow:
+326 of the 338 gcells belonged to two nets, ``res_data[91]`` and
+``ray_data[13]``, routed on M3 straight over tile 1. Their pins are in the
+bottom channel, but the global placer had put their port buffers at x = 1
+um in the middle channel, one tile row higher, because it does not see that
+the tiles block routing. Legalization then kept them there.
+
+The top's placement hook now moves a west port's buffer back to its pin's
+channel whenever it lies over the west tile column across a tile from its
+pin (ab56810). Buffers along their own channel or in the spine stay where
+they are. ``top-11`` applied the same move to the ``top-10`` clock-tree
+database, where it moved exactly those two buffers, legalized, and routed
+globally:
+
+::
+
+   Layer  Resource  Demand  Usage   Max H / Max V / Total Overflow
+   M4     1102087   260469  23.63%  1 / 0 / 1
+   M6      802338   185437  23.11%  1 / 0 / 1
+   Total  6403857  1743090  27.22%  2 / 0 / 2
+
+Two gcells were left after 15 rounds, in the spine beside the SRAM columns,
+and the flow's incremental route after power recovery stopped on them
+(GRT-0116). Global routing now gets 30 rounds.

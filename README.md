@@ -16,8 +16,8 @@ levels are placed at full size with scan and meet the phase's placed
 setup target at the slow corner. The tile is rebuilt to GDS with its clock
 tree within its share and passes its whole sign-off run (SIGNOFF PASS,
 `runs/tile-2.rst`). The top has its clock tree but no routed
-layout yet: its last global route ended with 338 overflowed gcells near
-the west edge, and its tree misses the insertion-delay and skew budgets.
+layout yet: its last global route ended with two overflowed gcells, and its
+tree misses the insertion-delay and skew budgets.
 The pair of abutted macros is assembled and its seam checked on the
 placed macro's abstract, but its DRC and LVS wait for the routed macro.
 The figures below come from the runs named in the table, at the commits
@@ -35,7 +35,7 @@ given in `runs/index.rst`.
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
 | Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 635.3 ps and 108.1 ps after the top's tree | `top-10` (d3391a1) |
-| Top global route | no overflow | 338 gcells, within 20 um of the west edge | `top-10` |
+| Top global route | no overflow | 2 gcells after 15 rounds (338 before the port-buffer fix) | `top-11` (ab56810), `top-10` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 10.9% at the top after its tree | `top-10` |
@@ -60,12 +60,12 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's routing. Its global route ends with 338 overflowed gcells on
-  M3 at the mouths of the west channels, where about 212 pins share the
-  free M4 and M6 tracks of each 11.904 um mouth. The flow's incremental
-  routes after global routing stop on any overflow left (GRT-0232,
-  GRT-0116), so no detailed route has run. The next run spreads the west
-  pins over M2 too and moves the result port's pins nearer the collector.
+- The top's routing. `top-10`'s global route ended with 338 overflowed
+  gcells, 326 of them from two port buffers that global placement had put
+  a tile row away from their pins. With those buffers back in their
+  channels (`top-11`, ab56810) two gcells were left after 15 rounds, and
+  the flow's incremental routes stop on any overflow left (GRT-0116), so no
+  detailed route has run yet. Global routing now gets 30 rounds.
 - The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
   slow corner on the last placement, against 595 ps and 100 ps. An earlier
   placement gave 569.3 ps and 95.6 ps with the same hooks.
