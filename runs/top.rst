@@ -241,3 +241,19 @@ globally:
 Two gcells were left after 15 rounds, in the spine beside the SRAM columns,
 and the flow's incremental route after power recovery stopped on them
 (GRT-0116). Global routing now gets 30 rounds.
+
+With 30 rounds (ab56810), the same database routed globally with no
+overflow, reached at round 16, and the flow went on to write the global
+route. Timed on global-route parasitics, the top is far from closure:
+
+::
+
+   worst slack max -348.7
+   worst slack min -119.8
+   clock_report: global_route slow flat insertion 776.7 ps, skew 232.9 ps
+   clock_report: global_route fast flat insertion 521.6 ps, skew 197.8 ps
+
+The tree was built and balanced on M5's resistance, but the platform routes
+clock nets from M4 up, and the insertion delay grows by 141 ps at the slow
+corner and the skew more than doubles. Routing the clock on M5 to M7 is the
+next step, judged again at global route.
