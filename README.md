@@ -16,8 +16,8 @@ levels are placed at full size with scan and meet the phase's placed
 setup target at the slow corner. The tile is rebuilt to GDS with its clock
 tree within its share and passes its whole sign-off run (SIGNOFF PASS,
 `runs/tile-2.rst`). The top has its clock tree but no routed
-layout yet: its last global route ended with two overflowed gcells, and its
-tree misses the insertion-delay and skew budgets.
+layout yet: its global route now ends with no overflow, but its clock tree
+and timing are far from the budgets on global-route parasitics.
 The pair of abutted macros is assembled and its seam checked on the
 placed macro's abstract, but its DRC and LVS wait for the routed macro.
 The figures below come from the runs named in the table, at the commits
@@ -34,8 +34,8 @@ given in `runs/index.rst`.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 635.3 ps and 108.1 ps after the top's tree | `top-10` (d3391a1) |
-| Top global route | no overflow | 2 gcells after 15 rounds (338 before the port-buffer fix) | `top-11` (ab56810), `top-10` |
+| Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 635.3 ps and 108.1 ps after the top's tree, 776.7 ps and 232.9 ps at global route | `top-10` (d3391a1), `top-11` |
+| Top global route | no overflow | 0 gcells after 16 rounds (338 before the port-buffer fix) | `top-11` (ab56810), `top-10` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 10.9% at the top after its tree | `top-10` |
@@ -63,9 +63,11 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - The top's routing. `top-10`'s global route ended with 338 overflowed
   gcells, 326 of them from two port buffers that global placement had put
   a tile row away from their pins. With those buffers back in their
-  channels (`top-11`, ab56810) two gcells were left after 15 rounds, and
-  the flow's incremental routes stop on any overflow left (GRT-0116), so no
-  detailed route has run yet. Global routing now gets 30 rounds.
+  channels and 30 rounds (`top-11`, ab56810) global routing ends with no
+  overflow, but on its parasitics setup is -348.7 ps and hold -119.8 ps,
+  and `clk` reads 776.7 ps of insertion and 232.9 ps of skew at SS, because
+  the clock is routed from M4 up while the tree was built for M5. No
+  detailed route has run yet.
 - The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
   slow corner on the last placement, against 595 ps and 100 ps. An earlier
   placement gave 569.3 ps and 95.6 ps with the same hooks.
