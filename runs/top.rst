@@ -257,3 +257,23 @@ The tree was built and balanced on M5's resistance, but the platform routes
 clock nets from M4 up, and the insertion delay grows by 141 ps at the slow
 corner and the skew more than doubles. Routing the clock on M5 to M7 is the
 next step, judged again at global route.
+
+Scan shift of the top
+=====================
+
+``scripts/scan_shift top`` ran on a netlist written from ``top-10``'s
+clock-tree database, with the rebuilt tile's routed netlist (``tile-2``)
+for the eight tiles, and compared the chains with the flow's stitch report.
+Every chain shifted with the traced length and inversion and left no
+unknown value after the flush (19 passed, 0 failed, 3,846 s in Icarus):
+
+::
+
+   PASS top flops on chains: 42638 of 42638 scan flops on the traced chains, 0 flops and latches without scan
+   PASS top chain 0 shift: length 5716, true, traced 5716 stages (1394 in mti) with even inversions
+   PASS top chain 4 shift: length 4928, true, traced 4928 stages (606 in mti) with even inversions
+   PASS top chain 8 shift: length 57, inverted, traced 57 stages (57 in mti) with odd inversions
+
+The cell models are zero-delay, so this shows the chains' order and
+connections, not shift timing, which the sign-off command's shift mode
+judges. The routed top's netlist has not been shifted yet.

@@ -71,8 +71,10 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
   slow corner on the last placement, against 595 ps and 100 ps. An earlier
   placement gave 569.3 ps and 95.6 ps with the same hooks.
-- The top's views, flat timing, scan shift, power and IR drop, and its whole
-  sign-off run, which all need the routed top.
+- The top's views, flat timing, power and IR drop, and its whole sign-off
+  run, which all need the routed top. Its scan chains shift correctly on
+  the clock-tree netlist (19 passed, `runs/top.rst`), but not yet on a
+  routed one.
 - The pair's DRC and LVS, which need the routed macro's GDS.
 - The tile's Liberty views do not match the routed tile's own timing.
   `scripts/check_views tile` on `tile-2` (sign-off netlist and parasitics
