@@ -253,10 +253,13 @@ route. Timed on global-route parasitics, the top is far from closure:
    clock_report: global_route slow flat insertion 776.7 ps, skew 232.9 ps
    clock_report: global_route fast flat insertion 521.6 ps, skew 197.8 ps
 
-The tree was built and balanced on M5's resistance, but the platform routes
-clock nets from M4 up, and the insertion delay grows by 141 ps at the slow
-corner and the skew more than doubles. Routing the clock on M5 to M7 is the
-next step, judged again at global route.
+The tree was built and balanced with clock wires estimated at M5's
+resistance, and the insertion delay grows by 141 ps at the slow corner on
+global-route parasitics while the skew more than doubles. A second global
+route with clock nets held to M5 to M7 (``MIN_CLK_ROUTING_LAYER = M5``) gave
+exactly the same figures, so the layer range is not the cause, and that
+setting was not kept. Finding the cause, by reading the clock nets' routed
+layers and the arrivals of the latest registers, comes next.
 
 Scan shift of the top
 =====================

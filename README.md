@@ -65,8 +65,8 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   a tile row away from their pins. With those buffers back in their
   channels and 30 rounds (`top-11`, ab56810) global routing ends with no
   overflow, but on its parasitics setup is -348.7 ps and hold -119.8 ps,
-  and `clk` reads 776.7 ps of insertion and 232.9 ps of skew at SS, because
-  the clock is routed from M4 up while the tree was built for M5. No
+  and `clk` reads 776.7 ps of insertion and 232.9 ps of skew at SS, with the
+  cause not yet found (holding clock nets to M5 to M7 changed nothing). No
   detailed route has run yet.
 - The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
   slow corner on the last placement, against 595 ps and 100 ps. An earlier
