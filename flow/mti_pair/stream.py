@@ -3,12 +3,17 @@
 
 import argparse
 import os
+import re
 import sys
 
 import klayout.db as db
 
 TOP = "mti_pair"
 MACRO = "mti"
+
+# The kit ships its SRAMs as abstracts with no layout, so the macro's GDS
+# holds them as empty cells, as the flow allows them
+EMPTY_ALLOWED = re.compile(r"fakeram")
 
 
 def main():
@@ -47,7 +52,7 @@ def main():
     result.dbu = layout.dbu
     top = result.create_cell(TOP)
     top.copy_tree(layout.cell(TOP))
-    empty = [cell.name for cell in result.each_cell() if cell.is_empty()]
+    empty = [cell.name for cell in result.each_cell() if cell.is_empty() and not EMPTY_ALLOWED.match(cell.name)]
     if empty:
         sys.exit(f"stream: cells with no layout: {', '.join(sorted(empty)[:5])}")
     extra = [cell.name for cell in result.top_cells() if cell.name != TOP]

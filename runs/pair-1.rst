@@ -1,0 +1,105 @@
+pair-1: two abutted macros
+==========================
+
+The pair is built by ``make pair`` from ``rtl/mti_pair.sv`` and the scripts
+in ``flow/mti_pair``. Yosys elaborates the netlist with ``mti`` as a black
+box. It holds two instances, ``stack[0]`` in the south and ``stack[1]`` in
+the north, and ``fill_out`` of ``stack[0]`` drives ``fill_in`` of
+``stack[1]``. Every other port of both instances is a port of the pair,
+indexed by the instance's place in the stack (``req_data[1:0][63:0]``,
+``clk[1:0]`` and so on), and none is left unconnected. That includes
+``strap_inst[1:0][1:0]``. The two macros cover the whole die, which leaves
+no room for tie cells, so the integrator ties the straps: 0 and 1 for the
+lower half of a stack of four, 2 and 3 for the upper half.
+
+OpenROAD sets a die of two macro outlines, 280 x 840 um, and places both
+instances R0 and fixed at y = 0 and 420 um. It adds no rows, cells or
+wires. Each signal port of the pair takes the shape of its instance pin,
+which lies on the die edge, and VDD and VSS get one M9 pin over each joined
+strap, 840 um long. KLayout then writes the GDS from the pair's DEF with the
+macro's own GDS in place of its abstract.
+
+Abutment check
+--------------
+
+The flow stops unless every ``fill_out`` pin of ``stack[0]`` lies on its
+``fill_in`` pin of ``stack[1]``: both on one net of the netlist, on the same
+layer, over the same x span, and meeting edge to edge on the seam at
+y = 420 um. Each full-height M9 strap of ``stack[0]`` also needs a strap of
+``stack[1]`` above it.
+
+::
+
+   pair: abutment of the fill bus, 142 of 142 pins meet on the seam at y 420.0 um
+   pair: VDD, 13 straps joined on the seam
+   pair: VSS, 13 straps joined on the seam
+   pair: 1558 signal pins
+
+A copy of the abstract with ``fill_out_data[7]`` moved 48 nm east stops the
+flow with exit code 1:
+
+::
+
+   pair: abutment fault: fill_out_data[7] spans x 127.632 to 127.656 um and fill_in_data[7] 127.584 to 127.608 um
+   pair: abutment fault: 141 of 142 fill_in pins are joined
+
+Layout checks
+-------------
+
+No routed macro existed for this run. It used the placement of ``top-10``
+(d3391a1), with an abstract written by ``write_abstract_lef`` from the
+placed database and a GDS streamed from its DEF with the kit's cells and
+the tile's GDS. That layout holds the macro's power grid, cells, tiles and
+pins, but no signal wires, and its SRAMs are empty cells, as the kit ships
+them. The pins and straps are those of every later stage, since the flow
+places them at the floorplan.
+
+The sign-off command's ``lvs`` and ``drc`` ran with the macro's views
+overridden (``-D macro_lef=... -D macro_gds=...``). Besides sign-off's
+``drc``, which checks a fifth of the die's 10 um windows, ``make pair-seam``
+runs the flow's deck over the whole seam, 3 um into each macro, once
+abutted and once with ``stack[1]`` lifted by 10 um, and fails on any
+marker that only abutment gives. A 10 nm M2 gap planted across the seam of
+a stand-in fails it with one ``M2.S.1`` marker.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 56 22
+
+   * - Check
+     - Result
+     - Time
+   * - ``make pair``
+     - 142 of 142 fill pins and 26 straps joined
+     - 12 s
+   * - ``lvs``
+     - 7 of 7 items pass: 1,560 ports labelled, 1,702 nets with no open
+       and no short, the macro traced to its pins
+     - 68 min, 19 GB
+   * - ``drc``
+     - not finished: still running when the session ended, so no result
+     - over 90 min
+   * - ``make pair-seam``
+     - 9,907 markers abutted and 9,907 apart, none added by abutment
+     - 15.5 min
+
+The 9,907 markers of the seam band are the macro's own and fall in rules
+that stock blocks break too:
+
+::
+
+   V6.M7.AUX.2  4340
+   V7.M8.AUX.2  3822
+   V4.M5.AUX.2  1156
+   V2.M3.AUX.2   289
+   V5.M6.AUX.2   288
+   GATE.S.1       12
+
+What is not checked
+-------------------
+
+The routed macro's signal wires, among them the wires into the fill pins
+at the seam, and its filler cells are not in this layout. The pair has to
+be built again from the routed macro's views and run through ``lvs``,
+``drc`` and ``make pair-seam``. LVS traces the pair's metal to the
+macros' pins and takes each macro's inside as signed off at its own level.
