@@ -10,9 +10,10 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(MTI_CONSTRAINTS)/mti_tile_views.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the final report's parasitics. extract_parasitics alone fills only the
+# database, so the timer saw no wires and every arc came out short.
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_parasitic_annotation
 
 # Write the timing view, and the abstract once
 set corner $::env(CORNERS)
