@@ -10,9 +10,10 @@ read_db $::env(RESULTS_DIR)/6_final.odb
 read_sdc $::env(MTI_ROOT)/constraints/mti_views.sdc
 set_propagated_clock [all_clocks]
 
-# Extract the routed wires
-source $::env(PLATFORM_DIR)/setRC.tcl
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+# Read the final report's parasitics, since extract_parasitics alone fills
+# only the database and leaves the timer without wires
+read_spef $::env(RESULTS_DIR)/6_final.spef
+report_parasitic_annotation
 
 # Write the timing view, and the abstract once
 set corner $::env(CORNERS)
