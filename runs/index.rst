@@ -66,6 +66,16 @@ the fix.
      - 0
      - SIGNOFF PASS with 28 checks, 15.33 mW, mean clock arrival 234 ps
        at SS
+   * - ``tile-views-3``
+     - 42b9595
+     - views of ``tile-2`` written again on the final SPEF
+     -
+     -
+     -
+     -
+     -
+     - ``scripts/check_views tile``: 0 of 3,610 values over 10 ps at each
+       corner (2,271 to 2,780 before)
    * - ``top-1``
      - 4555047
      - detailed placement

@@ -150,3 +150,43 @@ Whether the macro's 595 ps insertion delay and 100 ps skew hold is for the
 top's flat timing with these views, which has not been run. By the 4 to 6 ps
 seen between block and flat timing, hold inside the tile should read about
 +6 ps there.
+
+Views on the final parasitics
+-----------------------------
+
+``scripts/check_views tile`` failed the first views of ``tile-2`` at every
+corner. The views step ran ``extract_parasitics``, which fills only the
+database, so ``write_timing_model`` timed a tile without wires (41,633
+drivers unannotated). The step now reads the final report's
+``6_final.spef``, which is the same extraction that sign-off reads, and the
+views were written again from the unchanged routed database (commit 42b9595).
+Values more than 10 ps from the tile's own timing, of 3,610 at each corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - First views
+     - Views on the SPEF
+   * - slow
+     - 2,780, largest -147.8 ps (``rst_n`` setup)
+     - 0
+   * - typical
+     - 2,428, largest -95.8 ps (``rst_n`` setup)
+     - 0
+   * - fast
+     - 2,271, largest -87.1 ps (``scan_en`` setup)
+     - 0
+
+The clock-tree arcs rise by 27 to 43 ps at SS (max rise 181.8 to 224.6 ps),
+the tile's clock-to-output by 31 to 101 ps, and some hold requirements fall
+by up to 81 ps. Every top run before ``top-12`` was built and timed with
+the first views. The check still fails when one setup arc of a view is moved
+by 20 ps (``+20.0 ps at op_beat``).
+
+Two limits of the views stay. ``write_timing_model`` ignores
+``set_timing_derate``, so the views carry no on-chip variation for the
+tile's inner paths, and it writes only the longest clock-to-output arc of
+each output (``scan_out[1]`` at SS: 369.6 ps shortest, 394.8 ps in the
+view), so hold after the tile's outputs reads a few ps optimistic at the
+top. Only flat timing sees either.
