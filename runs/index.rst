@@ -76,6 +76,16 @@ the fix.
      -
      - ``scripts/check_views tile``: 0 of 3,610 values over 10 ps at each
        corner (2,271 to 2,780 before)
+   * - ``tile-signoff-3``
+     - 681abab
+     - whole ``signoff run`` of ``tile-2`` after the GDS was written again
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS with 28 checks, figures as ``tile-signoff-2``;
+       ``scripts/check_views tile`` 6 passed
    * - ``top-1``
      - 4555047
      - detailed placement
