@@ -116,6 +116,7 @@ TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.t
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
+TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_SDC) flow/mti/eco.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
 	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS)/mti_tile_typical.lib \
 	$(TILE_RESULTS)/6_final.gds
@@ -143,18 +144,25 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
 	$(TOP_ORFS) do-route
 	touch $@
 
+# Repair the last timing misses on the routed database. The step reads the
+# filled route and writes the flow's 5_route.odb again, so it can repeat.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.stamp
+	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	touch $@
+
 # Write the views one corner to a session, as for the tile
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/final.stamp
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.stamp
 	$(TOP_ORFS) do-finish do-gds
 	for corner in slow typical fast; do \
 	  $(TOP_ORFS) CORNERS=$$corner MTI_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/mti/views.tcl run; \
 	done
 	touch $@
 
-.PHONY: top-cts top-route top-views
+.PHONY: top-cts top-route top-eco top-views
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
+top-eco: $(TOP_STAMPS)/eco.done
 top top-views: $(TOP_STAMPS)/final.done
 
 # Top synthesis for CI's early sign-off, with the tiles as black boxes so

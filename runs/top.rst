@@ -256,10 +256,98 @@ route. Timed on global-route parasitics, the top is far from closure:
 The tree was built and balanced with clock wires estimated at M5's
 resistance, and the insertion delay grows by 141 ps at the slow corner on
 global-route parasitics while the skew more than doubles. A second global
-route with clock nets held to M5 to M7 (``MIN_CLK_ROUTING_LAYER = M5``) gave
-exactly the same figures, so the layer range is not the cause, and that
-setting was not kept. Finding the cause, by reading the clock nets' routed
-layers and the arrivals of the latest registers, comes next.
+route with ``MIN_CLK_ROUTING_LAYER = M5`` gave exactly the same figures, but
+that setting is read only by the floorplan stage, where the platform's
+routing-layer script runs, so the second route used the same layers and
+tested nothing.
+
+Reading the global routes showed detours, not layers. The worst setup path
+ends at ``tiles[3].tile/op_data[28]``, a net that a BUFx3 drives to four
+tiles. Its pins span 24 x 321 um, its guides hold 662 um of wire, 241 um of
+it on M2 and M3, and it loads the buffer with 110.9 fF, so the wire alone
+takes 790 ps at SS. On the clock, ``clknet_0_dispatcher.upper_clock`` spans
+17 x 50 um but carries 242 um of guides and 43.3 fF, which adds 85 ps at the
+fast corner to the capture clock of the worst hold path (-119.8 ps). Clock
+nets that run between gcells of the crowded spine take the same detours as
+signal nets.
+
+``top-11`` was then routed in detail from that global route (4 threads,
+1 h 34 min). The router ended with no violations after seven rounds
+(17,095 after the first), 986,886 um of wire and 440,272 vias. On its own
+extraction the slack and clock stayed where global route had put them:
+
+::
+
+   worst slack max -339.4
+   worst slack min -119.4
+   clock_report: eco_before slow flat insertion 773.5 ps, skew 237.9 ps
+   clock_report: eco_before fast flat insertion 522.5 ps, skew 208.1 ps
+
+Two changes went into the next run. Placement now splits nets longer than
+120 um (``repair_design -max_wire_length 120`` in the hook after resizing),
+which buffered 1,170 long nets with 1,822 buffers in ``top-12``. A scripted ECO stage
+after routing (``flow/mti/eco.tcl``, ``make top-eco``) repairs setup and
+hold on the routed design's extraction and routes the touched nets again.
+
+top-12 and top-13: views with wires, long nets and the gates' tree
+===================================================================
+
+``top-12`` was built from synthesis at 0fb24a7, because the tile's views
+were written again on the final SPEF (``tile-views-3``) and the top's
+synthesis reads them. Placement split 1,170 nets longer than 120 um with
+1,822 buffers and ended at +2.9 ps after setup repair (-48.4 ps before it,
+on ``tiles[7].tile/rst_n``), with 4.4% SLVT.
+
+Its tree missed the budgets by more than before:
+
+::
+
+   clock_report: tree slow tile_pins     8 pins, mean  376.1 ps,  368.4 to  385.0 ps
+   clock_report: tree slow flat insertion 660.2 ps, skew 115.2 ps
+
+The tree builder splits ``clk`` into a macro tree and a register tree, and
+it counts the 121 clock gates as macro sinks beside the eight tiles
+(``Clock net "clk" for macros has 129 sinks``). Macro sinks are clustered
+four at a time within 190 um by default, so the gates' branches ran about
+300 um, and the register tree was balanced against them with a chain of 17
+delay buffers ahead of ``clk_regs`` (about 400 ps). ``top-13`` (a7039e4)
+builds the tree from ``top-12``'s placement with macro sinks clustered 20 at
+a time within 60 um:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree and repair
+     - ``top-12``
+     - ``top-13``
+   * - Flat insertion and skew, SS (ps)
+     - 660.2, 133.0
+     - 565.0, 81.7
+   * - Flat insertion and skew, FF (ps)
+     - 401.1, 85.0
+     - 343.5, 53.7
+   * - Tile pins' mean arrival, SS (ps)
+     - 376.1
+     - 321.6
+   * - Setup, hold (ps)
+     - -81.1, -28.4
+     - -69.3, -23.1
+   * - SLVT share
+     - 11.3%
+     - 12.2%
+
+The flat figures count each tile at its pin's arrival plus the view's mean
+latency. The tile's latest register sees ``clk`` 268.5 ps after its pin at
+SS, so the tile pins' 330.2 ps leave the latest tile register near 599 ps,
+which only the flat timing of the routed top can settle.
+
+The worst setup path in both runs ends at a tile's ``rst_n``. The tile's
+corrected view asks for 393.4 ps of setup there at SS, against 245.6 ps in
+the first views, because the reset fans out to every register of the tile
+behind its pin. The top has the rest of the cycle, less the gap between the
+synchronizer's clock and the tile pin's, to reach eight tiles from one
+synchronizer. An early clock for the synchronizer's second stage, or a
+register at each tile, would give that path room; neither is in this run.
 
 Scan shift of the top
 =====================
