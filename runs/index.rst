@@ -215,6 +215,45 @@ the fix.
      - 2
      - not run
      - stopped by GRT-0116 after 15 rounds
+   * - ``top-11``
+     - ab56810
+     - detailed route of the 30-round global route (4 threads, 1 h 34 min)
+     - -339.4
+     -
+     - -119.4
+     - 0
+     - 0 router violations
+     - 986,886 um of wire, 440,272 vias; clk 773.5 ps insertion and
+       237.9 ps skew at SS on its extraction
+   * - ``top-12``
+     - 0fb24a7
+     - clock tree, from synthesis on the tile's views of ``tile-views-3``
+     - -81.1
+     -
+     - -28.4
+     - not run
+     - not run
+     - placement +2.9 ps after 1,822 long-net buffers; clk 660.2 ps and
+       133.0 ps skew at SS, 11.3% SLVT
+   * - ``top-13``
+     - a7039e4
+     - clock tree on ``top-12``'s placement, macro sinks clustered 20 within
+       60 um
+     - -69.3
+     -
+     - -23.1
+     - not run
+     - not run
+     - clk 565.0 ps and 81.7 ps skew at SS, 12.2% SLVT
+   * - ``ci-3``
+     - 1f4cb79
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,442 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
