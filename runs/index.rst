@@ -86,6 +86,17 @@ the fix.
      - 0
      - SIGNOFF PASS with 28 checks, figures as ``tile-signoff-2``;
        ``scripts/check_views tile`` 6 passed
+   * - ``tile-signoff-4``
+     - cdf72e0
+     - tile rebuilt from synthesis with mission-mode views
+       (``tile-views-4``), whole ``signoff run``
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS with 28 checks, 15.33 mW; ``rst_n`` setup in the slow
+       view 9.8 ps (393.4 before); ``scripts/check_views tile`` 6 passed
    * - ``top-1``
      - 4555047
      - detailed placement

@@ -190,3 +190,26 @@ tile's inner paths, and it writes only the longest clock-to-output arc of
 each output (``scan_out[1]`` at SS: 369.6 ps shortest, 394.8 ps in the
 view), so hold after the tile's outputs reads a few ps optimistic at the
 top. Only flat timing sees either.
+
+Views in mission mode: tile-views-4 and tile-signoff-4
+------------------------------------------------------
+
+The views SDC left ``test_mode`` free, so the reset bypass put ``rst_n``
+straight onto every register's reset, and the slow view asked 393.4 ps of
+setup at ``rst_n``: the reset tree's, not the pin register's. That was the
+worst top path of ``top-12`` and ``top-13``. The views are now written with
+``test_mode`` held low, as the top's are, and ``scripts/check_views tile``
+times its reference the same way (commit cdf72e0). The tile's own
+capture-mode run still times the bypass. The tile was rebuilt from synthesis
+with this change on a new build machine (4 threads; detailed route
+1 h 38 min, whole tile 2 h 4 min), and came out with the same figures:
+
+::
+
+   rst_n setup in mti_tile_slow.lib: 4.99 ps rise, 9.79 ps fall (393.4 before)
+   SIGNOFF PASS mti_tile: 28 passed
+   setup_slack_ns=0.021271 hold_slack_ns=0.011573 power_mw=15.329
+   check_views: 6 passed, 0 failed   (3,606 values a corner, 0 over 10 ps)
+
+The 3,606 values are the earlier 3,610 less the four arcs of ``test_mode``,
+which case analysis now removes. ``signoff run`` took 2,407 s.
