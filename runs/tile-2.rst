@@ -201,8 +201,9 @@ worst top path of ``top-12`` and ``top-13``. The views are now written with
 ``test_mode`` held low, as the top's are, and ``scripts/check_views tile``
 times its reference the same way (commit cdf72e0). The tile's own
 capture-mode run still times the bypass. The tile was rebuilt from synthesis
-with this change on a new build machine (4 threads; detailed route
-1 h 38 min, whole tile 2 h 4 min), and came out with the same figures:
+with this change on a new build machine (4 threads; global and detailed
+route 2 h 8 min, the detailed router 1 h 38 min of it; synthesis to views
+2 h 59 min), and came out with the same figures:
 
 ::
 
