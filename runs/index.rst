@@ -256,6 +256,16 @@ the fix.
      - not run
      - not run
      - clk 565.0 ps and 81.7 ps skew at SS, 12.2% SLVT
+   * - ``top-14``
+     - cdf72e0
+     - from synthesis on the mission-mode tile views to global route
+     - -41.2
+     -
+     - +2.6
+     - 73
+     - running
+     - placement -7.7 ps; clk 564.0 ps and 78.3 ps skew at SS after the
+       tree, 2,850 hold buffers, 7.1% SLVT
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

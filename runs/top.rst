@@ -349,6 +349,38 @@ synchronizer's clock and the tile pin's, to reach eight tiles from one
 synchronizer. An early clock for the synchronizer's second stage, or a
 register at each tile, would give that path room; neither is in this run.
 
+top-14: mission-mode tile views
+===============================
+
+``top-14`` was built from synthesis on the tile views of
+``tile-signoff-4``, written with ``test_mode`` held low, on a new build
+machine (8 threads). The tile's ``rst_n`` now asks 9.8 ps of setup instead
+of 393.4 ps, and the reset is no longer among the worst paths. Placement
+ended at -7.7 ps after repair (worst ``result_collector.head_mask_q[3]``,
+-79.6 ps before it), with 1,797 buffers on 1,140 long nets and 4.1% SLVT.
+The tree and its repair:
+
+::
+
+   clock_report: cts slow tile_pins     8 pins, mean  328.6 ps,  319.6 to  338.1 ps
+   clock_report: cts slow flat insertion 564.0 ps, skew 78.3 ps
+   clock_report: cts fast flat insertion 343.6 ps, skew 52.2 ps
+   worst slack max -41.2
+   worst slack min 2.6
+   vt: cts LVT 14418 RVT 15356 SLVT 2276, SLVT share 7.1%
+
+Hold repair found 2,886 endpoints and inserted 2,850 buffers (3,401
+endpoints in ``top-13``). Global routing then took 48 minutes, 30 rounds
+of them, and ended with 73 overflowed gcells (45 on M6, 17 on M4, 5 on M5),
+against 28% usage overall. Every one lies between x 119 and 136 um and
+y 139 and 217 um: at the pin edges of vertex bank 0 and the ray SRAM,
+whose pins all face west on M4, and over bank 0 itself, where M6 crosses
+it. Global route stops on any overflow left (GRT-0116), so the stage now
+allows it and the detailed router takes the last gcells
+(``-allow_congestion``). The detailed route was started from the saved
+global route, which the rerun with the new flag reproduces, since the flag
+only decides the ending.
+
 Scan shift of the top
 =====================
 

@@ -31,12 +31,15 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
 # rules, so antenna repair has nothing to do.
 export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
 
-# Give global routing 30 rounds. With the port buffers in their channels
-# (top-11) overflow fell to 2 gcells after 15, but the flow's later
-# incremental routes stop on any overflow left (GRT-0116). Bound the
-# detailed router's rounds, so that a stuck route ends with its violations
-# counted.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose
+# Give global routing 30 rounds, and hand what overflow is left to the
+# detailed router. top-11 ended with none after 16 rounds; top-14 still had
+# 73 gcells after 30 (45 on M6, 17 on M4), all at the west SRAMs' pin edges
+# and over vertex bank 0 (x 119 to 136 um, y 139 to 217 um), at 28% usage
+# overall, and global route stops on any overflow (GRT-0116) unless allowed.
+# Bound the detailed router's rounds, so that a stuck route ends with its
+# violations counted.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
+                                      -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 32
 
 # Skip the repair at global route, whose incremental route stopped top-10

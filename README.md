@@ -13,13 +13,16 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 The design is **not signed off**. The RTL is frozen (see below). Both
 levels are placed at full size with scan and meet the phase's placed
-setup target at the slow corner. The tile is rebuilt to GDS with its clock
-tree within its share and passes its whole sign-off run (SIGNOFF PASS,
-`runs/tile-2.rst`). The top has its clock tree but no routed
-layout yet: its global route now ends with no overflow, but its clock tree
-and timing are far from the budgets on global-route parasitics.
-The pair of abutted macros is assembled and its seam checked on the
-placed macro's abstract, but its DRC and LVS wait for the routed macro.
+setup target at the slow corner. The tile is built to GDS with its clock
+tree within its share, passes its whole sign-off run (SIGNOFF PASS,
+`tile-signoff-4`), and its Liberty views match its own timing within
+10 ps at every corner. The top (`top-14`) has its clock tree within the
+budgets on placement parasitics and meets hold there, but misses setup by
+41.2 ps; its global route leaves 73 overflowed gcells at the west SRAMs'
+pin edges, which are handed to the detailed router, and it has no
+finished routed layout yet. The pair of abutted macros is assembled and
+its seam checked on the placed macro's abstract, but its DRC and LVS wait
+for the routed macro.
 The figures below come from the runs named in the table, at the commits
 given in `runs/index.rst`.
 
@@ -34,12 +37,14 @@ given in `runs/index.rst`.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 635.3 ps and 108.1 ps after the top's tree, 776.7 ps and 232.9 ps at global route | `top-10` (d3391a1), `top-11` |
-| Top global route | no overflow | 0 gcells after 16 rounds (338 before the port-buffer fix) | `top-11` (ab56810), `top-10` |
+| Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 564.0 ps and 78.3 ps after the top's tree and repair (placement parasitics, tiles at their views' mean latency); 773.5 ps and 237.9 ps on `top-11`'s routed extraction | `top-14` (cdf72e0), `top-11` |
+| Top setup and hold at SS and FF, after the tree | met | -41.2 ps and +2.6 ps | `top-14` |
+| Top global route | no overflow | 73 gcells after 30 rounds, passed to the detailed router; 0 in `top-11` | `top-14`, `top-11` (ab56810) |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
-| SLVT share | 28% or less | 10.9% at the top after its tree | `top-10` |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-2` (ae5aa2a) |
+| SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
+| Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-4` (cdf72e0), as `tile-signoff-2` (ae5aa2a) |
 | Top and pair sign-off | SIGNOFF PASS | not run: no routed top | |
 
 ## What is closed and what is open
@@ -60,28 +65,25 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's routing. `top-10`'s global route ended with 338 overflowed
-  gcells, 326 of them from two port buffers that global placement had put
-  a tile row away from their pins. With those buffers back in their
-  channels and 30 rounds (`top-11`, ab56810) global routing ends with no
-  overflow, but on its parasitics setup is -348.7 ps and hold -119.8 ps,
-  and `clk` reads 776.7 ps of insertion and 232.9 ps of skew at SS, with the
-  cause not yet found (holding clock nets to M5 to M7 changed nothing). No
-  detailed route has run yet.
-- The top's clock tree: 635.3 ps of insertion and 108.1 ps of skew at the
-  slow corner on the last placement, against 595 ps and 100 ps. An earlier
-  placement gave 569.3 ps and 95.6 ps with the same hooks.
+- The top's routing and timing. `top-11` (ab56810) routed in detail with
+  no violations, but on its own extraction setup was -339.4 ps and hold
+  -119.4 ps, and `clk` read 773.5 ps of insertion and 237.9 ps of skew at
+  SS: nets and clock nets in the crowded spine took long detours (one
+  `op_data` net carried 662 um of wire for a 24 x 321 um span). Long nets
+  are now split at placement, the tree's clock gates are clustered, and a
+  scripted ECO stage (`flow/mti/eco.tcl`, `make top-eco`) repairs setup and
+  hold on the routed extraction and routes the touched nets again; it has
+  not yet run to its end. `top-14`'s global route leaves 73 overflowed
+  gcells, and its detailed route is the next result.
+- The top's clock tree meets the budgets on placement parasitics
+  (`top-14`: 564.0 ps and 78.3 ps at SS), but `top-11` showed insertion and
+  skew growing on routed parasitics; only the routed top's flat timing
+  settles it.
 - The top's views, flat timing, power and IR drop, and its whole sign-off
   run, which all need the routed top. Its scan chains shift correctly on
   the clock-tree netlist (19 passed, `runs/top.rst`), but not yet on a
   routed one.
 - The pair's DRC and LVS, which need the routed macro's GDS.
-- The tile's Liberty views do not match the routed tile's own timing.
-  `scripts/check_views tile` on `tile-2` (sign-off netlist and parasitics
-  as the reference) finds 2,271 to 2,780 of 3,610 values more than 10 ps
-  off at each corner, the largest -147.8 ps (`rst_n` setup, slow). The views
-  are written from the flow's own extraction, so that is the first
-  suspect. The top's placement and tree were timed with these views.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps. Whether the
   macro's 595 ps and 100 ps hold across the levels needs the flat timing of
