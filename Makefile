@@ -109,15 +109,16 @@ TOP_CONFIG = flow/mti/config.mk
 TOP_COMMON = $(TOP_CONFIG) $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) constraints/mti.sdc constraints/mti_common.sdc
 TOP_SDC = constraints/mti.sdc constraints/mti_common.sdc
 TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl
+TOP_ROUTE = flow/mti/route.mk flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
 TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(TILE_VIEWS)/mti_tile.lef $(TILE_VIEWS)/mti_tile.lib
 TOP_INPUTS_floorplan = $(TOP_CONFIG) flow/mti/floorplan.tcl flow/mti/post_floorplan.tcl flow/mti/keepout.tcl \
 	flow/mti/macro_place.tcl flow/mti/pdn.tcl flow/mti/post_pdn.tcl flow/mti/pins.tcl flow/common/scan.tcl
 TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/mti/post_resize.tcl \
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
-TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
-TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_SDC) flow/mti/eco.tcl
-TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
+TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
+TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl
+TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
 	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS)/mti_tile_typical.lib \
 	$(TILE_RESULTS)/6_final.gds
 

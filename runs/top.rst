@@ -375,11 +375,16 @@ of them, and ended with 73 overflowed gcells (45 on M6, 17 on M4, 5 on M5),
 against 28% usage overall. Every one lies between x 119 and 136 um and
 y 139 and 217 um: at the pin edges of vertex bank 0 and the ray SRAM,
 whose pins all face west on M4, and over bank 0 itself, where M6 crosses
-it. Global route stops on any overflow left (GRT-0116), so the stage now
-allows it and the detailed router takes the last gcells
-(``-allow_congestion``). The detailed route was started from the saved
-global route, which the rerun with the new flag reproduces, since the flag
-only decides the ending.
+it. The overflow fell to its least after 15 rounds and rose again after
+(270, 115, 29, 67, 65 and 49 gcells after 5, 10, 15, 20, 25 and 30 rounds,
+about 80 s a round). Global route stops on any overflow left (GRT-0116), so
+the stage now ends after 15 rounds and hands what is left to the detailed
+router (``-allow_congestion``). The database that the stopped route saved
+holds guides, but the detailed-route step found no routes in it, so global
+routing was run again with the new settings. The route settings now live in
+``flow/mti/route.mk``, outside the tree's inputs; the split moved only
+route settings, so the tree was not built again (its stamp was rewritten by
+hand once, on the same ``4_cts.odb``).
 
 Scan shift of the top
 =====================

@@ -27,28 +27,9 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -appl
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
                                 -macro_clustering_size 20 -macro_clustering_max_diameter 60
 
-# Global and detailed route. The platform's technology LEF has no antenna
-# rules, so antenna repair has nothing to do.
-export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
-
-# Give global routing 30 rounds, and hand what overflow is left to the
-# detailed router. top-11 ended with none after 16 rounds; top-14 still had
-# 73 gcells after 30 (45 on M6, 17 on M4), all at the west SRAMs' pin edges
-# and over vertex bank 0 (x 119 to 136 um, y 139 to 217 um), at 28% usage
-# overall, and global route stops on any overflow (GRT-0116) unless allowed.
-# Bound the detailed router's rounds, so that a stuck route ends with its
-# violations counted.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose \
-                                      -allow_congestion
-export DETAILED_ROUTE_END_ITERATION = 32
-
-# Skip the repair at global route, whose incremental route stopped top-10
-# with GRT-0232 after an hour, so timing repair ends with the repair after
-# the tree.
-export SKIP_INCREMENTAL_REPAIR      = 1
-export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
-export SKIP_ANTENNA_REPAIR          = 1
-export SKIP_ANTENNA_REPAIR_POST_DRT = 1
+# Routing, in a file of its own so that a change there does not build the
+# tree again
+include $(MTI_FLOW_DIR)/route.mk
 
 # Final report and GDS, merged with the routed tile
 TILE_GDS ?= $(MTI_ROOT)/build/mti_tile/results/asap7/mti_tile/base/6_final.gds

@@ -1,0 +1,25 @@
+# Global and detailed route of mti
+
+# The platform's technology LEF has no antenna rules, so antenna repair has
+# nothing to do.
+export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
+
+# Give global routing 15 rounds, and hand what overflow is left to the
+# detailed router. top-11 ended with none after 16 rounds. top-14 had 270,
+# 115, 29, 67, 65 and 49 overflowed gcells after 5 to 30 rounds (about 80 s
+# a round), all at the west SRAMs' pin edges and over vertex bank 0 (x 119
+# to 136 um, y 139 to 217 um), at 28% usage overall, so rounds after the
+# fifteenth did not help. Global route stops on any overflow (GRT-0116)
+# unless allowed. Bound the detailed router's rounds, so that a stuck route
+# ends with its violations counted.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose \
+                                      -allow_congestion
+export DETAILED_ROUTE_END_ITERATION = 32
+
+# Skip the repair at global route, whose incremental route stopped top-10
+# with GRT-0232 after an hour, so timing repair ends with the repair after
+# the tree.
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
+export SKIP_ANTENNA_REPAIR          = 1
+export SKIP_ANTENNA_REPAIR_POST_DRT = 1
