@@ -371,20 +371,23 @@ The tree and its repair:
 
 Hold repair found 2,886 endpoints and inserted 2,850 buffers (3,401
 endpoints in ``top-13``). Global routing then took 48 minutes, 30 rounds
-of them, and ended with 73 overflowed gcells (45 on M6, 17 on M4, 5 on M5),
+of them, and ended with a total overflow of 73 (45 on M6, 17 on M4, 5 on M5),
 against 28% usage overall. Every one lies between x 119 and 136 um and
 y 139 and 217 um: at the pin edges of vertex bank 0 and the ray SRAM,
 whose pins all face west on M4, and over bank 0 itself, where M6 crosses
-it. The overflow fell to its least after 15 rounds and rose again after
-(270, 115, 29, 67, 65 and 49 gcells after 5, 10, 15, 20, 25 and 30 rounds,
-about 80 s a round). Global route stops on any overflow left (GRT-0116), so
-the stage now ends after 15 rounds and hands what is left to the detailed
-router (``-allow_congestion``). The database that the stopped route saved
+it. Global route stops on any overflow left (GRT-0116), so the stage now
+hands what is left to the detailed router (``-allow_congestion``), and ends
+after 15 rounds, which leave a total overflow of 122 and take about 20
+minutes less. The congestion reports written every five rounds listed 270,
+115, 29, 67, 65 and 49 congested gcells; those lists are not the route's
+total overflow, and an earlier reading of them as the total was wrong. The database that the stopped route saved
 holds guides, but the detailed-route step found no routes in it, so global
 routing was run again with the new settings. The route settings now live in
 ``flow/mti/route.mk``, outside the tree's inputs; the split moved only
 route settings, so the tree was not built again (its stamp was rewritten by
-hand once, on the same ``4_cts.odb``).
+hand once, on the same ``4_cts.odb``). The flow's incremental route after
+power recovery then stopped on that overflow, since it is called without
+the flag, so ``pre_global_route.tcl`` now passes it to every call.
 
 Scan shift of the top
 =====================

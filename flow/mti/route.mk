@@ -5,12 +5,14 @@
 export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
 
 # Give global routing 15 rounds, and hand what overflow is left to the
-# detailed router. top-11 ended with none after 16 rounds. top-14 had 270,
-# 115, 29, 67, 65 and 49 overflowed gcells after 5 to 30 rounds (about 80 s
-# a round), all at the west SRAMs' pin edges and over vertex bank 0 (x 119
-# to 136 um, y 139 to 217 um), at 28% usage overall, so rounds after the
-# fifteenth did not help. Global route stops on any overflow (GRT-0116)
-# unless allowed. Bound the detailed router's rounds, so that a stuck route
+# detailed router. top-11 ended with none after 16 rounds. top-14 ended with
+# a total overflow of 73 after 30 rounds and 122 after 15 (about 80 s a
+# round), all at the west SRAMs' pin edges and over vertex bank 0 (x 119 to
+# 136 um, y 139 to 217 um), at 28% usage overall: either is a local rest for
+# the detailed router, and the fifteen rounds more took 20 minutes. Global
+# route stops on any overflow (GRT-0116) unless allowed, and
+# pre_global_route.tcl passes the flag to the flow's later incremental
+# routes too. Bound the detailed router's rounds, so that a stuck route
 # ends with its violations counted.
 export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose \
                                       -allow_congestion

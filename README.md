@@ -18,7 +18,7 @@ tree within its share, passes its whole sign-off run (SIGNOFF PASS,
 `tile-signoff-4`), and its Liberty views match its own timing within
 10 ps at every corner. The top (`top-14`) has its clock tree within the
 budgets on placement parasitics and meets hold there, but misses setup by
-41.2 ps; its global route leaves 73 overflowed gcells at the west SRAMs'
+41.2 ps; its global route leaves a total overflow of 73 at the west SRAMs'
 pin edges, which are handed to the detailed router, and it has no
 finished routed layout yet. The pair of abutted macros is assembled and
 its seam checked on the placed macro's abstract, but its DRC and LVS wait
@@ -39,7 +39,7 @@ given in `runs/index.rst`.
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
 | Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 564.0 ps and 78.3 ps after the top's tree and repair (placement parasitics, tiles at their views' mean latency); 773.5 ps and 237.9 ps on `top-11`'s routed extraction | `top-14` (cdf72e0), `top-11` |
 | Top setup and hold at SS and FF, after the tree | met | -41.2 ps and +2.6 ps | `top-14` |
-| Top global route | no overflow | 73 gcells after 30 rounds, passed to the detailed router; 0 in `top-11` | `top-14`, `top-11` (ab56810) |
+| Top global route | no overflow | total overflow 73 after 30 rounds, 122 after 15, passed to the detailed router; 0 in `top-11` | `top-14`, `top-11` (ab56810) |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
@@ -73,8 +73,8 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   are now split at placement, the tree's clock gates are clustered, and a
   scripted ECO stage (`flow/mti/eco.tcl`, `make top-eco`) repairs setup and
   hold on the routed extraction and routes the touched nets again; it has
-  not yet run to its end. `top-14`'s global route leaves 73 overflowed
-  gcells, and its detailed route is the next result.
+  not yet run to its end. `top-14`'s global route leaves a total overflow
+  of 122, and its detailed route is the next result.
 - The top's clock tree meets the budgets on placement parasitics
   (`top-14`: 564.0 ps and 78.3 ps at SS), but `top-11` showed insertion and
   skew growing on routed parasitics; only the routed top's flat timing
