@@ -389,6 +389,27 @@ hand once, on the same ``4_cts.odb``). The flow's incremental route after
 power recovery then stopped on that overflow, since it is called without
 the flag, so ``pre_global_route.tcl`` now passes it to every call.
 
+With 15 rounds and the flag passed on, global routing ended in 17 minutes
+(total overflow 122: 80 on M6, 22 on M4). On its parasitics:
+
+::
+
+   worst slack max -364.9
+   worst slack min -50.2
+   clock_report: global_route slow srams        10 pins, mean  545.2 ps,  490.5 to  615.4 ps
+   clock_report: global_route slow tile_pins     8 pins, mean  364.0 ps,  346.4 to  373.2 ps
+   clock_report: global_route slow flat insertion 615.4 ps, skew 124.9 ps
+   clock_report: global_route fast flat insertion 406.7 ps, skew 118.6 ps
+
+Against ``top-11`` at the same stage (-348.7 ps, -119.8 ps, 776.7 ps and
+232.9 ps), the clock grows far less on routed wires: the latest sink is now
+an SRAM's clock pin, and the worst hold paths end at vertex bank 4's write
+data (-50.2 ps). Setup is as far off as before. Because the route stage
+skips the flow's repair at global route, these misses go to the ECO stage
+after the detailed route. The route stamp was rewritten by hand once more
+while this route ran, after a change to comments alone in
+``flow/mti/route.mk``.
+
 Scan shift of the top
 =====================
 
