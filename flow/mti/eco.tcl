@@ -39,12 +39,17 @@ proc cell_places {block} {
 remove_fillers
 set before [cell_places $block]
 
+# Route globally first. The resizer's cell swaps tell the global router of
+# every net they touch, and without a global route in the session that
+# callback crashed (signal 11 in GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, with or without the stored guides).
+source $::env(PLATFORM_DIR)/setRC.tcl
+global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+
 # Repair on the extracted parasitics, with the nets that the repair builds
 # estimated by placement, hold with the kit's hold cells as after the tree,
-# then legalize the new and resized cells. The flow's incremental global
-# route is not used, because with it the repair estimated new nets from the
-# stored guides and stopped on a net whose guides missed a pin (RSZ-0074).
-source $::env(PLATFORM_DIR)/setRC.tcl
+# then legalize the new and resized cells. The guides of every net are
+# written again after the repair, by a second global route.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
