@@ -263,9 +263,19 @@ the fix.
      -
      - +2.6
      - 73
-     - running
+     - not run
      - placement -7.7 ps; clk 564.0 ps and 78.3 ps skew at SS after the
        tree, 2,850 hold buffers, 7.1% SLVT
+   * - ``top-14``
+     - f0524aa
+     - global route of 15 rounds, detailed route (8 threads, 43 min)
+     - -358.8
+     - -18,653
+     - -63.5
+     - 122
+     - 0 router violations
+     - on its own extraction; clk 631.6 ps insertion and 144.8 ps skew at
+       SS; 1,008,576 um of wire, 482,326 vias; the ECO stage crashed
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

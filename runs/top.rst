@@ -410,6 +410,32 @@ after the detailed route. The route stamp was rewritten by hand once more
 while this route ran, after a change to comments alone in
 ``flow/mti/route.mk``.
 
+The detailed route (8 threads) took 43 minutes and ended with no
+violations after eight rounds (20,634 after the first, 3,229, 2,497, 150,
+7, 3, 3 and 0), with 1,008,576 um of wire and 482,326 vias, so the overflow
+that global routing left was resolved there. On its own extraction, read
+by the ECO stage before any repair:
+
+::
+
+   worst slack max -358.8
+   worst slack min -63.5
+   tns max -18653.0
+   clock_report: eco_before slow srams        10 pins, mean  554.7 ps,  486.8 to  631.6 ps
+   clock_report: eco_before slow tile_pins     8 pins, mean  373.5 ps,  350.3 to  390.7 ps
+   clock_report: eco_before slow flat insertion 631.6 ps, skew 144.8 ps
+   clock_report: eco_before fast flat insertion 420.1 ps, skew 136.2 ps
+
+358 endpoints miss setup, the worst at ``fill_path.write_valid``. The
+latest clock sink is an SRAM clock pin, 145 ps after the earliest, and the
+tile pins' mean rose 44.9 ps from the tree's estimate. The first ECO run
+crashed at its first cell swap (signal 11 in the global router's dirty-net
+callback from ``dbInst::swapMaster``); two probes on the same database, with
+and without the stored guides, crashed the same way. The ECO session now
+routes globally before it repairs. The layout picture in the README is the
+flow's final-report image of this route, written by ``do-finish`` in a copy
+of the work folder, before any ECO.
+
 Scan shift of the top
 =====================
 

@@ -9,7 +9,7 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_place.png" width="200" alt="mti after its clock tree (run top-10)"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed, before the ECO stage (run top-14), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)">
 
 The design is **not signed off**. The RTL is frozen (see below). Both
 levels are placed at full size with scan and meet the phase's placed
