@@ -120,6 +120,26 @@ what = "unread_input"
 names = ["ahb_hburst", "ahb_hprot"]
 reason = "the slave supports single transfers and ignores the burst and protection attributes"
 
+[[allow]]
+what = "unread_input"
+names = ["ahb_htrans[0]"]
+reason = "the slave takes single transfers only, so HTRANS[1] alone tells NONSEQ and SEQ from IDLE and BUSY"
+
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata[1]", "ahb_hwdata[2]", "ahb_hwdata[3]", "ahb_hwdata[4]", "ahb_hwdata[5]", "ahb_hwdata[6]", "ahb_hwdata[7]", "ahb_hwdata[8]", "ahb_hwdata[9]", "ahb_hwdata[10]", "ahb_hwdata[11]", "ahb_hwdata[12]", "ahb_hwdata[13]", "ahb_hwdata[14]", "ahb_hwdata[15]", "ahb_hwdata[16]", "ahb_hwdata[17]", "ahb_hwdata[18]", "ahb_hwdata[19]", "ahb_hwdata[20]", "ahb_hwdata[21]", "ahb_hwdata[22]", "ahb_hwdata[23]", "ahb_hwdata[24]", "ahb_hwdata[25]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]", "ahb_hwdata[31]"]
+reason = "CTRL bit 0 is the only writable register bit, and a write to CNT_CLEAR clears whatever its data (Fredericia-MTI interface, AHB-Lite registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["ray_data[236]", "ray_data[237]", "ray_data[238]", "ray_data[239]", "ray_data[240]", "ray_data[241]", "ray_data[242]", "ray_data[243]", "ray_data[244]", "ray_data[245]", "ray_data[246]", "ray_data[247]", "ray_data[248]", "ray_data[249]", "ray_data[250]", "ray_data[251]", "ray_data[252]", "ray_data[253]", "ray_data[254]", "ray_data[255]", "req_data[62]", "req_data[63]"]
+reason = "reserved bits of the ray record and the test request, which the specification asks the sender to drive to 0 (Fredericia-MTI interface, Field layouts)"
+
+[[allow]]
+what = "constant_output"
+names = ["res_data[159]", "res_data[160]", "res_data[161]", "res_data[162]", "res_data[163]", "res_data[164]", "res_data[165]", "res_data[166]", "res_data[167]", "res_data[168]", "res_data[169]", "res_data[170]", "res_data[171]", "res_data[172]", "res_data[173]", "res_data[174]", "res_data[175]", "res_data[176]", "res_data[177]", "res_data[178]", "res_data[179]", "res_data[180]", "res_data[181]", "res_data[182]", "res_data[183]", "res_data[184]", "res_data[185]", "res_data[186]", "res_data[187]", "res_data[188]", "res_data[189]", "res_data[190]", "res_data[191]"]
+reason = "reserved bits of the result, which the macro returns as 0 (Fredericia-MTI interface, Field layouts)"
+
 [power]
 workload = "test=workload"
 
