@@ -42,7 +42,8 @@ set before [cell_places $block]
 # Route globally first. The resizer's cell swaps tell the global router of
 # every net they touch, and without a global route in the session that
 # callback crashed (signal 11 in GlobalRouter::addDirtyNet from
-# dbInst::swapMaster, with or without the stored guides).
+# dbInst::swapMaster, with or without the stored guides). Nets that are
+# wired already are left as they are, so this route takes no time.
 source $::env(PLATFORM_DIR)/setRC.tcl
 global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
 
@@ -56,7 +57,11 @@ foreach corner $::env(CORNERS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+# Without rebuffering: in this session the global router holds no route of
+# a net that is already wired (the route above reports 0 um), and the
+# rebuffering move stopped on one (RSZ-0074, found route to 1 pins of 25)
+# after 352 rounds had taken top-14 from -358.8 to -116.1 ps.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 
 # Lock every cell that the repair left as it was, so that legalization moves
