@@ -79,34 +79,36 @@ from = ["rst_n"]
 modes = ["shift", "capture"]
 reason = "test mode bypasses the reset synchronizer, so the tester drives the reset on the tester clock"
 
+# Registers go by their instance names in the routed netlist, where each
+# sits inside its unit's hierarchy
 [[crossing]]
 scheme = "synchroniser"
-from = ["dispatch_enable_hclk"]
+from = ["ahb_slave.dispatch_enable"]
 reason = "CTRL.dispatch_enable into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_request"]
+from = ["ahb_slave.access_request"]
 reason = "counter request into the core domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["access_acknowledge"]
+from = ["counters.access_acknowledge"]
 reason = "counter acknowledge into the fabric domain"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["link_ready"]
+from = ["counters.link_ready"]
 reason = "the core's ready flag, read as STATUS.core_in_reset in the fabric domain"
 
 [[crossing]]
 scheme = "qualified"
-from = ["access_index", "access_clear"]
+from = ["ahb_slave.access_index", "ahb_slave.access_clear"]
 reason = "counter index and clear, held by the fabric side while the synchronized request is high"
 
 [[crossing]]
 scheme = "qualified"
-from = ["snapshot"]
+from = ["counters.snapshot"]
 reason = "counter snapshot, held by the core side while the synchronized acknowledge is high"
 
 [[crossing]]
