@@ -57,11 +57,13 @@ foreach corner $::env(CORNERS) {
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Without rebuffering: in this session the global router holds no route of
-# a net that is already wired (the route above reports 0 um), and the
-# rebuffering move stopped on one (RSZ-0074, found route to 1 pins of 25)
-# after 352 rounds had taken top-14 from -358.8 to -116.1 ps.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -verbose
+# Sizing, Vt and pin swaps only: in this session the global router holds no
+# route of a net that is already wired (the route above reports 0 um), and
+# a move that builds a new net stopped on one (RSZ-0074, found route to 1
+# pins of 25) after 352 rounds had taken top-14 from -358.8 to -116.1 ps,
+# with and without -skip_buffering.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
+  -skip_buffer_removal -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
 
 # Lock every cell that the repair left as it was, so that legalization moves
