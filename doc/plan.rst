@@ -419,12 +419,14 @@ Power grid
 
 The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
 1.6 um straps on M8 and M9 at a pitch of 21.6 um, and the M9 straps are the
-macro's supply pins. The macro is fed from micro-bumps above M9. Each rail's
+macro's supply pins, VSS's centred at x = 4.54 + 21.6 n um and VDD's at
+7.74 + 21.6 n um. The macro is fed from micro-bumps above M9. Each rail's
 bumps stand 43.2 um apart in both directions, over every second M9 strap of
-that rail, and the VSS array is offset from the VDD array by 24.8 um in x and
-21.6 um in y, so that neighbouring bumps are 33 um apart. With the die 280 um
-wide, that gives seven VDD columns (x = 4.8 um to 264.0 um) of ten bumps and
-six VSS columns (x = 29.6 um to 245.6 um) of nine, centred in the height.
+that rail, and the VSS array is offset from the VDD array by 18.4 um in x and
+21.6 um in y, so that neighbouring bumps are 28.4 um apart. With the die
+280 um wide, that gives seven VDD columns (x = 7.74 um to 266.94 um) of ten
+bumps and six VSS columns (x = 26.14 um to 242.54 um) of nine, centred in
+the height. These are the feed points of the top's sign-off.
 
 The pitch follows from the static drop. The macro draws about 200 mW at the
 typical corner (eight tiles at 17 mW, 32 mW in the SRAMs and the spine's

@@ -276,6 +276,18 @@ the fix.
      - 0 router violations
      - on its own extraction; clk 631.6 ps insertion and 144.8 ps skew at
        SS; 1,008,576 um of wire, 482,326 vias; the ECO stage crashed
+   * - ``top-signoff-1``
+     - f0524aa
+     - ``signoff run`` of a copy of routed ``top-14`` with its final report
+       and GDS, before any ECO
+     - -352.7
+     -
+     - -63.5
+     -
+     - not finished
+     - LVS, equiv, bench, gatesim, routing, power pass; slack, electrical
+       (1.789 ns slew), clocks (``hclk`` slew) fail; structure, crossings
+       and the IR feed points failed on the configuration, fixed since
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

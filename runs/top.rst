@@ -436,6 +436,63 @@ routes globally before it repairs. The layout picture in the README is the
 flow's final-report image of this route, written by ``do-finish`` in a copy
 of the work folder, before any ECO.
 
+top-signoff-1: the routed top-14 before the ECO
+-----------------------------------------------
+
+To see the whole sign-off of a routed top early, ``top-14``'s work folder
+was copied after the detailed route, and the flow's final report and GDS
+(``do-finish do-gds``, 4 threads, 552 s) were made there, without the ECO
+stage. ``signoff run -j 6 signoff/mti.toml -D top=...`` on that copy gave,
+check by check (the run was still in its layout checks when this was
+written):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - lock, placement, size, design, grid, equiv, bench, power, corners,
+       parasitics, lvs, routing, macros, coverage, gatesim, rtl,
+       exceptions, constrained, sdc
+     - pass (LVS 7 of 7, equivalence 6 of 6, bench 14 of 14, gate-level 20
+       of 20)
+   * - structure
+     - fail: 33 constant outputs (``res_data[191:159]``) and 54 unread
+       inputs not listed
+   * - crossings
+     - fail: none of the six entries matched, since they named registers
+       without their units' hierarchy (396 crossings unlisted)
+   * - slack
+     - fail: setup -352.7 ps at SS (350 endpoints, worst ``fill_in_inst[0]``
+       to ``fill_path.write_valid``), output setup -201.8 ps
+       (``res_data[141]``), hold -63.5 ps at FF (598 endpoints, SRAM write
+       data of vertex bank 4)
+   * - electrical
+     - fail: 378 pins over the 320 ps slew limit at SS, the worst 1.789 ns
+       at ``result_collector.tiles[2].entries[*].result_q[4]``
+   * - clocks
+     - fail: ``hclk`` slew 105.75 ps at TT against 60 ps
+       (``ahb_slave.ahb_hrdata[16]``, 44 of 8,062 pins)
+   * - ir
+     - error: the configured feed points lay on no M9 strap, since the grid
+       puts VSS's straps first (centres 4.54 + 21.6 n um) and VDD's at
+       7.74 + 21.6 n um
+
+Structure and crossings are fixed in the configuration: the reserved bits
+are listed with the interface specification's reasons, and the crossing
+entries name ``ahb_slave.*`` and ``counters.*``. A run of those two checks
+alone on the same copy then passed (structure 7 of 7, crossings 13 of 13).
+The feed points now lie over the straps that the grid draws (VDD columns at
+x = 7.74 um and every 43.2 um, VSS at 26.14 um), and ``doc/plan.rst`` says
+so.
+
+The setup miss is wire, not logic: on the worst path a BUFx3 that placement
+inserted (``place14885``) drives 74.7 fF, and the wire to the XOR behind it
+takes about 620 ps. The capture register's clock passes 14 delay buffers
+(``delaybuf_63`` to ``_76``, about 330 ps) ahead of ``clk_regs``, which
+balance the free-running registers against the gated tree. The slew misses
+are long unbuffered nets from the tiles' outputs to the result collector.
+
 Scan shift of the top
 =====================
 

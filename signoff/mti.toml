@@ -146,135 +146,136 @@ reason = "reserved bits of the result, which the macro returns as 0 (Fredericia-
 workload = "test=workload"
 
 # Micro-bumps over the M9 straps, 43.2 um apart for each rail, with the VSS
-# array offset by (24.8, 21.6) um. Each bump feeds its strap at three points
-# under its 16 um pad.
+# array offset by (18.4, 21.6) um. Each bump feeds its strap at three points
+# under its 16 um pad. The grid puts VSS first: its M9 straps are centred at
+# x = 4.54 + 21.6 n um and VDD's at 7.74 + 21.6 n um.
 sources.VDD = [
-  ["M9", 4.8, 9.6], ["M9", 4.8, 15.6], ["M9", 4.8, 21.6],
-  ["M9", 48.0, 9.6], ["M9", 48.0, 15.6], ["M9", 48.0, 21.6],
-  ["M9", 91.2, 9.6], ["M9", 91.2, 15.6], ["M9", 91.2, 21.6],
-  ["M9", 134.4, 9.6], ["M9", 134.4, 15.6], ["M9", 134.4, 21.6],
-  ["M9", 177.6, 9.6], ["M9", 177.6, 15.6], ["M9", 177.6, 21.6],
-  ["M9", 220.8, 9.6], ["M9", 220.8, 15.6], ["M9", 220.8, 21.6],
-  ["M9", 264.0, 9.6], ["M9", 264.0, 15.6], ["M9", 264.0, 21.6],
-  ["M9", 4.8, 52.8], ["M9", 4.8, 58.8], ["M9", 4.8, 64.8],
-  ["M9", 48.0, 52.8], ["M9", 48.0, 58.8], ["M9", 48.0, 64.8],
-  ["M9", 91.2, 52.8], ["M9", 91.2, 58.8], ["M9", 91.2, 64.8],
-  ["M9", 134.4, 52.8], ["M9", 134.4, 58.8], ["M9", 134.4, 64.8],
-  ["M9", 177.6, 52.8], ["M9", 177.6, 58.8], ["M9", 177.6, 64.8],
-  ["M9", 220.8, 52.8], ["M9", 220.8, 58.8], ["M9", 220.8, 64.8],
-  ["M9", 264.0, 52.8], ["M9", 264.0, 58.8], ["M9", 264.0, 64.8],
-  ["M9", 4.8, 96.0], ["M9", 4.8, 102.0], ["M9", 4.8, 108.0],
-  ["M9", 48.0, 96.0], ["M9", 48.0, 102.0], ["M9", 48.0, 108.0],
-  ["M9", 91.2, 96.0], ["M9", 91.2, 102.0], ["M9", 91.2, 108.0],
-  ["M9", 134.4, 96.0], ["M9", 134.4, 102.0], ["M9", 134.4, 108.0],
-  ["M9", 177.6, 96.0], ["M9", 177.6, 102.0], ["M9", 177.6, 108.0],
-  ["M9", 220.8, 96.0], ["M9", 220.8, 102.0], ["M9", 220.8, 108.0],
-  ["M9", 264.0, 96.0], ["M9", 264.0, 102.0], ["M9", 264.0, 108.0],
-  ["M9", 4.8, 139.2], ["M9", 4.8, 145.2], ["M9", 4.8, 151.2],
-  ["M9", 48.0, 139.2], ["M9", 48.0, 145.2], ["M9", 48.0, 151.2],
-  ["M9", 91.2, 139.2], ["M9", 91.2, 145.2], ["M9", 91.2, 151.2],
-  ["M9", 134.4, 139.2], ["M9", 134.4, 145.2], ["M9", 134.4, 151.2],
-  ["M9", 177.6, 139.2], ["M9", 177.6, 145.2], ["M9", 177.6, 151.2],
-  ["M9", 220.8, 139.2], ["M9", 220.8, 145.2], ["M9", 220.8, 151.2],
-  ["M9", 264.0, 139.2], ["M9", 264.0, 145.2], ["M9", 264.0, 151.2],
-  ["M9", 4.8, 182.4], ["M9", 4.8, 188.4], ["M9", 4.8, 194.4],
-  ["M9", 48.0, 182.4], ["M9", 48.0, 188.4], ["M9", 48.0, 194.4],
-  ["M9", 91.2, 182.4], ["M9", 91.2, 188.4], ["M9", 91.2, 194.4],
-  ["M9", 134.4, 182.4], ["M9", 134.4, 188.4], ["M9", 134.4, 194.4],
-  ["M9", 177.6, 182.4], ["M9", 177.6, 188.4], ["M9", 177.6, 194.4],
-  ["M9", 220.8, 182.4], ["M9", 220.8, 188.4], ["M9", 220.8, 194.4],
-  ["M9", 264.0, 182.4], ["M9", 264.0, 188.4], ["M9", 264.0, 194.4],
-  ["M9", 4.8, 225.6], ["M9", 4.8, 231.6], ["M9", 4.8, 237.6],
-  ["M9", 48.0, 225.6], ["M9", 48.0, 231.6], ["M9", 48.0, 237.6],
-  ["M9", 91.2, 225.6], ["M9", 91.2, 231.6], ["M9", 91.2, 237.6],
-  ["M9", 134.4, 225.6], ["M9", 134.4, 231.6], ["M9", 134.4, 237.6],
-  ["M9", 177.6, 225.6], ["M9", 177.6, 231.6], ["M9", 177.6, 237.6],
-  ["M9", 220.8, 225.6], ["M9", 220.8, 231.6], ["M9", 220.8, 237.6],
-  ["M9", 264.0, 225.6], ["M9", 264.0, 231.6], ["M9", 264.0, 237.6],
-  ["M9", 4.8, 268.8], ["M9", 4.8, 274.8], ["M9", 4.8, 280.8],
-  ["M9", 48.0, 268.8], ["M9", 48.0, 274.8], ["M9", 48.0, 280.8],
-  ["M9", 91.2, 268.8], ["M9", 91.2, 274.8], ["M9", 91.2, 280.8],
-  ["M9", 134.4, 268.8], ["M9", 134.4, 274.8], ["M9", 134.4, 280.8],
-  ["M9", 177.6, 268.8], ["M9", 177.6, 274.8], ["M9", 177.6, 280.8],
-  ["M9", 220.8, 268.8], ["M9", 220.8, 274.8], ["M9", 220.8, 280.8],
-  ["M9", 264.0, 268.8], ["M9", 264.0, 274.8], ["M9", 264.0, 280.8],
-  ["M9", 4.8, 312.0], ["M9", 4.8, 318.0], ["M9", 4.8, 324.0],
-  ["M9", 48.0, 312.0], ["M9", 48.0, 318.0], ["M9", 48.0, 324.0],
-  ["M9", 91.2, 312.0], ["M9", 91.2, 318.0], ["M9", 91.2, 324.0],
-  ["M9", 134.4, 312.0], ["M9", 134.4, 318.0], ["M9", 134.4, 324.0],
-  ["M9", 177.6, 312.0], ["M9", 177.6, 318.0], ["M9", 177.6, 324.0],
-  ["M9", 220.8, 312.0], ["M9", 220.8, 318.0], ["M9", 220.8, 324.0],
-  ["M9", 264.0, 312.0], ["M9", 264.0, 318.0], ["M9", 264.0, 324.0],
-  ["M9", 4.8, 355.2], ["M9", 4.8, 361.2], ["M9", 4.8, 367.2],
-  ["M9", 48.0, 355.2], ["M9", 48.0, 361.2], ["M9", 48.0, 367.2],
-  ["M9", 91.2, 355.2], ["M9", 91.2, 361.2], ["M9", 91.2, 367.2],
-  ["M9", 134.4, 355.2], ["M9", 134.4, 361.2], ["M9", 134.4, 367.2],
-  ["M9", 177.6, 355.2], ["M9", 177.6, 361.2], ["M9", 177.6, 367.2],
-  ["M9", 220.8, 355.2], ["M9", 220.8, 361.2], ["M9", 220.8, 367.2],
-  ["M9", 264.0, 355.2], ["M9", 264.0, 361.2], ["M9", 264.0, 367.2],
-  ["M9", 4.8, 398.4], ["M9", 4.8, 404.4], ["M9", 4.8, 410.4],
-  ["M9", 48.0, 398.4], ["M9", 48.0, 404.4], ["M9", 48.0, 410.4],
-  ["M9", 91.2, 398.4], ["M9", 91.2, 404.4], ["M9", 91.2, 410.4],
-  ["M9", 134.4, 398.4], ["M9", 134.4, 404.4], ["M9", 134.4, 410.4],
-  ["M9", 177.6, 398.4], ["M9", 177.6, 404.4], ["M9", 177.6, 410.4],
-  ["M9", 220.8, 398.4], ["M9", 220.8, 404.4], ["M9", 220.8, 410.4],
-  ["M9", 264.0, 398.4], ["M9", 264.0, 404.4], ["M9", 264.0, 410.4],
+  ["M9", 7.74, 9.6], ["M9", 7.74, 15.6], ["M9", 7.74, 21.6],
+  ["M9", 50.94, 9.6], ["M9", 50.94, 15.6], ["M9", 50.94, 21.6],
+  ["M9", 94.14, 9.6], ["M9", 94.14, 15.6], ["M9", 94.14, 21.6],
+  ["M9", 137.34, 9.6], ["M9", 137.34, 15.6], ["M9", 137.34, 21.6],
+  ["M9", 180.54, 9.6], ["M9", 180.54, 15.6], ["M9", 180.54, 21.6],
+  ["M9", 223.74, 9.6], ["M9", 223.74, 15.6], ["M9", 223.74, 21.6],
+  ["M9", 266.94, 9.6], ["M9", 266.94, 15.6], ["M9", 266.94, 21.6],
+  ["M9", 7.74, 52.8], ["M9", 7.74, 58.8], ["M9", 7.74, 64.8],
+  ["M9", 50.94, 52.8], ["M9", 50.94, 58.8], ["M9", 50.94, 64.8],
+  ["M9", 94.14, 52.8], ["M9", 94.14, 58.8], ["M9", 94.14, 64.8],
+  ["M9", 137.34, 52.8], ["M9", 137.34, 58.8], ["M9", 137.34, 64.8],
+  ["M9", 180.54, 52.8], ["M9", 180.54, 58.8], ["M9", 180.54, 64.8],
+  ["M9", 223.74, 52.8], ["M9", 223.74, 58.8], ["M9", 223.74, 64.8],
+  ["M9", 266.94, 52.8], ["M9", 266.94, 58.8], ["M9", 266.94, 64.8],
+  ["M9", 7.74, 96.0], ["M9", 7.74, 102.0], ["M9", 7.74, 108.0],
+  ["M9", 50.94, 96.0], ["M9", 50.94, 102.0], ["M9", 50.94, 108.0],
+  ["M9", 94.14, 96.0], ["M9", 94.14, 102.0], ["M9", 94.14, 108.0],
+  ["M9", 137.34, 96.0], ["M9", 137.34, 102.0], ["M9", 137.34, 108.0],
+  ["M9", 180.54, 96.0], ["M9", 180.54, 102.0], ["M9", 180.54, 108.0],
+  ["M9", 223.74, 96.0], ["M9", 223.74, 102.0], ["M9", 223.74, 108.0],
+  ["M9", 266.94, 96.0], ["M9", 266.94, 102.0], ["M9", 266.94, 108.0],
+  ["M9", 7.74, 139.2], ["M9", 7.74, 145.2], ["M9", 7.74, 151.2],
+  ["M9", 50.94, 139.2], ["M9", 50.94, 145.2], ["M9", 50.94, 151.2],
+  ["M9", 94.14, 139.2], ["M9", 94.14, 145.2], ["M9", 94.14, 151.2],
+  ["M9", 137.34, 139.2], ["M9", 137.34, 145.2], ["M9", 137.34, 151.2],
+  ["M9", 180.54, 139.2], ["M9", 180.54, 145.2], ["M9", 180.54, 151.2],
+  ["M9", 223.74, 139.2], ["M9", 223.74, 145.2], ["M9", 223.74, 151.2],
+  ["M9", 266.94, 139.2], ["M9", 266.94, 145.2], ["M9", 266.94, 151.2],
+  ["M9", 7.74, 182.4], ["M9", 7.74, 188.4], ["M9", 7.74, 194.4],
+  ["M9", 50.94, 182.4], ["M9", 50.94, 188.4], ["M9", 50.94, 194.4],
+  ["M9", 94.14, 182.4], ["M9", 94.14, 188.4], ["M9", 94.14, 194.4],
+  ["M9", 137.34, 182.4], ["M9", 137.34, 188.4], ["M9", 137.34, 194.4],
+  ["M9", 180.54, 182.4], ["M9", 180.54, 188.4], ["M9", 180.54, 194.4],
+  ["M9", 223.74, 182.4], ["M9", 223.74, 188.4], ["M9", 223.74, 194.4],
+  ["M9", 266.94, 182.4], ["M9", 266.94, 188.4], ["M9", 266.94, 194.4],
+  ["M9", 7.74, 225.6], ["M9", 7.74, 231.6], ["M9", 7.74, 237.6],
+  ["M9", 50.94, 225.6], ["M9", 50.94, 231.6], ["M9", 50.94, 237.6],
+  ["M9", 94.14, 225.6], ["M9", 94.14, 231.6], ["M9", 94.14, 237.6],
+  ["M9", 137.34, 225.6], ["M9", 137.34, 231.6], ["M9", 137.34, 237.6],
+  ["M9", 180.54, 225.6], ["M9", 180.54, 231.6], ["M9", 180.54, 237.6],
+  ["M9", 223.74, 225.6], ["M9", 223.74, 231.6], ["M9", 223.74, 237.6],
+  ["M9", 266.94, 225.6], ["M9", 266.94, 231.6], ["M9", 266.94, 237.6],
+  ["M9", 7.74, 268.8], ["M9", 7.74, 274.8], ["M9", 7.74, 280.8],
+  ["M9", 50.94, 268.8], ["M9", 50.94, 274.8], ["M9", 50.94, 280.8],
+  ["M9", 94.14, 268.8], ["M9", 94.14, 274.8], ["M9", 94.14, 280.8],
+  ["M9", 137.34, 268.8], ["M9", 137.34, 274.8], ["M9", 137.34, 280.8],
+  ["M9", 180.54, 268.8], ["M9", 180.54, 274.8], ["M9", 180.54, 280.8],
+  ["M9", 223.74, 268.8], ["M9", 223.74, 274.8], ["M9", 223.74, 280.8],
+  ["M9", 266.94, 268.8], ["M9", 266.94, 274.8], ["M9", 266.94, 280.8],
+  ["M9", 7.74, 312.0], ["M9", 7.74, 318.0], ["M9", 7.74, 324.0],
+  ["M9", 50.94, 312.0], ["M9", 50.94, 318.0], ["M9", 50.94, 324.0],
+  ["M9", 94.14, 312.0], ["M9", 94.14, 318.0], ["M9", 94.14, 324.0],
+  ["M9", 137.34, 312.0], ["M9", 137.34, 318.0], ["M9", 137.34, 324.0],
+  ["M9", 180.54, 312.0], ["M9", 180.54, 318.0], ["M9", 180.54, 324.0],
+  ["M9", 223.74, 312.0], ["M9", 223.74, 318.0], ["M9", 223.74, 324.0],
+  ["M9", 266.94, 312.0], ["M9", 266.94, 318.0], ["M9", 266.94, 324.0],
+  ["M9", 7.74, 355.2], ["M9", 7.74, 361.2], ["M9", 7.74, 367.2],
+  ["M9", 50.94, 355.2], ["M9", 50.94, 361.2], ["M9", 50.94, 367.2],
+  ["M9", 94.14, 355.2], ["M9", 94.14, 361.2], ["M9", 94.14, 367.2],
+  ["M9", 137.34, 355.2], ["M9", 137.34, 361.2], ["M9", 137.34, 367.2],
+  ["M9", 180.54, 355.2], ["M9", 180.54, 361.2], ["M9", 180.54, 367.2],
+  ["M9", 223.74, 355.2], ["M9", 223.74, 361.2], ["M9", 223.74, 367.2],
+  ["M9", 266.94, 355.2], ["M9", 266.94, 361.2], ["M9", 266.94, 367.2],
+  ["M9", 7.74, 398.4], ["M9", 7.74, 404.4], ["M9", 7.74, 410.4],
+  ["M9", 50.94, 398.4], ["M9", 50.94, 404.4], ["M9", 50.94, 410.4],
+  ["M9", 94.14, 398.4], ["M9", 94.14, 404.4], ["M9", 94.14, 410.4],
+  ["M9", 137.34, 398.4], ["M9", 137.34, 404.4], ["M9", 137.34, 410.4],
+  ["M9", 180.54, 398.4], ["M9", 180.54, 404.4], ["M9", 180.54, 410.4],
+  ["M9", 223.74, 398.4], ["M9", 223.74, 404.4], ["M9", 223.74, 410.4],
+  ["M9", 266.94, 398.4], ["M9", 266.94, 404.4], ["M9", 266.94, 410.4],
 ]
 sources.VSS = [
-  ["M9", 29.6, 31.2], ["M9", 29.6, 37.2], ["M9", 29.6, 43.2],
-  ["M9", 72.8, 31.2], ["M9", 72.8, 37.2], ["M9", 72.8, 43.2],
-  ["M9", 116.0, 31.2], ["M9", 116.0, 37.2], ["M9", 116.0, 43.2],
-  ["M9", 159.2, 31.2], ["M9", 159.2, 37.2], ["M9", 159.2, 43.2],
-  ["M9", 202.4, 31.2], ["M9", 202.4, 37.2], ["M9", 202.4, 43.2],
-  ["M9", 245.6, 31.2], ["M9", 245.6, 37.2], ["M9", 245.6, 43.2],
-  ["M9", 29.6, 74.4], ["M9", 29.6, 80.4], ["M9", 29.6, 86.4],
-  ["M9", 72.8, 74.4], ["M9", 72.8, 80.4], ["M9", 72.8, 86.4],
-  ["M9", 116.0, 74.4], ["M9", 116.0, 80.4], ["M9", 116.0, 86.4],
-  ["M9", 159.2, 74.4], ["M9", 159.2, 80.4], ["M9", 159.2, 86.4],
-  ["M9", 202.4, 74.4], ["M9", 202.4, 80.4], ["M9", 202.4, 86.4],
-  ["M9", 245.6, 74.4], ["M9", 245.6, 80.4], ["M9", 245.6, 86.4],
-  ["M9", 29.6, 117.6], ["M9", 29.6, 123.6], ["M9", 29.6, 129.6],
-  ["M9", 72.8, 117.6], ["M9", 72.8, 123.6], ["M9", 72.8, 129.6],
-  ["M9", 116.0, 117.6], ["M9", 116.0, 123.6], ["M9", 116.0, 129.6],
-  ["M9", 159.2, 117.6], ["M9", 159.2, 123.6], ["M9", 159.2, 129.6],
-  ["M9", 202.4, 117.6], ["M9", 202.4, 123.6], ["M9", 202.4, 129.6],
-  ["M9", 245.6, 117.6], ["M9", 245.6, 123.6], ["M9", 245.6, 129.6],
-  ["M9", 29.6, 160.8], ["M9", 29.6, 166.8], ["M9", 29.6, 172.8],
-  ["M9", 72.8, 160.8], ["M9", 72.8, 166.8], ["M9", 72.8, 172.8],
-  ["M9", 116.0, 160.8], ["M9", 116.0, 166.8], ["M9", 116.0, 172.8],
-  ["M9", 159.2, 160.8], ["M9", 159.2, 166.8], ["M9", 159.2, 172.8],
-  ["M9", 202.4, 160.8], ["M9", 202.4, 166.8], ["M9", 202.4, 172.8],
-  ["M9", 245.6, 160.8], ["M9", 245.6, 166.8], ["M9", 245.6, 172.8],
-  ["M9", 29.6, 204.0], ["M9", 29.6, 210.0], ["M9", 29.6, 216.0],
-  ["M9", 72.8, 204.0], ["M9", 72.8, 210.0], ["M9", 72.8, 216.0],
-  ["M9", 116.0, 204.0], ["M9", 116.0, 210.0], ["M9", 116.0, 216.0],
-  ["M9", 159.2, 204.0], ["M9", 159.2, 210.0], ["M9", 159.2, 216.0],
-  ["M9", 202.4, 204.0], ["M9", 202.4, 210.0], ["M9", 202.4, 216.0],
-  ["M9", 245.6, 204.0], ["M9", 245.6, 210.0], ["M9", 245.6, 216.0],
-  ["M9", 29.6, 247.2], ["M9", 29.6, 253.2], ["M9", 29.6, 259.2],
-  ["M9", 72.8, 247.2], ["M9", 72.8, 253.2], ["M9", 72.8, 259.2],
-  ["M9", 116.0, 247.2], ["M9", 116.0, 253.2], ["M9", 116.0, 259.2],
-  ["M9", 159.2, 247.2], ["M9", 159.2, 253.2], ["M9", 159.2, 259.2],
-  ["M9", 202.4, 247.2], ["M9", 202.4, 253.2], ["M9", 202.4, 259.2],
-  ["M9", 245.6, 247.2], ["M9", 245.6, 253.2], ["M9", 245.6, 259.2],
-  ["M9", 29.6, 290.4], ["M9", 29.6, 296.4], ["M9", 29.6, 302.4],
-  ["M9", 72.8, 290.4], ["M9", 72.8, 296.4], ["M9", 72.8, 302.4],
-  ["M9", 116.0, 290.4], ["M9", 116.0, 296.4], ["M9", 116.0, 302.4],
-  ["M9", 159.2, 290.4], ["M9", 159.2, 296.4], ["M9", 159.2, 302.4],
-  ["M9", 202.4, 290.4], ["M9", 202.4, 296.4], ["M9", 202.4, 302.4],
-  ["M9", 245.6, 290.4], ["M9", 245.6, 296.4], ["M9", 245.6, 302.4],
-  ["M9", 29.6, 333.6], ["M9", 29.6, 339.6], ["M9", 29.6, 345.6],
-  ["M9", 72.8, 333.6], ["M9", 72.8, 339.6], ["M9", 72.8, 345.6],
-  ["M9", 116.0, 333.6], ["M9", 116.0, 339.6], ["M9", 116.0, 345.6],
-  ["M9", 159.2, 333.6], ["M9", 159.2, 339.6], ["M9", 159.2, 345.6],
-  ["M9", 202.4, 333.6], ["M9", 202.4, 339.6], ["M9", 202.4, 345.6],
-  ["M9", 245.6, 333.6], ["M9", 245.6, 339.6], ["M9", 245.6, 345.6],
-  ["M9", 29.6, 376.8], ["M9", 29.6, 382.8], ["M9", 29.6, 388.8],
-  ["M9", 72.8, 376.8], ["M9", 72.8, 382.8], ["M9", 72.8, 388.8],
-  ["M9", 116.0, 376.8], ["M9", 116.0, 382.8], ["M9", 116.0, 388.8],
-  ["M9", 159.2, 376.8], ["M9", 159.2, 382.8], ["M9", 159.2, 388.8],
-  ["M9", 202.4, 376.8], ["M9", 202.4, 382.8], ["M9", 202.4, 388.8],
-  ["M9", 245.6, 376.8], ["M9", 245.6, 382.8], ["M9", 245.6, 388.8],
+  ["M9", 26.14, 31.2], ["M9", 26.14, 37.2], ["M9", 26.14, 43.2],
+  ["M9", 69.34, 31.2], ["M9", 69.34, 37.2], ["M9", 69.34, 43.2],
+  ["M9", 112.54, 31.2], ["M9", 112.54, 37.2], ["M9", 112.54, 43.2],
+  ["M9", 155.74, 31.2], ["M9", 155.74, 37.2], ["M9", 155.74, 43.2],
+  ["M9", 198.94, 31.2], ["M9", 198.94, 37.2], ["M9", 198.94, 43.2],
+  ["M9", 242.14, 31.2], ["M9", 242.14, 37.2], ["M9", 242.14, 43.2],
+  ["M9", 26.14, 74.4], ["M9", 26.14, 80.4], ["M9", 26.14, 86.4],
+  ["M9", 69.34, 74.4], ["M9", 69.34, 80.4], ["M9", 69.34, 86.4],
+  ["M9", 112.54, 74.4], ["M9", 112.54, 80.4], ["M9", 112.54, 86.4],
+  ["M9", 155.74, 74.4], ["M9", 155.74, 80.4], ["M9", 155.74, 86.4],
+  ["M9", 198.94, 74.4], ["M9", 198.94, 80.4], ["M9", 198.94, 86.4],
+  ["M9", 242.14, 74.4], ["M9", 242.14, 80.4], ["M9", 242.14, 86.4],
+  ["M9", 26.14, 117.6], ["M9", 26.14, 123.6], ["M9", 26.14, 129.6],
+  ["M9", 69.34, 117.6], ["M9", 69.34, 123.6], ["M9", 69.34, 129.6],
+  ["M9", 112.54, 117.6], ["M9", 112.54, 123.6], ["M9", 112.54, 129.6],
+  ["M9", 155.74, 117.6], ["M9", 155.74, 123.6], ["M9", 155.74, 129.6],
+  ["M9", 198.94, 117.6], ["M9", 198.94, 123.6], ["M9", 198.94, 129.6],
+  ["M9", 242.14, 117.6], ["M9", 242.14, 123.6], ["M9", 242.14, 129.6],
+  ["M9", 26.14, 160.8], ["M9", 26.14, 166.8], ["M9", 26.14, 172.8],
+  ["M9", 69.34, 160.8], ["M9", 69.34, 166.8], ["M9", 69.34, 172.8],
+  ["M9", 112.54, 160.8], ["M9", 112.54, 166.8], ["M9", 112.54, 172.8],
+  ["M9", 155.74, 160.8], ["M9", 155.74, 166.8], ["M9", 155.74, 172.8],
+  ["M9", 198.94, 160.8], ["M9", 198.94, 166.8], ["M9", 198.94, 172.8],
+  ["M9", 242.14, 160.8], ["M9", 242.14, 166.8], ["M9", 242.14, 172.8],
+  ["M9", 26.14, 204.0], ["M9", 26.14, 210.0], ["M9", 26.14, 216.0],
+  ["M9", 69.34, 204.0], ["M9", 69.34, 210.0], ["M9", 69.34, 216.0],
+  ["M9", 112.54, 204.0], ["M9", 112.54, 210.0], ["M9", 112.54, 216.0],
+  ["M9", 155.74, 204.0], ["M9", 155.74, 210.0], ["M9", 155.74, 216.0],
+  ["M9", 198.94, 204.0], ["M9", 198.94, 210.0], ["M9", 198.94, 216.0],
+  ["M9", 242.14, 204.0], ["M9", 242.14, 210.0], ["M9", 242.14, 216.0],
+  ["M9", 26.14, 247.2], ["M9", 26.14, 253.2], ["M9", 26.14, 259.2],
+  ["M9", 69.34, 247.2], ["M9", 69.34, 253.2], ["M9", 69.34, 259.2],
+  ["M9", 112.54, 247.2], ["M9", 112.54, 253.2], ["M9", 112.54, 259.2],
+  ["M9", 155.74, 247.2], ["M9", 155.74, 253.2], ["M9", 155.74, 259.2],
+  ["M9", 198.94, 247.2], ["M9", 198.94, 253.2], ["M9", 198.94, 259.2],
+  ["M9", 242.14, 247.2], ["M9", 242.14, 253.2], ["M9", 242.14, 259.2],
+  ["M9", 26.14, 290.4], ["M9", 26.14, 296.4], ["M9", 26.14, 302.4],
+  ["M9", 69.34, 290.4], ["M9", 69.34, 296.4], ["M9", 69.34, 302.4],
+  ["M9", 112.54, 290.4], ["M9", 112.54, 296.4], ["M9", 112.54, 302.4],
+  ["M9", 155.74, 290.4], ["M9", 155.74, 296.4], ["M9", 155.74, 302.4],
+  ["M9", 198.94, 290.4], ["M9", 198.94, 296.4], ["M9", 198.94, 302.4],
+  ["M9", 242.14, 290.4], ["M9", 242.14, 296.4], ["M9", 242.14, 302.4],
+  ["M9", 26.14, 333.6], ["M9", 26.14, 339.6], ["M9", 26.14, 345.6],
+  ["M9", 69.34, 333.6], ["M9", 69.34, 339.6], ["M9", 69.34, 345.6],
+  ["M9", 112.54, 333.6], ["M9", 112.54, 339.6], ["M9", 112.54, 345.6],
+  ["M9", 155.74, 333.6], ["M9", 155.74, 339.6], ["M9", 155.74, 345.6],
+  ["M9", 198.94, 333.6], ["M9", 198.94, 339.6], ["M9", 198.94, 345.6],
+  ["M9", 242.14, 333.6], ["M9", 242.14, 339.6], ["M9", 242.14, 345.6],
+  ["M9", 26.14, 376.8], ["M9", 26.14, 382.8], ["M9", 26.14, 388.8],
+  ["M9", 69.34, 376.8], ["M9", 69.34, 382.8], ["M9", 69.34, 388.8],
+  ["M9", 112.54, 376.8], ["M9", 112.54, 382.8], ["M9", 112.54, 388.8],
+  ["M9", 155.74, 376.8], ["M9", 155.74, 382.8], ["M9", 155.74, 388.8],
+  ["M9", 198.94, 376.8], ["M9", 198.94, 382.8], ["M9", 198.94, 388.8],
+  ["M9", 242.14, 376.8], ["M9", 242.14, 382.8], ["M9", 242.14, 388.8],
 ]
 
 # The floorplan check must reject a cell in the keep-out of the routed top

@@ -16,13 +16,14 @@ levels are placed at full size with scan and meet the phase's placed
 setup target at the slow corner. The tile is built to GDS with its clock
 tree within its share, passes its whole sign-off run (SIGNOFF PASS,
 `tile-signoff-4`), and its Liberty views match its own timing within
-10 ps at every corner. The top (`top-14`) has its clock tree within the
-budgets on placement parasitics and meets hold there, but misses setup by
-41.2 ps; its global route leaves a total overflow of 73 at the west SRAMs'
-pin edges, which are handed to the detailed router, and it has no
-finished routed layout yet. The pair of abutted macros is assembled and
-its seam checked on the placed macro's abstract, but its DRC and LVS wait
-for the routed macro.
+10 ps at every corner. The top (`top-14`) is routed with no router
+violations, but on its own extraction it misses setup by 358.8 ps and
+hold by 63.5 ps, from long detoured wires in the spine, and its ECO stage
+does not yet run to its end. A trial sign-off of that routed top before
+any ECO (`top-signoff-1`) passes LVS, equivalence, the benches, gate-level
+simulation and routing, and fails slack, slew and `hclk` slew. The pair of
+abutted macros is assembled and its seam checked on the placed macro's
+abstract, but its DRC and LVS wait for the macro's final GDS.
 The figures below come from the runs named in the table, at the commits
 given in `runs/index.rst`.
 
@@ -45,7 +46,8 @@ given in `runs/index.rst`.
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-4` (cdf72e0), as `tile-signoff-2` (ae5aa2a) |
-| Top and pair sign-off | SIGNOFF PASS | not run: no routed top | |
+| Top sign-off | SIGNOFF PASS | trial before the ECO: LVS, equivalence, bench, gate-level, routing and power pass; setup -352.7 ps (SS), output setup -201.8 ps, hold -63.5 ps (FF), 378 pins over the slew limit, `hclk` slew 105.75 ps against 60 ps; no verdict yet | `top-signoff-1` (f0524aa flow, configuration fixed since) |
+| Pair sign-off | SIGNOFF PASS | not run: no final macro GDS from `make` | |
 
 ## What is closed and what is open
 
@@ -65,24 +67,26 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's routing and timing. `top-11` (ab56810) routed in detail with
-  no violations, but on its own extraction setup was -339.4 ps and hold
-  -119.4 ps, and `clk` read 773.5 ps of insertion and 237.9 ps of skew at
-  SS: nets and clock nets in the crowded spine took long detours (one
-  `op_data` net carried 662 um of wire for a 24 x 321 um span). Long nets
-  are now split at placement, the tree's clock gates are clustered, and a
-  scripted ECO stage (`flow/mti/eco.tcl`, `make top-eco`) repairs setup and
-  hold on the routed extraction and routes the touched nets again; it has
-  not yet run to its end. `top-14`'s global route leaves a total overflow
-  of 122, and its detailed route is the next result.
+- The top's routed timing. `top-14` routed in 43 minutes with no
+  violations (global route left a total overflow of 122 at the west SRAMs'
+  pin edges), but on its own extraction setup is -358.8 ps (358
+  endpoints), hold -63.5 ps, and `clk` reads 631.6 ps of insertion and
+  144.8 ps of skew at SS, the latest sink an SRAM clock pin. The worst
+  paths are long wires: a BUFx3 from placement drives 74.7 fF to the fill
+  path's compare (about 620 ps of wire), and tile outputs reach the result
+  collector with up to 1.79 ns of slew. The scripted ECO stage
+  (`flow/mti/eco.tcl`, `make top-eco`) first crashed in the global
+  router's callback, then stopped on RSZ-0074 when a repair move built a
+  net, and now repairs by sizing, Vt and pin swaps only, which took setup
+  from -358.8 to -116.1 ps before the router ran (`runs/top.rst`).
 - The top's clock tree meets the budgets on placement parasitics
-  (`top-14`: 564.0 ps and 78.3 ps at SS), but `top-11` showed insertion and
-  skew growing on routed parasitics; only the routed top's flat timing
-  settles it.
-- The top's views, flat timing, power and IR drop, and its whole sign-off
-  run, which all need the routed top. Its scan chains shift correctly on
-  the clock-tree netlist (19 passed, `runs/top.rst`), but not yet on a
-  routed one.
+  (`top-14`: 564.0 ps and 78.3 ps at SS) but not on routed ones (631.6 ps
+  and 144.8 ps), and `hclk`'s tree breaks the 60 ps clock slew limit at 44
+  pins.
+- The top's views, flat timing, IR drop and whole sign-off verdict, and the
+  scan shift on a routed netlist. The trial sign-off's IR check found its
+  feed points off the straps; they are moved onto them, untested by a
+  whole run.
 - The pair's DRC and LVS, which need the routed macro's GDS.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps. Whether the
