@@ -436,6 +436,33 @@ routes globally before it repairs. The layout picture in the README is the
 flow's final-report image of this route, written by ``do-finish`` in a copy
 of the work folder, before any ECO.
 
+The ECO stage on top-14
+-----------------------
+
+The ECO stage was run three more times on ``top-14``'s route:
+
+- With a global route in the session before the repair, the crash was
+  gone, but the route reported 0 um: the router takes no route of a net
+  that is wired already. The setup repair then took the worst slack from
+  -358.8 ps to -116.1 ps in 352 rounds, and stopped when a move built a new
+  net from global routes that did not exist (RSZ-0074, ``net11494``, found
+  route to 1 pins of 25).
+- With ``-skip_buffering`` it stopped on the same net.
+- With sizing, Vt and pin swaps only (commit 5b82ae7), setup repair ended
+  at -116.1 ps (729 cells resized, 153 pin swaps, 11 endpoints still
+  missing, ``fill_path.fill_out_data[74]`` the worst), and hold repair
+  found 1,398 endpoints and ended at +5.0 ps with 1,393 buffers. Legalizing
+  touched 4,078 nets, whose wires were destroyed; the second global route
+  routed them (62,437 um). The detailed router then counted 1,460,069
+  violations at 40% of its first round, so the run was stopped: the second
+  global route most likely left the untouched nets without guides, and the
+  router took their wires as off-guide. Keeping the untouched nets' guides
+  through the second route, or an incremental route around the repair, is
+  the next thing to try.
+
+The stage is in ``make``'s chain ahead of the final report, so ``make top``
+does not pass it yet.
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 

@@ -78,7 +78,11 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   (`flow/mti/eco.tcl`, `make top-eco`) first crashed in the global
   router's callback, then stopped on RSZ-0074 when a repair move built a
   net, and now repairs by sizing, Vt and pin swaps only, which took setup
-  from -358.8 to -116.1 ps before the router ran (`runs/top.rst`).
+  from -358.8 to -116.1 ps and hold to +5.0 ps before the router ran. Its
+  detailed route then counted 1,460,069 violations at 40% of its first
+  round and was stopped, most likely because the second global route left
+  the untouched nets without guides (`runs/top.rst`). Until that is mended,
+  `make top` and `make signoff` stop at the ECO stage.
 - The top's clock tree meets the budgets on placement parasitics
   (`top-14`: 564.0 ps and 78.3 ps at SS) but not on routed ones (631.6 ps
   and 144.8 ps), and `hclk`'s tree breaks the 60 ps clock slew limit at 44
