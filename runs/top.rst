@@ -503,7 +503,8 @@ written):
    * - ir
      - error: the configured feed points lay on no M9 strap, since the grid
        puts VSS's straps first (centres 4.54 + 21.6 n um) and VDD's at
-       7.74 + 21.6 n um
+       7.74 + 21.6 n um; with the points moved, VSS 3.10% and VDD 1.68%
+       against 2.0%
 
 Structure and crossings are fixed in the configuration: the reserved bits
 are listed with the interface specification's reasons, and the crossing
@@ -511,7 +512,17 @@ entries name ``ahb_slave.*`` and ``counters.*``. A run of those two checks
 alone on the same copy then passed (structure 7 of 7, crossings 13 of 13).
 The feed points now lie over the straps that the grid draws (VDD columns at
 x = 7.74 um and every 43.2 um, VSS at 26.14 um), and ``doc/plan.rst`` says
-so.
+so. The IR check alone on the same copy with those points ran (921 s) and
+failed on VSS:
+
+::
+
+   pass drop/VDD: 1.6796 % (at most 2), 11.8 mV at vertex_buffer.banks[1].sram.macro (148.328, 160.752)
+   fail drop/VSS: 3.1041 % (at most 2), 21.7 mV at vertex_buffer.banks[0].sram.macro (131.048, 160.368)
+
+Both worst points are inside vertex SRAMs, which take their supply only
+through their own pins under the grid, so the drop is in the SRAMs'
+connection rather than in the bump pitch.
 
 The setup miss is wire, not logic: on the worst path a BUFx3 that placement
 inserted (``place14885``) drives 74.7 fF, and the wire to the XOR behind it

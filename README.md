@@ -87,10 +87,11 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   (`top-14`: 564.0 ps and 78.3 ps at SS) but not on routed ones (631.6 ps
   and 144.8 ps), and `hclk`'s tree breaks the 60 ps clock slew limit at 44
   pins.
-- The top's views, flat timing, IR drop and whole sign-off verdict, and the
-  scan shift on a routed netlist. The trial sign-off's IR check found its
-  feed points off the straps; they are moved onto them, untested by a
-  whole run.
+- The top's IR drop: with the feed points moved onto the M9 straps, the
+  trial reads 3.10% on VSS and 1.68% on VDD against 2.0%, the worst points
+  inside vertex SRAMs 0 and 1 (`top-signoff-1`).
+- The top's views, flat timing and whole sign-off verdict, and the scan
+  shift on a routed netlist.
 - The pair's DRC and LVS, which need the routed macro's GDS.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps. Whether the
