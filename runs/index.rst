@@ -297,6 +297,15 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,442 s
+   * - ``ci-4``
+     - 8940c47
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,650 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
