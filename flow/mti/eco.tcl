@@ -39,29 +39,28 @@ proc cell_places {block} {
 remove_fillers
 set before [cell_places $block]
 
-# Route globally first. The resizer's cell swaps tell the global router of
-# every net they touch, and without a global route in the session that
-# callback crashed (signal 11 in GlobalRouter::addDirtyNet from
-# dbInst::swapMaster, with or without the stored guides). Nets that are
-# wired already are left as they are, so this route takes no time.
+# Start an incremental global route, so that the resizer's edits tell the
+# router of every net they touch. Without a global route in the session
+# that callback crashed (signal 11 in GlobalRouter::addDirtyNet from
+# dbInst::swapMaster, with or without the stored guides). The router holds
+# no route of a net that is wired already, so moves that read a net's
+# global route stop on such a net: buffer removal and buffering crashed in
+# GlobalRouter::getPinGridPositions, and another move stopped with GRT-0703
+# (no segment at the pin position). Slew repair, sizing, Vt and pin swaps
+# and hold buffers run without reading the old routes.
 source $::env(PLATFORM_DIR)/setRC.tcl
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+global_route -start_incremental -allow_congestion
 
 # Repair on the extracted parasitics, with the nets that the repair builds
 # estimated by placement, hold with the kit's hold cells as after the tree,
-# then legalize the new and resized cells. The guides of every net are
-# written again after the repair, by a second global route.
+# then legalize the new and resized cells
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-# Sizing, Vt and pin swaps only: in this session the global router holds no
-# route of a net that is already wired (the route above reports 0 um), and
-# a move that builds a new net stopped on one (RSZ-0074, found route to 1
-# pins of 25) after 352 rounds had taken top-14 from -358.8 to -116.1 ps,
-# with and without -skip_buffering.
+repair_design -verbose
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -verbose
 repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
@@ -83,8 +82,12 @@ foreach inst $locked {
 }
 check_placement
 
-# Destroy the wires of every net on a new, resized or moved cell, so that
-# the detailed router routes them again, and give every net new guides
+# Destroy the wires of every net on a new, resized or moved cell, and
+# route those nets globally again. The detailed router does not keep the
+# wires of the other nets: with them in place it routed every net from its
+# guide over the old wires, and counted 1,460,069 violations at 40% of its
+# first round. So every signal net's wires go, and the detailed router
+# routes the whole design from the guides, old and new.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -106,7 +109,26 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route {*}$::env(GLOBAL_ROUTE_ARGS) -allow_congestion
+global_route -end_incremental -allow_congestion
+set cleared 0
+set unguided {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr cleared
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1 && [llength [$net getGuides]] == 0} {
+    lappend unguided [$net getName]
+  }
+}
+puts "eco: wires of $cleared more nets destroyed, [llength $unguided] nets with two pins or more and no guide"
+if {[llength $unguided]} {
+  error "eco: nets without guides: [lrange $unguided 0 9]"
+}
 
 # Route again with the flow's settings
 set_thread_count $::env(NUM_CORES)
