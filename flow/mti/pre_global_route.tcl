@@ -21,3 +21,18 @@ if {[info commands ::mti_global_route] eq ""} {
     uplevel 1 [list ::mti_global_route {*}$args]
   }
 }
+
+# Repair setup alone at global route. With hold repaired there too
+# (top-14's route with the repair on), hold repair stood at -28.7 ps on
+# vertex bank 4's write data for over 600 rounds while its buffers grew
+# from 165 to 432, since that SRAM's clock comes late. The ECO stage
+# repairs hold on the extracted wires instead.
+if {[info commands ::mti_repair_timing] eq ""} {
+  rename ::repair_timing ::mti_repair_timing
+  proc ::repair_timing {args} {
+    if {"-setup" ni $args && "-hold" ni $args && "-recover_power" ni $args} {
+      lappend args -setup
+    }
+    uplevel 1 [list ::mti_repair_timing {*}$args]
+  }
+}

@@ -18,10 +18,14 @@ export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_repo
                                       -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 32
 
-# Skip the repair at global route, whose incremental route stopped top-10
-# with GRT-0232 after an hour, so timing repair ends with the repair after
-# the tree.
-export SKIP_INCREMENTAL_REPAIR      = 1
+# Repair at global route: slew and setup on the global routes, which see
+# the detours that placement parasitics miss. The ECO stage after
+# the detailed route read -84.3 ps on the nets it had repaired by placement
+# parasitics, and -343.0 ps once they were routed again (top-14). Its
+# incremental route once stopped top-10 (GRT-0232), before
+# pre_global_route.tcl passed -allow_congestion to every call; on top-14's
+# tree it ran to its end. pre_global_route.tcl limits it to setup.
+export SKIP_INCREMENTAL_REPAIR      = 0
 export POST_GLOBAL_ROUTE_TCL        = $(MTI_FLOW_DIR)/post_global_route.tcl
 export SKIP_ANTENNA_REPAIR          = 1
 export SKIP_ANTENNA_REPAIR_POST_DRT = 1
