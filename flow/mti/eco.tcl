@@ -58,6 +58,12 @@ estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+
+# Balance the SRAMs' clock pins on the routed trunk before the repair, so
+# that hold repair sees their final clock
+source $::env(MTI_FLOW_DIR)/eco_clock.tcl
+mti_sram_clock_balance $block
+
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
 repair_design -verbose
@@ -82,12 +88,13 @@ foreach inst $locked {
 }
 check_placement
 
-# Destroy the wires of every net on a new, resized or moved cell, and
-# route those nets globally again. The detailed router does not keep the
-# wires of the other nets: with them in place it routed every net from its
-# guide over the old wires, and counted 1,460,069 violations at 40% of its
-# first round. So every signal net's wires go, and the detailed router
-# routes the whole design from the guides, old and new.
+# Destroy the wires of every net on a new, resized or moved cell, or whose
+# pins the clock ECO changed, and route those nets globally again. The
+# detailed router does not keep the wires of the other nets: with them in
+# place it routed every net from its guide over the old wires, and counted
+# 1,460,069 violations at 40% of its first round. So every signal net's
+# wires go, and the detailed router routes the whole design from the
+# guides, old and new.
 set touched {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -101,6 +108,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $::mti_eco_nets {
+  dict set touched [$net getName] $net
 }
 dict for {name net} $touched {
   set wire [$net getWire]
