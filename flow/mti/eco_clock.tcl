@@ -110,3 +110,51 @@ proc mti_sram_clock_balance {block} {
       [expr {$gap > 0 ? "took out" : "added"}] $done [mti_slow_arrival $pin_name]]
   }
 }
+
+# Move each hclk leaf buffer to the middle of its registers. The tree
+# builder left hclk's leaf buffers beside its root, in the spine, up to
+# 65 um from the AHB slave's registers at the west channel (top-14), and
+# those leaf wires gave the registers 105.75 ps of clock slew at TT against
+# the 60 ps limit (top-signoff-1). Legalization then places the buffers.
+proc mti_hclk_leaf_move {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_*_hclk [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set sinks 0
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        continue
+      }
+      if {[string match clkbuf* [[$pin getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr sinks
+    }
+    if {!$leaf || $sinks == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $sinks}]
+    set y [expr {$sum_y / $sinks}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance < [ord::microns_to_dbu 10.0]} {
+      continue
+    }
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    incr moved
+    puts [format "eco_clock: %s moved %.1f um to the middle of its %d sinks" [$inst getName] \
+      [ord::dbu_to_microns $distance] $sinks]
+  }
+  puts "eco_clock: $moved hclk leaf buffers moved"
+}
