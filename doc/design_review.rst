@@ -194,8 +194,9 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``ci-2``
    * - R10
      - The floorplan check passes on the tile grid. The top's detailed route
-       has not been run, so the pins' tracks are not yet shown by routing.
-     - ``ci-2``
+       reaches every tile pin with no router violation, and the sign-off
+       routing check passes on the routed top.
+     - ``ci-2``, ``top-14``, ``top-signoff-1``
    * - R11
      - ``test=latency`` passes after a long idle time on one tile, and the
        tile's sign-off gating slack passes in its whole run.

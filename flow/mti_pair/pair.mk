@@ -10,7 +10,7 @@ PAIR_INPUTS = flow/mti_pair/pair.mk flow/mti_pair/design.json flow/common/design
 	flow/mti_pair/netlist.tcl flow/mti_pair/pair.tcl flow/mti_pair/stream.py \
 	$(PAIR_RTL) $(MTI_PAIR_LEF) $(MTI_PAIR_GDS)
 
-.PHONY: pair pair-seam
+.PHONY: pair pair-seam pair-picture
 
 $(PAIR_WORK)/stamps/pair.stamp: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(PAIR_INPUTS) -- "FLOW_HOME=$(FLOW_HOME)"
@@ -38,3 +38,9 @@ $(PAIR_WORK)/stamps/seam.done: $(PAIR_WORK)/stamps/pair.done flow/mti_pair/seam_
 	touch $@
 
 pair-seam: $(PAIR_WORK)/stamps/seam.done
+
+# Picture of the pair's GDS, which doc/images/mti_pair.png copies
+$(PAIR_WORK)/mti_pair.png: $(PAIR_WORK)/stamps/pair.done flow/mti_pair/picture.py
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON) flow/mti_pair/picture.py $(PAIR_WORK)/mti_pair.gds $@
+
+pair-picture: $(PAIR_WORK)/mti_pair.png
