@@ -117,7 +117,7 @@ TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.t
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
-TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_clock.tcl
+TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_clock.tcl flow/mti/eco_route.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
 	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS)/mti_tile_typical.lib \
 	$(TILE_RESULTS)/6_final.gds
@@ -145,10 +145,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
 	$(TOP_ORFS) do-route
 	touch $@
 
-# Repair the last timing misses on the routed database. The step reads the
-# filled route and writes the flow's 5_route.odb again, so it can repeat.
+# Repair the last timing misses on the routed database, then route in a
+# session of its own. The step reads the filled route and writes the flow's
+# 5_route.odb again, so it can repeat.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.stamp
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
+	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
 	touch $@
 
 # Write the views one corner to a session, as for the tile

@@ -142,24 +142,11 @@ if {[llength $unguided]} {
   error "eco: nets without guides: [lrange $unguided 0 9]"
 }
 
-# Route again with the flow's settings
-set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
-  -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-if {![design_is_routed]} {
-  error "eco: nets left unrouted"
-}
-
-# Report the result on extracted parasitics
-extract_routed 5_4_eco_after
-mti_clock_report eco_after
-report_tns -digits 1
-foreach corner $::env(CORNERS) {
-  report_checks -path_delay min_max -corner $corner -format end -group_path_count 3 -digits 1
-}
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+# Hand the design with its guides to a session of its own for the detailed
+# route (eco_route.tcl). Routed in this session, after the repair, the
+# router counted no violation, but the database it left broke the rules in
+# thousands of places: signal wires on M2 across the supply rails, with
+# spacing, area and rectangle faults around them (top-14e, 31,015 markers in
+# a 14 x 12 um window, where top-14's route before the ECO had none).
+orfs_write_db $::env(RESULTS_DIR)/5_4_eco_grt.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_4_eco_grt.sdc
