@@ -460,8 +460,83 @@ The ECO stage was run three more times on ``top-14``'s route:
   through the second route, or an incremental route around the repair, is
   the next thing to try.
 
-The stage is in ``make``'s chain ahead of the final report, so ``make top``
-does not pass it yet.
+The fourth run (commit 17c9b16, 8 threads) starts an incremental global
+route before the repair and ends it after legalization, adds slew repair
+ahead of the sizing, and then destroys the wires of every signal net, so
+that the detailed router routes the whole top from the guides: those of
+the 3,163 touched nets from the incremental route, the others as stored.
+A probe with every move allowed stopped at its third round with GRT-0703
+(no segment at the pin position), since the router still holds no route of
+a wired net, so setup repair keeps to sizing, Vt and pin swaps.
+
+::
+
+   [INFO RSZ-0038] Inserted 54 buffers in 125 nets.
+   final |       0 |      82 |        0 |      0 |    14 |    +0.0% |  -84.335 |   -69042.1 |     -165.9 |      2 | result_collector.skid_gate.gate/ENA
+   [INFO RSZ-0032] Inserted 813 hold buffers.
+   eco: 3163 nets to route again
+   eco: wires of 32064 more nets destroyed, 0 nets with two pins or more and no guide
+   [INFO DRT-0199]   Number of violations = 0.
+   worst slack max -343.0
+   worst slack min 0.2
+   tns max -11997.5
+   clock_report: eco_after slow srams        10 pins, mean  552.0 ps,  485.1 to  627.5 ps
+   clock_report: eco_after slow flat insertion 627.5 ps, skew 142.4 ps
+
+The stage now runs to its end in 63 minutes, with 0 router violations
+(1,006,559 um, 491,029 vias) and hold met (+0.2 ps at FF), but setup on
+the new extraction is -343.0 ps, not the -84.3 ps that the repair read:
+the resizer estimates a net that it has touched by placement, and the new
+route detours as the old one did. Repair on the routed wires therefore
+cannot buffer the long nets; the next route repairs setup at global
+route instead (``top-15`` below). ``make top`` then wrote the final report,
+GDS and views in 23 minutes (``top-14`` with this ECO is ``top-14e``).
+
+The router's count of 0 did not hold. The sign-off run of ``top-14e``
+(``top-signoff-2``) failed 17 of 22 routing rule groups, among them corner
+spacing on M2 to M6 (396, 2,621, 1,962, 215 and 4 markers), and a
+``drt::check_drc`` of a 14 x 12 um window of its final database found
+31,015 markers (shorts of signal wires on M2 with the supply rails, rectangle,
+area, spacing and enclosure faults), where the same window of ``top-14``'s
+route before the ECO has none. The ECO session had run the detailed router
+after the resizer and the incremental global route, in the same process.
+The stage now writes the unwired design with its guides
+(``5_4_eco_grt.odb``) and routes it in a new session
+(``flow/mti/eco_route.tcl``, commit f7d8215), as the flow's own step does.
+
+top-15: repair at global route
+------------------------------
+
+Since the ECO stage cannot buffer routed nets, the next route repairs at
+global route, where the routes show the detours. A first trial on
+``top-14``'s tree in a copy of the work folder (commit 17c9b16 with
+``SKIP_INCREMENTAL_REPAIR=0`` on the command line) ran the flow's repair:
+slew repair put 201 buffers on 109 nets (363 s), and setup repair took the
+worst slack to -76.2 ps in 1,220 rounds (1,500 s), with 4 endpoints left,
+the worst the skid register's clock-gate enable behind ``res_ready``. Its
+hold repair then found 1,353 endpoints and stood at -28.7 ps on vertex bank
+4's write data (``wd_in[46]``) for over 600 rounds while its buffers grew
+from 165 to 432, so the trial was stopped. That SRAM's clock comes late
+(627.5 ps at SS against the registers' 537.4 to 603.2 ps on ``top-14e``).
+
+``top-15`` (commit 9bf2407) repairs slew and setup at global route and
+leaves hold to the ECO stage, through a wrapper in
+``flow/mti/pre_global_route.tcl``. It ran the same repair to -76.2 ps.
+After the incremental route of the repaired nets and the flow's power
+recovery, the stage's own report read:
+
+::
+
+   worst slack max -132.7
+   worst slack min -52.7
+   clock_report: global_route slow flat insertion 615.4 ps, skew 124.9 ps
+   result_collector.output_q[40]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1377.6 1510.3 -132.7 (VIOLATED)
+   result_collector.skid_gate.gate/ENA (ICGx4_ASAP7_75t_L) 1208.3 1284.7  -76.4 (VIOLATED)
+
+The global route left the same total overflow of 122 at the west SRAMs'
+pin edges. The skid gate's enable is the limit of both repairs: ``res_ready``
+arrives 400 ps into the cycle at the west edge, and the clock gate takes
+its clock at the root of its branch, ahead of the registers.
 
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
