@@ -59,12 +59,12 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
-# Balance the SRAMs' clock pins on the routed trunk, and bring hclk's leaf
-# buffers to their registers, before the repair, so that hold repair sees
+# Balance the SRAMs' clock pins on the routed trunk, and buffer hclk's far
+# leaves amid their registers, before the repair, so that hold repair sees
 # the final clocks
 source $::env(MTI_FLOW_DIR)/eco_clock.tcl
 mti_sram_clock_balance $block
-mti_hclk_leaf_move $block
+mti_hclk_leaf_buffer $block
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

@@ -111,21 +111,27 @@ proc mti_sram_clock_balance {block} {
   }
 }
 
-# Move each hclk leaf buffer to the middle of its registers. The tree
-# builder left hclk's leaf buffers beside its root, in the spine, up to
-# 65 um from the AHB slave's registers at the west channel (top-14), and
-# those leaf wires gave the registers 105.75 ps of clock slew at TT against
-# the 60 ps limit (top-signoff-1). Legalization then places the buffers.
-proc mti_hclk_leaf_move {block} {
-  set moved 0
+# Give each far hclk leaf a buffer amid its registers. The tree builder
+# left hclk's leaf buffers beside its root, in the spine, up to 68.9 um from
+# the AHB slave's registers at the west channel (top-14), and those leaf
+# wires gave the registers 105.75 ps of clock slew at TT against the 60 ps
+# limit (top-signoff-1). A leaf whose buffer stands more than 10 um from the
+# middle of its registers gets a new buffer there, which legalization places
+# as it places the repair's buffers. Moving the leaf buffers themselves left
+# six cells off the site grid after the ECO's legalization (DPL-0006, top-15).
+proc mti_hclk_leaf_buffer {block} {
+  set leaves {}
   foreach inst [$block getInsts] {
-    if {![string match clkbuf_*_hclk [$inst getName]]} {
-      continue
+    if {[string match clkbuf_*_hclk [$inst getName]]} {
+      lappend leaves $inst
     }
+  }
+  set added 0
+  foreach inst $leaves {
     set net [[$inst findITerm Y] getNet]
     set sum_x 0
     set sum_y 0
-    set sinks 0
+    set sinks {}
     set leaf 1
     foreach pin [$net getITerms] {
       if {[$pin getInst] eq $inst} {
@@ -138,23 +144,25 @@ proc mti_hclk_leaf_move {block} {
       lassign [$pin getAvgXY] found x y
       incr sum_x $x
       incr sum_y $y
-      incr sinks
+      lappend sinks [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
     }
-    if {!$leaf || $sinks == 0} {
+    if {!$leaf || [llength $sinks] == 0} {
       continue
     }
-    set x [expr {$sum_x / $sinks}]
-    set y [expr {$sum_y / $sinks}]
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
     lassign [$inst getLocation] old_x old_y
     set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
     if {$distance < [ord::microns_to_dbu 10.0]} {
       continue
     }
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-    incr moved
-    puts [format "eco_clock: %s moved %.1f um to the middle of its %d sinks" [$inst getName] \
-      [ord::dbu_to_microns $distance] $sinks]
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sinks \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hclk_leaf -net_name hclk_leaf_net
+    [[sta::sta_to_db_pin [lindex $sinks 0]] getNet] setSigType CLOCK
+    incr added
+    puts [format "eco_clock: %s's %d registers get a buffer %.1f um away, amid them" [$inst getName] \
+      [llength $sinks] [ord::dbu_to_microns $distance]]
   }
-  puts "eco_clock: $moved hclk leaf buffers moved"
+  puts "eco_clock: $added hclk leaf buffers added"
 }
