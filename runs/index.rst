@@ -284,10 +284,35 @@ the fix.
      -
      - -63.5
      -
-     - not finished
-     - LVS, equiv, bench, gatesim, routing, power pass; slack, electrical
-       (1.789 ns slew), clocks (``hclk`` slew) fail; structure, crossings
-       and the IR feed points failed on the configuration, fixed since
+     - 0 (sampled windows)
+     - LVS, equiv, bench, gatesim, routing, power, drc pass (5,150 s);
+       slack, electrical (1.789 ns slew), clocks (``hclk`` slew) fail;
+       structure, crossings and the IR feed points failed on the
+       configuration, fixed since
+   * - ``top-14e``
+     - 17c9b16
+     - ``top-14``'s route through the ECO stage, final report, GDS and
+       views
+     - -343.0
+     - -11,997.5
+     - +0.2
+     -
+     - 0 router violations, but rule faults in the database
+     - ECO: 54 slew buffers, 82 resizes, 813 hold buffers, the whole top
+       routed again from guides in the ECO's session; clk 627.5 ps and
+       142.4 ps at SS
+   * - ``top-15``
+     - 9bf2407
+     - ``top-14``'s tree, global route with repair of slew and setup,
+       detailed route
+     - -79.7
+     - -1,033.8
+     - -66.4
+     - 122
+     - 0 router violations
+     - repair at global route to -76.2 ps (201 slew buffers, 655 resizes,
+       47 buffers, 16 clones); figures on its own extraction, read by the
+       ECO stage
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone
@@ -306,6 +331,15 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,650 s
+   * - ``ci-5``
+     - 3b204bf
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,447 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -581,6 +581,15 @@ written):
        7.74 + 21.6 n um; with the points moved, VSS 3.10% and VDD 1.68%
        against 2.0%
 
+The run ended in 5,168 s with ``SIGNOFF FAIL``: 23 checks passed, DRC
+among them (3 of 3 in 5,150 s, on 236 of the die's 1,176 windows, with
+140,505 markers in 18 rules that stock blocks break too, which the command
+does not judge), and structure, crossings, ir, slack, clocks,
+electrical, faults and record failed. ``faults`` failed because the
+floorplan check's fault case read the main work folder, which held no
+final database then, and ``record`` because ``runs/signoff.csv`` had no
+row for ``mti``.
+
 Structure and crossings are fixed in the configuration: the reserved bits
 are listed with the interface specification's reasons, and the crossing
 entries name ``ahb_slave.*`` and ``counters.*``. A run of those two checks
@@ -624,4 +633,29 @@ unknown value after the flush (19 passed, 0 failed, 3,846 s in Icarus):
 
 The cell models are zero-delay, so this shows the chains' order and
 connections, not shift timing, which the sign-off command's shift mode
-judges. The routed top's netlist has not been shifted yet.
+judges. On routed netlists the same script passed 19 of 19 on ``top-14``
+before the ECO (3,700 s) and on ``top-14e`` (4,379 s), with the chains'
+lengths unchanged.
+
+Flat timing of the routed top
+=============================
+
+``scripts/flat_timing`` ran on ``top-signoff-1``'s netlist and parasitics of
+the routed ``top-14`` before the ECO, with ``tile-signoff-4``'s for the eight
+tiles, one sta session a corner (a trial, with the command's output folders
+given by hand):
+
+::
+
+   FAIL slow setup: worst slack -358.48 ps
+   FAIL slow hold: worst slack -16.53 ps
+   FAIL slow clk insertion: 668.5 ps at vertex_buffer.banks[4].sram.macro/clk against 595 ps
+   FAIL slow clk skew: 153.8 ps over 42601 sinks (earliest 514.7 ps at ray_buffer.sram.macro/clk) against 100 ps; 57 sinks on another clock or none
+   FAIL fast hold: worst slack -63.50 ps
+   PASS fast clk insertion: 444.6 ps at vertex_buffer.banks[4].sram.macro/clk against 595 ps
+   FAIL fast clk skew: 144.6 ps over 42601 sinks (earliest 300.0 ps at ray_buffer.sram.macro/clk) against 100 ps; 57 sinks on another clock or none
+   flat_timing: 5 passed, 10 failed
+
+Both ends of the skew are SRAM clock pins, which is what the ECO stage's
+clock balance now addresses. Each session notes 1,118 drivers without
+parasitics; which nets those are has not been traced yet.
