@@ -301,6 +301,17 @@ the fix.
      - ECO: 54 slew buffers, 82 resizes, 813 hold buffers, the whole top
        routed again from guides in the ECO's session; clk 627.5 ps and
        142.4 ps at SS
+   * - ``top-signoff-2``
+     - 17c9b16
+     - ``signoff run`` of a copy of ``top-14e``
+     - -338.4
+     -
+     - -8.6
+     -
+     - fail (corner spacing, V1 enclosure)
+     - SIGNOFF FAIL: routing, drc, lvs (3 M2 shapes missing from the GDS)
+       fail from the ECO's in-session route; slack, electrical (175 pins),
+       clocks (``hclk`` 106.27 ps), ir (VSS 3.11%) open; 7,990 s
    * - ``top-15``
      - 9bf2407
      - ``top-14``'s tree, global route with repair of slew and setup,

@@ -504,6 +504,44 @@ The stage now writes the unwired design with its guides
 (``5_4_eco_grt.odb``) and routes it in a new session
 (``flow/mti/eco_route.tcl``, commit f7d8215), as the flow's own step does.
 
+top-signoff-2: top-14e
+----------------------
+
+``signoff run -j 4 signoff/mti.toml -D top=...`` on a copy of ``top-14e``'s
+work folder (commit 17c9b16) took 7,990 s and ended with ``SIGNOFF FAIL``:
+22 checks passed; routing, drc, lvs, faults and record failed; ir, slack,
+clocks and electrical failed on items listed as pending.
+
+::
+
+   FAIL  routing      5 of 22 items passed, 3102 s
+   FAIL  lvs          6 of 7 items passed, 1098 s
+           fail gds/wires: 3 wires, vias or pins of the database are missing from the GDS: on M2 at 180.696 181.395 um, on M2 at 176.694 210.105 um, on M2 at 156.756 235.557 um
+   FAIL  drc          2 of 7 items passed, 7974 s
+           fail rule/M3.S.6: 2092 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...; stock blocks have none
+           fail rule/V1.M2.EN.2: 23160 of 'enclosure of V1 by M2 on one side : 5nm' ...; stock blocks have none
+   OPEN  slack        40 of 54 items passed, 1411 s
+           fail setup/func/SS: -0.33844 ns (at least 0), fill_in_inst[0] to fill_path.write_valid$_SDFF_PN0_/D; 265 of 20565 endpoints miss
+           fail output_setup/func/SS: -0.16373 ns (at least 0), result_collector.output_q[141]$_DFF_P_/QN to res_data[141]
+           fail hold/func/SS: -0.008608 ns (at least 0), ray_data[155] to ray_buffer.record_q[155]$_DFF_P_/D; 4 of 20560 endpoints miss
+   OPEN  electrical   10 of 19 items passed, 1409 s
+           fail slew/func/SS: 175 pins over; worst _33345_/B 1.291 ns (at most 0.32)
+   OPEN  clocks       21 of 24 items passed, 3082 s
+           fail slew/func/TT: 106.27 ps (at most 60), ahb_slave.ahb_hrdata[16]$_SDFF_PN0_/CLK; 44 of 8062 pins over
+   OPEN  ir           1 of 2 items passed, 2020 s
+           fail drop/VSS: 3.1084 % (at most 2), 21.8 mV at vertex_buffer.banks[0].sram.macro (131.048, 160.368)
+
+The routing, DRC and LVS faults all come from the ECO's route in the ECO's
+own session (see the ECO stage above); ``top-14``'s route before the ECO
+passed all three. Against ``top-signoff-1``, the ECO cut the slew misses
+from 378 to 175 pins and hold at FF from -63.5 ps to met (the worst hold,
+-8.6 ps at SS, is an input path), and left setup where it was.
+``faults`` failed because its case reads the main work folder, which held
+no final database while ``top-15`` replaced it. The same run's gate-level
+simulation (20 of 20), LVS of the tiles' connections, equivalence,
+crossings and mutants passed. The scan shift of this netlist passed 19 of
+19.
+
 top-15: repair at global route
 ------------------------------
 
