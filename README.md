@@ -9,21 +9,22 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed, before the ECO stage (run top-14), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed through the ECO stage (run top-15), drawn by the flow's final report; the cross marks the one router violation left"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-15)">
 
-The design is **not signed off**. The RTL is frozen (see below). Both
-levels are placed at full size with scan and meet the phase's placed
-setup target at the slow corner. The tile is built to GDS with its clock
-tree within its share, passes its whole sign-off run (SIGNOFF PASS,
-`tile-signoff-4`), and its Liberty views match its own timing within
-10 ps at every corner. The top (`top-14`) is routed with no router
-violations, but on its own extraction it misses setup by 358.8 ps and
-hold by 63.5 ps, from long detoured wires in the spine, and its ECO stage
-does not yet run to its end. A trial sign-off of that routed top before
-any ECO (`top-signoff-1`) passes LVS, equivalence, the benches, gate-level
-simulation and routing, and fails slack, slew and `hclk` slew. The pair of
-abutted macros is assembled and its seam checked on the placed macro's
-abstract, but its DRC and LVS wait for the macro's final GDS.
+The design is **not signed off**. The RTL is frozen (see below). The tile
+is built to GDS with its clock tree within its share, passes its whole
+sign-off run (SIGNOFF PASS, `tile-signoff-4`), and its Liberty views match
+its own timing within 10 ps at every corner. The top is built to GDS and
+views by `make top`, through a scripted ECO stage. Its latest build
+(`top-15`) repairs setup at global route and hold, slew and the SRAM and
+`hclk` clocks in the ECO; on its own extraction it misses setup by
+98.1 ps, at two clock-gate enables of the result collector behind
+`res_ready`, and hold by 0.5 ps, with `clk` at 615.1 ps of insertion and
+87.9 ps of skew at SS. The
+sign-off of the build before it (`top-signoff-2`, `top-14e`) failed
+routing, DRC and LVS on faults that the ECO's detailed route left when it
+ran in the ECO's own session; the stage now routes in a session of its
+own. The pair of abutted macros is assembled from the macro's GDS.
 The figures below come from the runs named in the table, at the commits
 given in `runs/index.rst`.
 
@@ -38,16 +39,16 @@ given in `runs/index.rst`.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew, slow | 595 ps and 100 ps | 564.0 ps and 78.3 ps after the top's tree and repair (placement parasitics, tiles at their views' mean latency); 773.5 ps and 237.9 ps on `top-11`'s routed extraction | `top-14` (cdf72e0), `top-11` |
-| Top setup and hold at SS and FF, after the tree | met | -41.2 ps and +2.6 ps | `top-14` |
-| Top global route | no overflow | total overflow 73 after 30 rounds, 122 after 15, passed to the detailed router; 0 in `top-11` | `top-14`, `top-11` (ab56810) |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | routed, with the tiles at their views' mean latency: 615.1 ps and 87.9 ps at SS, 412.0 ps and 101.0 ps at FF; 627.5 ps and 142.4 ps at SS before the ECO's clock balance | `top-15` (7442a2b), `top-14e` (17c9b16) |
+| Top setup and hold, routed | met | -98.1 ps (SS) and -0.5 ps on the ECO's extraction; -79.7 ps and -66.4 ps before the ECO | `top-15` |
+| Top global route | no overflow | total overflow 122 after 15 rounds, all at the west SRAMs' pin edges, passed to the detailed router, which ends with 0 violations (1 left after the ECO's route) | `top-15`, `top-14` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-4` (cdf72e0), as `tile-signoff-2` (ae5aa2a) |
-| Top sign-off | SIGNOFF PASS | trial before the ECO: LVS, equivalence, bench, gate-level, routing and power pass; setup -352.7 ps (SS), output setup -201.8 ps, hold -63.5 ps (FF), 378 pins over the slew limit, `hclk` slew 105.75 ps against 60 ps; no verdict yet | `top-signoff-1` (f0524aa flow, configuration fixed since) |
-| Pair sign-off | SIGNOFF PASS | not run: no final macro GDS from `make` | |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL for `top-14e`: routing, DRC and LVS fail on the ECO route's faults; setup -338.4 ps (SS), 175 pins over the slew limit, `hclk` slew 106.27 ps and IR 3.11% are pending; `top-15`'s run had not ended when this was written | `top-signoff-2` (17c9b16) |
+| Pair sign-off | SIGNOFF PASS | assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam, 13 straps of each rail joined); its DRC and LVS had not ended when this was written | `make pair` (7442a2b) |
 
 ## What is closed and what is open
 
@@ -55,48 +56,44 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 reference model and its vectors, the full RTL at the specification's size,
 the self-checking testbench and the stack simulation, the constraints of
 every level and mode, the tile flow to GDS with views at each corner, the
-top through its clock tree, and placement timing at both levels. The
-sign-off command's `lock`, `design`, `bench`, `coverage` and `mutants`
-checks pass at both levels. The project's own checks are written and each
-has been seen to fail on a bad input: `scripts/flat_timing` (flat timing
-and clock insertion and skew across the hierarchy), `scripts/check_views`
-(Liberty views against the block's own timing), `scripts/check_floorplan`
-(utilization, channels, keep-out, aspect, SLVT share, cells in all, scan
-chains), `scripts/scan_shift` (a shift through every chain on the netlist)
+top flow to GDS and views with its ECO stage, and the pair's assembly and
+picture. The sign-off command's `lock`, `design`, `bench`, `coverage`,
+`mutants`, `equiv`, `gatesim`, `crossings`, `structure`, `sdc` and
+`constrained` checks pass at both levels. The project's own checks are
+written and each has been seen to fail on a bad input: `scripts/flat_timing`
+(flat timing and clock insertion and skew across the hierarchy),
+`scripts/check_views` (Liberty views against the block's own timing),
+`scripts/check_floorplan` (utilization, channels, keep-out, aspect, SLVT
+share, cells in all, scan chains), `scripts/scan_shift` (a shift through
+every chain on the netlist; 19 of 19 on the routed `top-14` and `top-14e`)
 and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's routed timing. `top-14` routed in 43 minutes with no
-  violations (global route left a total overflow of 122 at the west SRAMs'
-  pin edges), but on its own extraction setup is -358.8 ps (358
-  endpoints), hold -63.5 ps, and `clk` reads 631.6 ps of insertion and
-  144.8 ps of skew at SS, the latest sink an SRAM clock pin. The worst
-  paths are long wires: a BUFx3 from placement drives 74.7 fF to the fill
-  path's compare (about 620 ps of wire), and tile outputs reach the result
-  collector with up to 1.79 ns of slew. The scripted ECO stage
-  (`flow/mti/eco.tcl`, `make top-eco`) first crashed in the global
-  router's callback, then stopped on RSZ-0074 when a repair move built a
-  net, and now repairs by sizing, Vt and pin swaps only, which took setup
-  from -358.8 to -116.1 ps and hold to +5.0 ps before the router ran. Its
-  detailed route then counted 1,460,069 violations at 40% of its first
-  round and was stopped, most likely because the second global route left
-  the untouched nets without guides (`runs/top.rst`). Until that is mended,
-  `make top` and `make signoff` stop at the ECO stage.
-- The top's clock tree meets the budgets on placement parasitics
-  (`top-14`: 564.0 ps and 78.3 ps at SS) but not on routed ones (631.6 ps
-  and 144.8 ps), and `hclk`'s tree breaks the 60 ps clock slew limit at 44
-  pins.
-- The top's IR drop: with the feed points moved onto the M9 straps, the
-  trial reads 3.10% on VSS and 1.68% on VDD against 2.0%, the worst points
-  inside vertex SRAMs 0 and 1 (`top-signoff-1`).
-- The top's views, flat timing and whole sign-off verdict, and the scan
-  shift on a routed netlist.
-- The pair's DRC and LVS, which need the routed macro's GDS.
+- The top's setup. On `top-15`'s extraction after the ECO, the worst
+  paths end at the enables of the result collector's skid and output
+  clock gates (-98.1 ps and -77.1 ps): `res_ready` arrives 400 ps into the
+  cycle at the west edge, and a clock gate takes its clock at the root of
+  its branch, ahead of the registers. Repair at global route reached
+  -76.2 ps and stopped there. Buffering after the detailed route is not
+  possible in the ECO stage (the resizer's buffering moves need global
+  routes of wired nets, GRT-0703), and sizing there reads placement
+  parasitics on the nets it touches, so its estimate does not hold once
+  they are routed again (`top-14e`: -84.3 ps estimated, -343.0 ps routed).
+- The top's clock tree: `clk` insertion reads 615.1 ps at SS against
+  595 ps, with the skew within 100 ps at SS and 101.0 ps at FF after the
+  ECO's SRAM clock balance. The far branches of the SRAM clock trunk
+  (vertex banks 4, 5 and 8) come last.
+- The top's IR drop: 3.11% on VSS against 2.0%, the worst point at vertex
+  SRAM 0 with the whole west half of the spine near it
+  (`top-signoff-2`); VDD passes.
+- The ECO's detailed route ends with 1 violation (M3 spacing between
+  `net15250` and tile 1's edge), and `make signoff` from a clean checkout
+  has not been run in one piece: the top's stages were run stage by stage
+  (the route of `top-15` in a copy of the work folder, moved in with its
+  stamp rewritten on the same committed inputs).
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
-  corner, above the 250 ps share, although the mean is 234.0 ps. Whether the
-  macro's 595 ps and 100 ps hold across the levels needs the flat timing of
-  the routed top.
+  corner, above the 250 ps share, although the mean is 234.0 ps.
 
 Known weaknesses:
 
@@ -104,11 +101,14 @@ Known weaknesses:
   start slot in the measured window fails the workload.
 - The tile's latency has one cycle to spare (63 of 64 cycles from beat 0 to
   the result).
-- Gate-level simulation of the top has not been run. The sign-off command's
-  gate-level runs of the tile pass, but a trial of the tile's netlist with
-  the platform's zero-delay cell models showed a race between the
-  free-running pin registers and the gated datapath clock, which
-  disappears with a 20 ps flip-flop delay.
+- The sign-off command's gate-level runs pass at both levels (20 of 20 on
+  the routed top), but a trial of the tile's netlist with the platform's
+  zero-delay cell models showed a race between the free-running pin
+  registers and the gated datapath clock, which disappears with a 20 ps
+  flip-flop delay.
+- The flow leaves four buffers from placement whose outputs drive nothing
+  (`top-14`), found when the flat timing's drivers without parasitics were
+  listed.
 - Three mutants of the last draws survive, and no test at the specified
   clocks reaches them: `rtl/mti_counters.sv:74` (`armed_q`, because a
   request that spans a core reset falls before the core's settling ends
@@ -151,7 +151,8 @@ The test command, which CI runs, is `make test`.
 | `make test` | The checks that CI runs, ending with the pass and fail counts |
 | `make tile-place` | The tile through placement, with scan stitched |
 | `make tile` | The tile to GDS, with its LEF and Liberty views in `build/mti_tile/views/` |
-| `make top-place`, `make top` | The top level through placement, and to GDS |
+| `make top-place`, `make top` | The top level through placement, and to GDS and views, through the ECO stage |
+| `make pair`, `make pair-picture` | Two abutted macros from the macro's GDS and abstract, and their picture |
 | `make signoff` | Every level to GDS, then sign-off of each level |
 | `make bench`, `make stack` | The macro testbench, and the fill bus through a stack |
 | `make fp-test`, `make tile-test` | The floating-point unit tests, and the tile tests |
