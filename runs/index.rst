@@ -324,6 +324,17 @@ the fix.
      - repair at global route to -76.2 ps (201 slew buffers, 655 resizes,
        47 buffers, 16 clones); figures on its own extraction, read by the
        ECO stage
+   * - ``top-15``
+     - 7442a2b
+     - ECO stage (clock balance, slew, sizing, hold), its detailed route
+       in a session of its own, final report, GDS and views
+     - -98.1
+     - -266.0
+     - -0.5
+     -
+     - 1 router violation (M3 spacing at tile 1's edge)
+     - clk 615.1 ps and 87.9 ps at SS, 412.0 ps and 101.0 ps at FF;
+       876 hold buffers; 1,009,762 um of wire
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

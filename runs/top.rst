@@ -576,6 +576,53 @@ pin edges. The skid gate's enable is the limit of both repairs: ``res_ready``
 arrives 400 ps into the cycle at the west edge, and the clock gate takes
 its clock at the root of its branch, ahead of the registers.
 
+The route of ``top-15`` ran in a copy of the work folder (8 threads: the
+global-route stage in about 51 minutes, the detailed route in 57, 0
+violations) and was moved into ``build/mti``; the route stamp was written
+again from the same committed inputs, so that ``make top`` went on from the
+ECO stage. On the ECO stage's extraction before any repair, ``top-15``
+reads:
+
+::
+
+   worst slack max -79.7
+   worst slack min -66.4
+   tns max -1033.8
+   clock_report: eco_before slow srams        10 pins, mean  555.1 ps,  488.0 to  633.5 ps
+   clock_report: eco_before slow flat insertion 633.5 ps, skew 145.5 ps
+
+against -358.8 ps and -18,653.0 ps of TNS for ``top-14``'s route. The ECO
+stage (``make top`` at commit 7442a2b, 73 minutes with the final report,
+GDS and views) then balanced the SRAM clock pins (two delay buffers added
+ahead of the ray SRAM, one each ahead of vertex banks 3 and 7, one taken
+out ahead of banks 1 and 4), gave the four far ``hclk`` leaves and two
+near ones a buffer amid their registers, put 19 buffers on 38 slew
+misses, resized 26 cells and swapped 17 pins (setup estimate -80.3 ps at
+the skid gate's enable), and added 876 hold buffers (+5.0 ps). A first
+run of that stage at commit 3b7b07e had moved the ``hclk`` leaf buffers
+instead, and stopped at its placement check with six cells off the site
+grid (DPL-0006). The detailed route in its own session took 43 minutes and
+ended with 1 violation (M3 spacing between ``net15250`` and tile 1's
+edge at (54.97, 109.90) um), with 1,009,762 um of wire and 495,252 vias.
+On its extraction:
+
+::
+
+   worst slack max -98.1
+   worst slack min -0.5
+   tns max -266.0
+   result_collector.skid_gate.gate/ENA (ICGx4_ASAP7_75t_L) 1207.1 1305.2  -98.1 (VIOLATED)
+   result_collector.output_gate.gate/ENA (ICGx4_ASAP7_75t_L) 1222.1 1299.2  -77.1 (VIOLATED)
+   result_collector.output_q[3]$_DFF_P_/D (SDFHx1_ASAP7_75t_L) 1383.8 1408.1  -24.4 (VIOLATED)
+   clock_report: eco_after slow srams        10 pins, mean  559.7 ps,  527.2 to  615.1 ps
+   clock_report: eco_after slow flat insertion 615.1 ps, skew 87.9 ps
+   clock_report: eco_after fast flat insertion 412.0 ps, skew 101.0 ps
+
+The SRAM clock balance took the clock's skew from 145.5 ps to 87.9 ps at
+SS; insertion is 615.1 ps against 595 ps, set by vertex bank 8's SRAM at
+the far end of the trunk. The setup misses are the two clock-gate
+enables behind ``res_ready`` and a few output registers after them.
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 
