@@ -34,6 +34,15 @@ filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
 
+# Write the routed database before extraction. The extractor puts each
+# net's wire in order, which drops the router's patches and some wire ends:
+# top-14e and top-15, written after their extraction, failed sign-off with
+# 25,084 minimum-area and 5,388 corner-spacing faults and 6 M2 shapes
+# missing from the GDS, where the flow's own route, never written after an
+# extraction, had none.
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
+
 # Report the result on extracted parasitics, with the constraints of the
 # built tree
 set ::clock_tree_built 1
@@ -50,6 +59,3 @@ report_tns -digits 1
 foreach corner $::env(CORNERS) {
   report_checks -path_delay min_max -corner $corner -format end -group_path_count 3 -digits 1
 }
-
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
-orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
