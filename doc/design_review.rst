@@ -216,5 +216,9 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``test=fill_traffic`` and the stack simulation on instance 3 pass.
      - ``bench-2``, ``make stack``
    * - R16
-     - Not shown yet: the top's sign-off timing needs the routed top.
-     - none
+     - Partly shown: on the routed top, counted from the mean arrival,
+       every output budget is met at every corner, and the inputs are met
+       but for ``res_ready`` into the result collector's clock-gate
+       enables (-95.3 ps at SS), with hold misses of 13.6 ps at ``rst_n``
+       in the test modes and 2.4 ps at ``ray_data[156]``. Not closed.
+     - ``top-signoff-3``

@@ -335,6 +335,19 @@ the fix.
      - 1 router violation (M3 spacing at tile 1's edge)
      - clk 615.1 ps and 87.9 ps at SS, 412.0 ps and 101.0 ps at FF;
        876 hold buffers; 1,009,762 um of wire
+   * - ``top-signoff-3``
+     - 7442a2b
+     - ``signoff run -j 8 --record`` of ``top-15``, stopped after its
+       routing and LVS checks
+     - -95.3
+     -
+     - -13.6
+     -
+     - not reached
+     - routing (25,084 minimum-area faults) and LVS (6 M2 shapes missing
+       from the GDS) fail: the ECO's route was written after extraction;
+       slack, electrical (94 pins), clocks (21 ``clk`` pins at 95.7 ps),
+       ir (VSS 3.11%) open; 1,768 s
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

@@ -623,6 +623,52 @@ SS; insertion is 615.1 ps against 595 ps, set by vertex bank 8's SRAM at
 the far end of the trunk. The setup misses are the two clock-gate
 enables behind ``res_ready`` and a few output registers after them.
 
+top-signoff-3: top-15
+---------------------
+
+``signoff run -j 8 signoff/mti.toml --record`` on ``top-15`` (commit
+7442a2b) was stopped after 1,768 s, once its routing and LVS checks had
+failed, with 25 of its checks reported (DRC, mutants, faults and record
+not reached):
+
+::
+
+   PASS  lock, placement, size, structure, design, grid, equiv, crossings, bench, parasitics,
+         corners, macros, power, coverage, gatesim (20 of 20), exceptions, constrained, sdc, rtl
+   OPEN  slack        45 of 54 items passed
+           fail setup/func/SS: -0.095313 ns (at least 0), res_ready to result_collector.skid_gate.gate/ENA; 11 of 20565 endpoints miss
+           fail hold/shift/SS: -0.013608 ns (at least 0), rst_n to reset_sync.reset_sync_stage1_q$_DFF_P_/D; 2 of 20561 endpoints miss
+           fail hold/func/SS: -0.002386 ns (at least 0), ray_data[156] to ray_buffer.record_q[156]$_DFF_P_/D; 1 of 20560 endpoints miss
+   OPEN  electrical   10 of 19 items passed
+           fail slew/func/SS: 94 pins over; worst _20386_/B 0.9501 ns (at most 0.32)
+   OPEN  clocks       21 of 24 items passed
+           fail slew/func/TT: 95.735 ps (at most 60), dispatcher.data_tmax_q[22]$_DFF_P_/CLK; 21 of 8062 pins over
+   OPEN  ir           1 of 2 items passed
+           fail drop/VSS: 3.1104 % (at most 2), 21.8 mV at vertex_buffer.banks[0].sram.macro (131.048, 160.368)
+   FAIL  lvs          6 of 7 items passed
+           fail gds/wires: 6 wires, vias or pins of the database are missing from the GDS: on M2 at 118.554 101.475 um, ...
+   FAIL  routing      5 of 19 items passed
+           17,829 / 2,119 / 3,204 / 1,702 / 230 minimum-area faults on M2 to M6, 5,388 corner-spacing faults
+
+Setup at SS is 243 ps better than ``top-signoff-2``'s, every output budget
+is met, the slew misses fell from 175 to 94 pins, and ``hclk``'s clock
+slew misses are gone; the clock slew now misses at 21 ``clk`` pins of the
+dispatcher, not traced yet. Flat timing on this run's netlist and
+parasitics (``scripts/flat_timing``) read setup -102.32 ps and hold
+-0.55 ps at SS, clk insertion 652.7 ps at SS (a register inside tile 6)
+and skew 95.3, 103.0 and 107.4 ps at SS, TT and FF: 9 passed, 6 failed.
+
+The routing faults had the same form as ``top-14e``'s although the ECO's
+route now ran in a session of its own, so the session was not the cause.
+Both ECO routes were written to the database after the stage extracted
+them for its report, and the flow's own route never is. A probe showed
+it: ``top-14``'s final database, extracted and written, then read in a new
+process, had 32,174 markers in the 14 x 12 um window where the database as
+routed had none. The extractor puts each net's wire in order, and the
+router's patches (63,682 in ``top-14``'s DEF, 937 in ``top-15``'s) do not
+survive it. ``flow/mti/eco_route.tcl`` now writes the database before it
+extracts (commit 3fba784), and ``make top`` was started again on it.
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 
