@@ -375,6 +375,15 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,447 s
+   * - ``ci-6``
+     - cd6fd17
+     - CI (``make test``) on a clean clone, beside the top's ECO route
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,882 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
