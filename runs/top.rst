@@ -669,6 +669,12 @@ router's patches (63,682 in ``top-14``'s DEF, 937 in ``top-15``'s) do not
 survive it. ``flow/mti/eco_route.tcl`` now writes the database before it
 extracts (commit 3fba784), and ``make top`` was started again on it.
 
+That run (73 minutes) routed the same design to the same 1 violation and
+wrote the database before extracting it. The window that held 31,015
+markers in ``top-14e``'s final database holds none in this ``5_route.odb``
+(``drt::check_drc`` in a new process). The scan shift of ``top-15``'s
+netlist passed 19 of 19 (3,993 s).
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 
