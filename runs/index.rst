@@ -348,6 +348,18 @@ the fix.
        from the GDS) fail: the ECO's route was written after extraction;
        slack, electrical (94 pins), clocks (21 ``clk`` pins at 95.7 ps),
        ir (VSS 3.11%) open; 1,768 s
+   * - ``top-signoff-4``
+     - 3fba784
+     - ``signoff run -j 12 --only lock,routing,lvs,drc`` of ``top-15``
+       with the ECO route written before extraction
+     -
+     -
+     -
+     -
+     - not finished when recorded
+     - LVS passes its own items (the only miss: the pending row
+       ``mti:lvs`` had nothing left under it); routing: 1 M3 spacing
+       fault at tile 1's edge
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

@@ -675,6 +675,21 @@ markers in ``top-14e``'s final database holds none in this ``5_route.odb``
 (``drt::check_drc`` in a new process). The scan shift of ``top-15``'s
 netlist passed 19 of 19 (3,993 s).
 
+``signoff run -j 12 signoff/mti.toml --only lock,routing,lvs,drc`` on it
+(``top-signoff-4``) confirmed the fix:
+
+::
+
+   FAIL  lvs          7 of 8 items passed, 756 s
+           fail pending/*: nothing fails under the pending row mti:lvs: remove the row
+   OPEN  routing      5 of 6 items passed, 944 s
+           fail rules/Metal_Spacing/M3: 1 in .../routing/violations.txt: inst:tiles[1].tile and net15250 at 54.981 109.912 um
+
+LVS passes every item of its own (the GDS now holds every shape of the
+database), so its pending row was removed, and the routing check finds
+only the one M3 spacing fault that the detailed router left at tile 1's
+edge.
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 

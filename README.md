@@ -20,11 +20,11 @@ views by `make top`, through a scripted ECO stage. Its latest build
 `hclk` clocks in the ECO; on its own extraction it misses setup by
 98.1 ps, at two clock-gate enables of the result collector behind
 `res_ready`, and hold by 0.5 ps, with `clk` at 615.1 ps of insertion and
-87.9 ps of skew at SS. Its sign-off (`top-signoff-3`) and the one before
-(`top-signoff-2`, `top-14e`) failed routing and LVS on faults that the
-ECO's route took when the stage wrote its database after extracting it;
-the stage now writes the database first, and that route has not been
-checked yet. The pair of abutted macros is assembled from the macro's GDS.
+87.9 ps of skew at SS. Its first sign-off (`top-signoff-3`) and the one
+before (`top-signoff-2`, `top-14e`) failed routing and LVS on faults that
+the ECO's route took when the stage wrote its database after extracting
+it. The stage now writes the database first: on that build, LVS passes and
+the routing check finds one fault (`top-signoff-4`). The pair of abutted macros is assembled from the macro's GDS.
 The figures below come from the runs named in the table, at the commits
 given in `runs/index.rst`.
 
@@ -47,7 +47,7 @@ given in `runs/index.rst`.
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-4` (cdf72e0), as `tile-signoff-2` (ae5aa2a) |
-| Top sign-off | SIGNOFF PASS | not passed: for `top-15`, routing and LVS fail on faults that the ECO's route took when it was written after extraction (25,084 minimum-area faults; 6 M2 shapes missing from the GDS); setup -95.3 ps (SS) at `res_ready` into a clock-gate enable, hold -13.6 ps at `rst_n` in the test modes, 94 pins over the slew limit, `clk` slew 95.7 ps at 21 pins and IR 3.11% on VSS are pending; the run was stopped before DRC and mutants | `top-signoff-3` (7442a2b), `top-signoff-2` (17c9b16) |
+| Top sign-off | SIGNOFF PASS | not passed. `top-15` with the ECO route written before extraction: LVS passes, routing has 1 M3 spacing fault at tile 1's edge, DRC had not finished when this was written. On its first build (`top-signoff-3`): setup -95.3 ps (SS) at `res_ready` into a clock-gate enable, hold -13.6 ps at `rst_n` in the test modes, 94 pins over the slew limit, `clk` slew 95.7 ps at 21 pins and IR 3.11% on VSS, all pending | `top-signoff-4` (3fba784), `top-signoff-3` (7442a2b) |
 | Pair sign-off | SIGNOFF PASS | not run to its end: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam, 13 straps of each rail joined), but that GDS carries the ECO route's faults, and its LVS was stopped | `make pair` (7442a2b) |
 
 ## What is closed and what is open
@@ -90,17 +90,17 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - The top's IR drop: 3.11% on VSS against 2.0%, the worst point at vertex
   SRAM 0 with the whole west half of the spine near it
   (`top-signoff-2`, `top-signoff-3`); VDD passes.
-- The top's routing and LVS: the ECO routes of `top-14e` and `top-15` were
-  written after extraction, which drops the router's patches (`top-15`:
-  25,084 minimum-area and 5,388 corner-spacing faults, 6 M2 shapes missing
-  from the GDS). `flow/mti/eco_route.tcl` now writes the database before
-  extracting; a probe confirmed the cause, but the new route has not been
-  signed off. The ECO's detailed route also ends with 1 violation (M3
-  spacing between `net15250` and tile 1's edge).
+- The top's routing: one M3 spacing fault between tile 1's edge and
+  `net15250`, which the ECO's detailed route left (`top-signoff-4`). The
+  ECO routes of `top-14e` and `top-15` at 7442a2b were written after
+  extraction, which drops the router's patches (25,084 minimum-area and
+  5,388 corner-spacing faults, 6 M2 shapes missing from the GDS); the
+  stage now writes the database first, and LVS passes on that build.
 - The top's slew (94 pins at SS, the worst 0.95 ns at `_20386_/B`, and
   tile result nets into the result collector at 0.81 ns at TT), `clk` slew at 21 dispatcher pins (95.7 ps at TT), hold
   misses at `rst_n` in the test modes (13.6 ps) and `ray_data[156]`
-  (2.4 ps), and the pair's DRC and LVS.
+  (2.4 ps), and the pair's DRC and LVS, which have not been run on the
+  build with the ECO route written before extraction.
 - `make signoff` from a clean checkout has not been run in one piece: the
   top's stages were run stage by stage (the route of `top-15` in a copy of
   the work folder, moved in with its stamp written again from the same
