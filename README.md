@@ -23,10 +23,12 @@ views by `make top`, through a scripted ECO stage. Its latest build
 87.9 ps of skew at SS. Its first sign-off (`top-signoff-3`) and the one
 before (`top-signoff-2`, `top-14e`) failed routing and LVS on faults that
 the ECO's route took when the stage wrote its database after extracting
-it. The stage now writes the database first: on that build, LVS passes and
-the routing check finds one fault (`top-signoff-4`). The pair of abutted macros is assembled from the macro's GDS.
-The figures below come from the runs named in the table, at the commits
-given in `runs/index.rst`.
+it. The stage now writes the database first: on that build, LVS and DRC
+pass and the routing check finds one fault (`top-signoff-4`). The pair of
+abutted macros is assembled from the macro's GDS. The figures below come
+from the runs named in the table, at the commits given in
+`runs/index.rst`; this text describes main at commit 790f6b9 and later
+record commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
