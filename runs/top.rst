@@ -694,6 +694,10 @@ database), so its pending row was removed; the routing check finds only
 the one M3 spacing fault that the detailed router left at tile 1's edge;
 and DRC passes, where ``top-signoff-2`` had failed it. The run's verdict
 line reads SIGNOFF FAIL only for the LVS item on the removed pending row.
+A run of the clock checks alone on the same build (``-j 2``), to see
+whether the ``clk`` slew misses at the dispatcher came with the lost
+patches, had not ended after 36 minutes and was stopped, so that check is
+open on this build.
 
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
