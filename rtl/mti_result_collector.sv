@@ -60,6 +60,7 @@ module mti_result_collector
   logic                   delivered;
   logic                   skid_load;
   logic                   output_load;
+  logic                   output_enable;
   logic                   skid_clock;
   logic                   output_clock;
 
@@ -233,8 +234,13 @@ module mti_result_collector
     end
   end
 
-  assign skid_load = order_pop && output_valid_q && !res_ready;
-  assign output_load = (order_pop && !skid_load) || (!order_pop && delivered && skid_valid_q);
+  // Keep res_ready off both clock-gate enables, because it arrives late in
+  // the cycle and a gate's enable is checked at the root of its branch. The
+  // skid register loads on every pop and counts only while skid_valid_q is
+  // set, and the output register holds through its data when not loaded.
+  assign skid_load = order_pop;
+  assign output_enable = order_pop || skid_valid_q;
+  assign output_load = (order_pop && !(output_valid_q && !res_ready)) || (!order_pop && delivered && skid_valid_q);
 
   mti_clock_gate skid_gate (
     .clk         (clk),
@@ -245,7 +251,7 @@ module mti_result_collector
 
   mti_clock_gate output_gate (
     .clk         (clk),
-    .enable      (output_load),
+    .enable      (output_enable),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
@@ -255,7 +261,9 @@ module mti_result_collector
   end
 
   always_ff @(posedge output_clock) begin
-    output_q <= order_pop ? selected_entry : skid_q;
+    if (output_load) begin
+      output_q <= order_pop ? selected_entry : skid_q;
+    end
   end
 
   // Drop res_valid as soon as the synchronized reset arrives
