@@ -68,10 +68,33 @@ mti_hclk_leaf_buffer $block
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
-repair_design -verbose
+
+# Repair slew and capacitance with test_mode free, since the flow's
+# constraints hold it low and the repair then passed over its net, which
+# crosses the macro to the eight tiles (top-15: 0.950 ns at SS against
+# 320 ps). Repair to 20% under the limits, because the detailed route of a
+# net that crosses the spine runs up to three times its placed length
+# through many vias: the repaired nets into the result collector still
+# reached 0.81 ns after the route.
+unset_case_analysis [get_ports test_mode]
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+set_case_analysis 0 [get_ports test_mode]
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffering -skip_gate_cloning \
   -skip_buffer_removal -skip_last_gasp -verbose
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10 -verbose
+repair_timing -hold -hold_margin 10 -max_buffer_percent 10 -verbose
+
+# Repair hold in the test modes too: test mode bypasses the reset
+# synchronizer, so rst_n is timed as a tester input at the registers, and
+# the flow's constraints drop its hold check (top-15: -13.6 ps from rst_n to
+# the synchronizer's first stage in shift and capture at SS). The setup
+# checks stay at the mission clock's period, tighter than the tester's.
+unset_case_analysis [get_ports test_mode]
+set_case_analysis 1 [get_ports test_mode]
+set_case_analysis 1 [get_ports scan_en]
+unset_path_exceptions -hold -from [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports rst_n]
+set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
+repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
 
 # Lock every cell that the repair left as it was, so that legalization moves
 # only the new and resized cells, then free them again
