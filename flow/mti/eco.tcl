@@ -59,12 +59,13 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 
-# Balance the SRAMs' clock pins on the routed trunk, and buffer hclk's far
-# leaves amid their registers, before the repair, so that hold repair sees
-# the final clocks
+# Balance the SRAMs' clock pins on the routed trunk, buffer hclk's far
+# leaves amid their registers and move clk's far leaf buffers to theirs,
+# before the repair, so that hold repair sees the final clocks
 source $::env(MTI_FLOW_DIR)/eco_clock.tcl
 mti_sram_clock_balance $block
 mti_hclk_leaf_buffer $block
+mti_clock_leaf_move $block
 
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]

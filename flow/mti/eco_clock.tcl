@@ -166,3 +166,56 @@ proc mti_hclk_leaf_buffer {block} {
   }
   puts "eco_clock: $added hclk leaf buffers added"
 }
+
+# Move each far clk leaf buffer to the middle of its registers. The tree
+# builder left the leaf buffers of some gated branches beside their clock
+# gate, up to 43.4 um from the dispatcher's data registers (top-15), and
+# those leaf wires gave 21 registers 95.7 ps of clock slew at TT against the
+# 60 ps limit (top-signoff-5). Moving the buffer adds no stage, so the
+# registers keep their place in the skew. Legalization places it with the
+# repair's cells, since it leaves the fixed status.
+proc mti_clock_leaf_move {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match *hclk* $name]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        continue
+      }
+      set master [[$pin getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$leaf || $count == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance < [ord::microns_to_dbu 20.0]} {
+      continue
+    }
+    set master [$inst getMaster]
+    $inst setPlacementStatus PLACED
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    incr moved
+    puts [format "eco_clock: %s moved %.1f um, to the middle of its %d registers" $name \
+      [ord::dbu_to_microns $distance] $count]
+  }
+  puts "eco_clock: $moved clk leaf buffers moved"
+}
