@@ -97,6 +97,25 @@ set_input_delay {*}[at_mean_arrival clk] -max 400 [get_ports rst_n]
 set_input_delay {*}[at_mean_arrival clk] -min 0 [get_ports rst_n]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 2 -verbose
 
+# Put hold cells ahead of the registers that rst_n still reaches too early,
+# because the repair inserted none on its path to the reset synchronizer
+# (-18.3 ps after it in a trial on top-15)
+for {set round 0} {$round < 4} {incr round} {
+  set ends [find_timing_paths -from [get_ports rst_n] -path_delay min -slack_max 10 \
+    -group_path_count 20 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    break
+  }
+  foreach end $ends {
+    set pin [$end pin]
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    puts [format "eco: %s %.1f ps, a hold cell ahead of it" [get_full_name $pin] [sta::time_sta_ui [$end slack]]]
+    insert_buffer -buffer_cell HB4xp67_ASAP7_75t_R -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name test_hold -net_name test_hold_net
+  }
+}
+
 # Lock every cell that the repair left as it was, so that legalization moves
 # only the new and resized cells, then free them again
 set locked {}
