@@ -60,7 +60,6 @@ module mti_result_collector
   logic                   delivered;
   logic                   skid_load;
   logic                   output_load;
-  logic                   output_enable;
   logic                   skid_clock;
   logic                   output_clock;
 
@@ -214,33 +213,32 @@ module mti_result_collector
     entry_result[selected_tile][release_pointer_q[selected_tile]][127:0]
   };
 
-  // Present the result from a register, with a skid register behind it so
-  // that res_ready reaches no further than these two registers
+  // Pop into the skid register, then move it to the output register. The
+  // selection thus ends at the skid register, and res_ready reaches neither
+  // clock gate's enable nor the pop, since it arrives late in the cycle and a
+  // gate's enable is checked at the root of its branch. A pop waits for the
+  // skid register to empty, so results leave at most every second cycle.
   assign delivered = res_valid && res_ready;
+  assign skid_load = order_pop;
+  assign output_load = skid_valid_q && (!output_valid_q || res_ready);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       output_valid_q <= 1'b0;
       skid_valid_q <= 1'b0;
-    end else if (order_pop) begin
-      if (output_valid_q && !res_ready) begin
+    end else begin
+      if (order_pop) begin
         skid_valid_q <= 1'b1;
-      end else begin
-        output_valid_q <= 1'b1;
+      end else if (output_load) begin
+        skid_valid_q <= 1'b0;
       end
-    end else if (delivered) begin
-      output_valid_q <= skid_valid_q;
-      skid_valid_q <= 1'b0;
+      if (output_load) begin
+        output_valid_q <= 1'b1;
+      end else if (delivered) begin
+        output_valid_q <= 1'b0;
+      end
     end
   end
-
-  // Keep res_ready off both clock-gate enables, because it arrives late in
-  // the cycle and a gate's enable is checked at the root of its branch. The
-  // skid register loads on every pop and counts only while skid_valid_q is
-  // set, and the output register holds through its data when not loaded.
-  assign skid_load = order_pop;
-  assign output_enable = order_pop || skid_valid_q;
-  assign output_load = (order_pop && !(output_valid_q && !res_ready)) || (!order_pop && delivered && skid_valid_q);
 
   mti_clock_gate skid_gate (
     .clk         (clk),
@@ -251,7 +249,7 @@ module mti_result_collector
 
   mti_clock_gate output_gate (
     .clk         (clk),
-    .enable      (output_enable),
+    .enable      (skid_valid_q),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
@@ -262,7 +260,7 @@ module mti_result_collector
 
   always_ff @(posedge output_clock) begin
     if (output_load) begin
-      output_q <= order_pop ? selected_entry : skid_q;
+      output_q <= skid_q;
     end
   end
 
