@@ -176,8 +176,9 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``test=backpressure`` and both ``test=random`` seeds pass.
      - ``bench-2``, ``ci-2``
    * - R5
-     - ``test=latency`` passes and gives 70 cycles.
-     - ``bench-2``, ``ci-2``
+     - ``test=latency`` passes and gives 71 cycles (70 before the result
+       collector's skid register took every pop).
+     - ``bench-3``, ``bench-2``
    * - R6
      - The stack simulation passes (1 passed), and ``test=core_reset``
        checks ``fill_out`` in every cycle.

@@ -238,7 +238,8 @@ see which tile took a test, you must not rely on results coming back in
 request order. Each accepted request returns exactly one result.
 
 A result is presented with ``res_valid`` and held, unchanged, until
-``res_ready`` is high at a rising edge. While ``res_ready`` is low the result
+``res_ready`` is high at a rising edge. The macro presents at most one
+result every second cycle. While ``res_ready`` is low the result
 queues fill and dispatch to the tiles concerned stops, and no result is
 lost.
 

@@ -47,7 +47,12 @@ the ray in one cycle and writes the tag and both slots into the result
 entry that it has reserved. The 838 operand bits are registered and sent to
 the tile in two beats of 420 bits. The tile runs its fixed schedule and
 pushes hit, U, V, T and det into the reserved entry, and the collector sends
-the entries to the result port in the order in which they completed.
+the entries to the result port in the order in which they completed. The
+collector pops the next entry into a skid register and moves it from there
+to the output register, so ``res_ready``, which arrives late in the cycle,
+reaches neither clock gate's enable nor the pop. A pop waits for the skid
+register to empty, which limits the port to one result every second cycle,
+against one every three at full rate.
 
 The SRAMs are single-port. A fill write has priority over a dispatch read,
 and a dispatch read has priority over a ray write. The operand bus can start
@@ -55,7 +60,7 @@ one test every two cycles, and eight tiles at one test every 24 cycles need
 one every three, which leaves a third of the bus for fill stalls.
 
 A result credit is held from tile selection until the entry leaves on the
-result port, about 70 cycles for an uncontended test. Three tests overlap
+result port, about 71 cycles for an uncontended test. Three tests overlap
 in a tile at full rate, so three entries would leave no margin and a
 five-cycle fill stall would cost the tile a whole start interval. Each tile
 therefore has four entries (six at three units).

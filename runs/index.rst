@@ -198,6 +198,17 @@ the fix.
      -
      - 14 of 14 items pass, 333.3 tests per 1,000 cycles, latency 70 cycles;
        ``scripts/xcheck`` 11 passed, stack simulation 1 passed
+   * - ``bench-3``
+     - dbb0144
+     - sign-off ``lock,design,bench`` of ``mti`` after the result
+       collector's change
+     -
+     -
+     -
+     -
+     -
+     - 14 of 14 items pass, 333.3 tests per 1,000 cycles, latency 71 cycles;
+       ``scripts/xcheck`` 11 passed, stack simulation 1 passed
    * - ``ci-2``
      - d3391a1
      - CI (``make test``) on a clean clone

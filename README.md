@@ -32,8 +32,8 @@ record commits.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-2` (1a11a8d), `ci-2` (d3391a1) |
-| Latency, no contention | 90 cycles or less | 70 | `bench-2`, `ci-2` |
+| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-3` (dbb0144), `bench-2` (1a11a8d) |
+| Latency, no contention | 90 cycles or less | 71 (70 before the collector change of dbb0144) | `bench-3` (dbb0144), `bench-2` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | sign-off `mutants` (824f348) |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
