@@ -371,6 +371,19 @@ the fix.
      - LVS passes its own items (the only miss: the pending row
        ``mti:lvs`` had nothing left under it); routing: 1 M3 spacing
        fault at tile 1's edge
+   * - ``top-signoff-5``
+     - 2df2480
+     - ``signoff run -j 8 --record`` of ``top-15`` with the ECO route
+       written before extraction, the whole run
+     - -95.3
+     -
+     - -13.6
+     -
+     - pass (3 of 3, 4,172 s)
+     - SIGNOFF FAIL: rtl and levels read the collector's RTL after it
+       changed during the run (``rtl`` alone on 2df2480's RTL: 6 of 6);
+       routing (1 fault), ir (VSS 3.11%), slack, clocks (95.7 ps at 21
+       pins) and electrical (94 pins) open; LVS 7 of 7, 208.46 mW
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

@@ -699,6 +699,78 @@ whether the ``clk`` slew misses at the dispatcher came with the lost
 patches, had not ended after 36 minutes and was stopped, so that check is
 open on this build.
 
+top-signoff-5: top-15, the whole run
+------------------------------------
+
+``signoff run -j 8 signoff/mti.toml --record`` ran on ``top-15`` with the
+ECO route written before extraction (built at 3fba784, run from 2df2480)
+and ended in about 4,200 s with SIGNOFF FAIL: 23 checks passed, among them
+LVS (7 of 7), DRC (3 of 3, 4,172 s), equiv, bench, gatesim, coverage,
+mutants and power (208.46 mW).
+
+::
+
+   FAIL  rtl          4 of 6 items passed, 1628 s
+   OPEN  routing      5 of 6 items passed, 1711 s
+   OPEN  ir           1 of 2 items passed, 1476 s
+   OPEN  slack        45 of 54 items passed, 466 s
+   OPEN  clocks       21 of 24 items passed, 1182 s
+   OPEN  electrical   10 of 19 items passed, 457 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail mti_tile: build/signoff/mti_tile/report.json says PASS, but changed since: rtl/mti_result_collector.sv
+
+``rtl`` and ``levels`` failed because the result collector's RTL changed
+(64112ed) while the run was going: ``rtl`` read the new RTL against
+``top-15``'s netlist (6,562 of 7,952 registers' next states differ), and
+the tile's sign-off report records the top testbench's files, which
+include the collector. The ``rtl`` check alone on a checkout of 2df2480,
+with the same netlist, passed 6 of 6 (222 s). The ``mutants`` check also
+ran while the RTL changed, so which RTL its draw read is not known.
+
+The open items, each traced on this run's reports:
+
+- Setup: -95.3 ps at SS from ``res_ready`` into
+  ``result_collector.skid_gate.gate/ENA``, -74.3 ps at the output gate's
+  enable and -24.4 ps on the collector's selection into ``output_q``. The
+  input arrives at 1,014 ps (the register clock's mean, 614 ps, plus
+  400 ps), crosses about 100 um from the west edge in 288 ps, and must
+  reach the gate by 1,207 ps, since the gate's clock pin arrives at
+  403 ps, at its branch's root.
+- Hold: -13.6 ps in shift and capture from ``rst_n`` to
+  ``reset_sync.reset_sync_stage1_q``, whose clock arrives at 614 ps
+  through 14 balance buffers while the tester input counts from the
+  534 ps reference; the ECO's hold repair ran with the mission-mode
+  constraints, which drop ``rst_n``'s hold check. -2.4 ps at
+  ``ray_data[156]`` (SS) and -0.46 ps at FF in the dispatcher were left
+  by the ECO's 5 ps margin after the route.
+- Slew (94 pins at SS): ``test_mode``'s net, a BUFx4 at the west pin
+  driving 154 fF to the eight tiles (0.950 ns), which repair passed over
+  because the flow's constraints hold ``test_mode`` low; and nets into
+  ``result_collector.tiles[*]`` whose detailed route is about 3.5 times
+  their placed length (``net20104``: 375 um of wire and 184 vias for a
+  106 um span, 11.2 kohm, 0.81 ns).
+- Clock slew: 95.7 ps at TT at 21 of the dispatcher's data registers,
+  whose two leaf buffers (``clkbuf_2_2__f`` and ``clkbuf_2_3__f`` of
+  ``dispatcher.data_clock``) the tree builder left beside their clock
+  gate, 38.0 and 43.4 um from the registers.
+- IR: VSS 3.11% (21.8 mV at vertex bank 0's SRAM), VDD 1.68%. The VSS
+  drop is at least 3.9 mV at every cell and about 11 mV in the channels
+  between tiles, where VDD's is 0.4 mV and about 3 mV; the grid's straps
+  and vias count the same for both rails (for example 260 M8 to M9 via
+  arrays each), so the cause is not found yet.
+- Routing: the one M3 spacing fault at tile 1's edge (``net15250``), as
+  in ``top-signoff-4``.
+
+Following it, the ECO stage repairs slew with ``test_mode`` free and 20%
+margins, hold with a 10 ps margin and again in the test modes, with a hold
+cell ahead of the reset synchronizer where the repair adds none, and moves
+``clk`` leaf buffers more than 20 um from their registers to their middle.
+The collector's RTL changed twice (64112ed, then dbb0144): the selection
+now ends at the skid register, and ``res_ready`` reaches no clock gate.
+With 64112ed's hold multiplexer on the output register, its placement
+read -41.5 ps on the selection path, against -7.7 ps before, so that
+change was replaced before its clock tree.
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 
