@@ -371,6 +371,16 @@ the fix.
      - LVS passes its own items (the only miss: the pending row
        ``mti:lvs`` had nothing left under it); routing: 1 M3 spacing
        fault at tile 1's edge
+   * - ``tile-signoff-5``
+     - dbb0144
+     - whole ``signoff run`` of ``tile-2``'s build again, since the tile's
+       bench reads the top's testbench and the result collector changed
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS with 28 checks, 15.39 mW, latency 71 cycles
    * - ``top-signoff-5``
      - 2df2480
      - ``signoff run -j 8 --record`` of ``top-15`` with the ECO route

@@ -48,7 +48,7 @@ record commits.
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.33 mW, IR drop 0.51%, 0 DRC | `tile-signoff-4` (cdf72e0), as `tile-signoff-2` (ae5aa2a) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC | `tile-signoff-5` (dbb0144), as `tile-signoff-4` (cdf72e0) |
 | Top sign-off | SIGNOFF PASS | not passed. `top-15` with the ECO route written before extraction: LVS passes, routing has 1 M3 spacing fault at tile 1's edge, DRC passes (236 of 1,176 windows). On its first build (`top-signoff-3`): setup -95.3 ps (SS) at `res_ready` into a clock-gate enable, hold -13.6 ps at `rst_n` in the test modes, 94 pins over the slew limit, `clk` slew 95.7 ps at 21 pins and IR 3.11% on VSS, all pending | `top-signoff-4` (3fba784), `top-signoff-3` (7442a2b) |
 | Pair sign-off | SIGNOFF PASS | not run to its end: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam, 13 straps of each rail joined), but that GDS carries the ECO route's faults, and its LVS was stopped | `make pair` (7442a2b) |
 
