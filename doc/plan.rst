@@ -425,13 +425,21 @@ Power grid
 The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
 1.6 um straps on M8 and M9 at a pitch of 21.6 um, and the M9 straps are the
 macro's supply pins, VSS's centred at x = 4.54 + 21.6 n um and VDD's at
-7.74 + 21.6 n um. The macro is fed from micro-bumps above M9. Each rail's
-bumps stand 43.2 um apart in both directions, over every second M9 strap of
-that rail, and the VSS array is offset from the VDD array by 18.4 um in x and
-21.6 um in y, so that neighbouring bumps are 28.4 um apart. With the die
-280 um wide, that gives seven VDD columns (x = 7.74 um to 266.94 um) of ten
-bumps and six VSS columns (x = 26.14 um to 242.54 um) of nine, centred in
-the height. These are the feed points of the top's sign-off.
+7.74 + 21.6 n um. The M8 straps run across them at the same pitch, VSS's
+centred at y = 5.08 + 21.6 n um and VDD's at 8.28 + 21.6 n um. The macro is
+fed from micro-bumps above M9. Each rail's bumps stand 43.2 um apart in both
+directions, each over a crossing of its own rail's M8 and M9 straps, so that
+the pad feeds M8 through the via array under it. The VSS array is offset
+from the VDD array by 18.4 um in x and in y, so neighbouring bumps are
+26.0 um apart. That gives seven VDD columns (x = 7.74 um to 266.94 um) of
+ten bumps (y = 8.28 um to 397.08 um) and six VSS columns (x = 26.14 um to
+242.14 um) of nine (y = 26.68 um to 372.28 um). These are the feed points
+of the top's sign-off. With the VSS pads between M8 straps, as first
+planned, the current of each pad ran along M9 to the next crossing, and
+VSS dropped 3.11% on ``top-15``, at least 3.9 mV at every cell, where VDD,
+whose pads touched a crossing, dropped 1.68%. With the pads over the
+crossings the same build drops 1.97% on VSS and 1.77% on VDD
+(``ir-bumps-2``).
 
 The pitch follows from the static drop. The macro draws about 200 mW at the
 typical corner (eight tiles at 17 mW, 32 mW in the SRAMs and the spine's

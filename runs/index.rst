@@ -394,6 +394,28 @@ the fix.
        changed during the run (``rtl`` alone on 2df2480's RTL: 6 of 6);
        routing (1 fault), ir (VSS 3.11%), slack, clocks (95.7 ps at 21
        pins) and electrical (94 pins) open; LVS 7 of 7, 208.46 mW
+   * - ``ir-bumps-1``
+     - dc48575
+     - ``signoff run --only ir`` of ``top-15`` with the VSS bumps moved
+       onto the crossings of VSS's M8 and M9 straps (a trial
+       configuration, not kept)
+     -
+     -
+     -
+     -
+     -
+     - VSS 1.97% (13.8 mV at vertex bank 0's SRAM), average 4.1 mV
+       (10.3 mV before); VDD as before
+   * - ``ir-bumps-2``
+     - dc48575
+     - ``signoff run --only ir`` of ``top-15`` with both rails' bumps over
+       their M8 and M9 crossings, as ``signoff/mti.toml`` now gives them
+     -
+     -
+     -
+     -
+     -
+     - pass: VSS 1.97%, VDD 1.77% (1.68% before), against 2.0%
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone

@@ -771,6 +771,31 @@ With 64112ed's hold multiplexer on the output register, its placement
 read -41.5 ps on the selection path, against -7.7 ps before, so that
 change was replaced before its clock tree.
 
+IR drop and the bump map
+------------------------
+
+The currents of ``top-signoff-5``'s VSS solution show where the floor
+comes from. Under a VSS bump at (26.14, 37.2) um the M9 strap between the
+three feed points carries nothing, and 5.67 mA leave the top point along
+M9 for the next VSS M8 strap, 4.4 um up, with a little going down to the
+one below. The VSS pads stood midway between VSS's M8 straps, while each
+VDD pad's lowest feed point touched a VDD M8 strap. With the VSS pads moved
+onto the crossings of VSS's M8 and M9 straps (``ir-bumps-1``) the same
+build drops 1.97% on VSS, with an average of 4.1 mV against 10.3 mV, and
+with both rails' pads over their crossings (``ir-bumps-2``, the map that
+``signoff/mti.toml`` and ``doc/plan.rst`` now give) VSS drops 1.97% and
+VDD 1.77%:
+
+::
+
+   Net VSS  Worstcase IR drop: 1.38e-02 V  Percentage drop: 1.97 %
+   Net VDD  Worstcase IR drop: 1.24e-02 V  Percentage drop: 1.77 %
+
+The worst points are still the vertex SRAMs of the spine, and VSS passes
+with 0.03% to spare, so a build that draws a little more there can miss
+again. Neighbouring bumps of the two rails are now 26.0 um apart, against
+28.4 um before.
+
 top-signoff-1: the routed top-14 before the ECO
 -----------------------------------------------
 

@@ -145,137 +145,138 @@ reason = "reserved bits of the result, which the macro returns as 0 (Fredericia-
 [power]
 workload = "test=workload"
 
-# Micro-bumps over the M9 straps, 43.2 um apart for each rail, with the VSS
-# array offset by (18.4, 21.6) um. Each bump feeds its strap at three points
-# under its 16 um pad. The grid puts VSS first: its M9 straps are centred at
-# x = 4.54 + 21.6 n um and VDD's at 7.74 + 21.6 n um.
+# Micro-bumps over crossings of each rail's M8 and M9 straps, 43.2 um apart
+# for each rail, with the VSS array offset by (18.4, 18.4) um. Each bump feeds
+# its M9 strap at three points under its 16 um pad. The grid puts VSS first:
+# its M9 straps are centred at x = 4.54 + 21.6 n um and its M8 straps at
+# y = 5.08 + 21.6 n um, VDD's at 7.74 and 8.28 + 21.6 n um.
 sources.VDD = [
-  ["M9", 7.74, 9.6], ["M9", 7.74, 15.6], ["M9", 7.74, 21.6],
-  ["M9", 50.94, 9.6], ["M9", 50.94, 15.6], ["M9", 50.94, 21.6],
-  ["M9", 94.14, 9.6], ["M9", 94.14, 15.6], ["M9", 94.14, 21.6],
-  ["M9", 137.34, 9.6], ["M9", 137.34, 15.6], ["M9", 137.34, 21.6],
-  ["M9", 180.54, 9.6], ["M9", 180.54, 15.6], ["M9", 180.54, 21.6],
-  ["M9", 223.74, 9.6], ["M9", 223.74, 15.6], ["M9", 223.74, 21.6],
-  ["M9", 266.94, 9.6], ["M9", 266.94, 15.6], ["M9", 266.94, 21.6],
-  ["M9", 7.74, 52.8], ["M9", 7.74, 58.8], ["M9", 7.74, 64.8],
-  ["M9", 50.94, 52.8], ["M9", 50.94, 58.8], ["M9", 50.94, 64.8],
-  ["M9", 94.14, 52.8], ["M9", 94.14, 58.8], ["M9", 94.14, 64.8],
-  ["M9", 137.34, 52.8], ["M9", 137.34, 58.8], ["M9", 137.34, 64.8],
-  ["M9", 180.54, 52.8], ["M9", 180.54, 58.8], ["M9", 180.54, 64.8],
-  ["M9", 223.74, 52.8], ["M9", 223.74, 58.8], ["M9", 223.74, 64.8],
-  ["M9", 266.94, 52.8], ["M9", 266.94, 58.8], ["M9", 266.94, 64.8],
-  ["M9", 7.74, 96.0], ["M9", 7.74, 102.0], ["M9", 7.74, 108.0],
-  ["M9", 50.94, 96.0], ["M9", 50.94, 102.0], ["M9", 50.94, 108.0],
-  ["M9", 94.14, 96.0], ["M9", 94.14, 102.0], ["M9", 94.14, 108.0],
-  ["M9", 137.34, 96.0], ["M9", 137.34, 102.0], ["M9", 137.34, 108.0],
-  ["M9", 180.54, 96.0], ["M9", 180.54, 102.0], ["M9", 180.54, 108.0],
-  ["M9", 223.74, 96.0], ["M9", 223.74, 102.0], ["M9", 223.74, 108.0],
-  ["M9", 266.94, 96.0], ["M9", 266.94, 102.0], ["M9", 266.94, 108.0],
-  ["M9", 7.74, 139.2], ["M9", 7.74, 145.2], ["M9", 7.74, 151.2],
-  ["M9", 50.94, 139.2], ["M9", 50.94, 145.2], ["M9", 50.94, 151.2],
-  ["M9", 94.14, 139.2], ["M9", 94.14, 145.2], ["M9", 94.14, 151.2],
-  ["M9", 137.34, 139.2], ["M9", 137.34, 145.2], ["M9", 137.34, 151.2],
-  ["M9", 180.54, 139.2], ["M9", 180.54, 145.2], ["M9", 180.54, 151.2],
-  ["M9", 223.74, 139.2], ["M9", 223.74, 145.2], ["M9", 223.74, 151.2],
-  ["M9", 266.94, 139.2], ["M9", 266.94, 145.2], ["M9", 266.94, 151.2],
-  ["M9", 7.74, 182.4], ["M9", 7.74, 188.4], ["M9", 7.74, 194.4],
-  ["M9", 50.94, 182.4], ["M9", 50.94, 188.4], ["M9", 50.94, 194.4],
-  ["M9", 94.14, 182.4], ["M9", 94.14, 188.4], ["M9", 94.14, 194.4],
-  ["M9", 137.34, 182.4], ["M9", 137.34, 188.4], ["M9", 137.34, 194.4],
-  ["M9", 180.54, 182.4], ["M9", 180.54, 188.4], ["M9", 180.54, 194.4],
-  ["M9", 223.74, 182.4], ["M9", 223.74, 188.4], ["M9", 223.74, 194.4],
-  ["M9", 266.94, 182.4], ["M9", 266.94, 188.4], ["M9", 266.94, 194.4],
-  ["M9", 7.74, 225.6], ["M9", 7.74, 231.6], ["M9", 7.74, 237.6],
-  ["M9", 50.94, 225.6], ["M9", 50.94, 231.6], ["M9", 50.94, 237.6],
-  ["M9", 94.14, 225.6], ["M9", 94.14, 231.6], ["M9", 94.14, 237.6],
-  ["M9", 137.34, 225.6], ["M9", 137.34, 231.6], ["M9", 137.34, 237.6],
-  ["M9", 180.54, 225.6], ["M9", 180.54, 231.6], ["M9", 180.54, 237.6],
-  ["M9", 223.74, 225.6], ["M9", 223.74, 231.6], ["M9", 223.74, 237.6],
-  ["M9", 266.94, 225.6], ["M9", 266.94, 231.6], ["M9", 266.94, 237.6],
-  ["M9", 7.74, 268.8], ["M9", 7.74, 274.8], ["M9", 7.74, 280.8],
-  ["M9", 50.94, 268.8], ["M9", 50.94, 274.8], ["M9", 50.94, 280.8],
-  ["M9", 94.14, 268.8], ["M9", 94.14, 274.8], ["M9", 94.14, 280.8],
-  ["M9", 137.34, 268.8], ["M9", 137.34, 274.8], ["M9", 137.34, 280.8],
-  ["M9", 180.54, 268.8], ["M9", 180.54, 274.8], ["M9", 180.54, 280.8],
-  ["M9", 223.74, 268.8], ["M9", 223.74, 274.8], ["M9", 223.74, 280.8],
-  ["M9", 266.94, 268.8], ["M9", 266.94, 274.8], ["M9", 266.94, 280.8],
-  ["M9", 7.74, 312.0], ["M9", 7.74, 318.0], ["M9", 7.74, 324.0],
-  ["M9", 50.94, 312.0], ["M9", 50.94, 318.0], ["M9", 50.94, 324.0],
-  ["M9", 94.14, 312.0], ["M9", 94.14, 318.0], ["M9", 94.14, 324.0],
-  ["M9", 137.34, 312.0], ["M9", 137.34, 318.0], ["M9", 137.34, 324.0],
-  ["M9", 180.54, 312.0], ["M9", 180.54, 318.0], ["M9", 180.54, 324.0],
-  ["M9", 223.74, 312.0], ["M9", 223.74, 318.0], ["M9", 223.74, 324.0],
-  ["M9", 266.94, 312.0], ["M9", 266.94, 318.0], ["M9", 266.94, 324.0],
-  ["M9", 7.74, 355.2], ["M9", 7.74, 361.2], ["M9", 7.74, 367.2],
-  ["M9", 50.94, 355.2], ["M9", 50.94, 361.2], ["M9", 50.94, 367.2],
-  ["M9", 94.14, 355.2], ["M9", 94.14, 361.2], ["M9", 94.14, 367.2],
-  ["M9", 137.34, 355.2], ["M9", 137.34, 361.2], ["M9", 137.34, 367.2],
-  ["M9", 180.54, 355.2], ["M9", 180.54, 361.2], ["M9", 180.54, 367.2],
-  ["M9", 223.74, 355.2], ["M9", 223.74, 361.2], ["M9", 223.74, 367.2],
-  ["M9", 266.94, 355.2], ["M9", 266.94, 361.2], ["M9", 266.94, 367.2],
-  ["M9", 7.74, 398.4], ["M9", 7.74, 404.4], ["M9", 7.74, 410.4],
-  ["M9", 50.94, 398.4], ["M9", 50.94, 404.4], ["M9", 50.94, 410.4],
-  ["M9", 94.14, 398.4], ["M9", 94.14, 404.4], ["M9", 94.14, 410.4],
-  ["M9", 137.34, 398.4], ["M9", 137.34, 404.4], ["M9", 137.34, 410.4],
-  ["M9", 180.54, 398.4], ["M9", 180.54, 404.4], ["M9", 180.54, 410.4],
-  ["M9", 223.74, 398.4], ["M9", 223.74, 404.4], ["M9", 223.74, 410.4],
-  ["M9", 266.94, 398.4], ["M9", 266.94, 404.4], ["M9", 266.94, 410.4],
+  ["M9", 7.74, 2.28], ["M9", 7.74, 8.28], ["M9", 7.74, 14.28],
+  ["M9", 50.94, 2.28], ["M9", 50.94, 8.28], ["M9", 50.94, 14.28],
+  ["M9", 94.14, 2.28], ["M9", 94.14, 8.28], ["M9", 94.14, 14.28],
+  ["M9", 137.34, 2.28], ["M9", 137.34, 8.28], ["M9", 137.34, 14.28],
+  ["M9", 180.54, 2.28], ["M9", 180.54, 8.28], ["M9", 180.54, 14.28],
+  ["M9", 223.74, 2.28], ["M9", 223.74, 8.28], ["M9", 223.74, 14.28],
+  ["M9", 266.94, 2.28], ["M9", 266.94, 8.28], ["M9", 266.94, 14.28],
+  ["M9", 7.74, 45.48], ["M9", 7.74, 51.48], ["M9", 7.74, 57.48],
+  ["M9", 50.94, 45.48], ["M9", 50.94, 51.48], ["M9", 50.94, 57.48],
+  ["M9", 94.14, 45.48], ["M9", 94.14, 51.48], ["M9", 94.14, 57.48],
+  ["M9", 137.34, 45.48], ["M9", 137.34, 51.48], ["M9", 137.34, 57.48],
+  ["M9", 180.54, 45.48], ["M9", 180.54, 51.48], ["M9", 180.54, 57.48],
+  ["M9", 223.74, 45.48], ["M9", 223.74, 51.48], ["M9", 223.74, 57.48],
+  ["M9", 266.94, 45.48], ["M9", 266.94, 51.48], ["M9", 266.94, 57.48],
+  ["M9", 7.74, 88.68], ["M9", 7.74, 94.68], ["M9", 7.74, 100.68],
+  ["M9", 50.94, 88.68], ["M9", 50.94, 94.68], ["M9", 50.94, 100.68],
+  ["M9", 94.14, 88.68], ["M9", 94.14, 94.68], ["M9", 94.14, 100.68],
+  ["M9", 137.34, 88.68], ["M9", 137.34, 94.68], ["M9", 137.34, 100.68],
+  ["M9", 180.54, 88.68], ["M9", 180.54, 94.68], ["M9", 180.54, 100.68],
+  ["M9", 223.74, 88.68], ["M9", 223.74, 94.68], ["M9", 223.74, 100.68],
+  ["M9", 266.94, 88.68], ["M9", 266.94, 94.68], ["M9", 266.94, 100.68],
+  ["M9", 7.74, 131.88], ["M9", 7.74, 137.88], ["M9", 7.74, 143.88],
+  ["M9", 50.94, 131.88], ["M9", 50.94, 137.88], ["M9", 50.94, 143.88],
+  ["M9", 94.14, 131.88], ["M9", 94.14, 137.88], ["M9", 94.14, 143.88],
+  ["M9", 137.34, 131.88], ["M9", 137.34, 137.88], ["M9", 137.34, 143.88],
+  ["M9", 180.54, 131.88], ["M9", 180.54, 137.88], ["M9", 180.54, 143.88],
+  ["M9", 223.74, 131.88], ["M9", 223.74, 137.88], ["M9", 223.74, 143.88],
+  ["M9", 266.94, 131.88], ["M9", 266.94, 137.88], ["M9", 266.94, 143.88],
+  ["M9", 7.74, 175.08], ["M9", 7.74, 181.08], ["M9", 7.74, 187.08],
+  ["M9", 50.94, 175.08], ["M9", 50.94, 181.08], ["M9", 50.94, 187.08],
+  ["M9", 94.14, 175.08], ["M9", 94.14, 181.08], ["M9", 94.14, 187.08],
+  ["M9", 137.34, 175.08], ["M9", 137.34, 181.08], ["M9", 137.34, 187.08],
+  ["M9", 180.54, 175.08], ["M9", 180.54, 181.08], ["M9", 180.54, 187.08],
+  ["M9", 223.74, 175.08], ["M9", 223.74, 181.08], ["M9", 223.74, 187.08],
+  ["M9", 266.94, 175.08], ["M9", 266.94, 181.08], ["M9", 266.94, 187.08],
+  ["M9", 7.74, 218.28], ["M9", 7.74, 224.28], ["M9", 7.74, 230.28],
+  ["M9", 50.94, 218.28], ["M9", 50.94, 224.28], ["M9", 50.94, 230.28],
+  ["M9", 94.14, 218.28], ["M9", 94.14, 224.28], ["M9", 94.14, 230.28],
+  ["M9", 137.34, 218.28], ["M9", 137.34, 224.28], ["M9", 137.34, 230.28],
+  ["M9", 180.54, 218.28], ["M9", 180.54, 224.28], ["M9", 180.54, 230.28],
+  ["M9", 223.74, 218.28], ["M9", 223.74, 224.28], ["M9", 223.74, 230.28],
+  ["M9", 266.94, 218.28], ["M9", 266.94, 224.28], ["M9", 266.94, 230.28],
+  ["M9", 7.74, 261.48], ["M9", 7.74, 267.48], ["M9", 7.74, 273.48],
+  ["M9", 50.94, 261.48], ["M9", 50.94, 267.48], ["M9", 50.94, 273.48],
+  ["M9", 94.14, 261.48], ["M9", 94.14, 267.48], ["M9", 94.14, 273.48],
+  ["M9", 137.34, 261.48], ["M9", 137.34, 267.48], ["M9", 137.34, 273.48],
+  ["M9", 180.54, 261.48], ["M9", 180.54, 267.48], ["M9", 180.54, 273.48],
+  ["M9", 223.74, 261.48], ["M9", 223.74, 267.48], ["M9", 223.74, 273.48],
+  ["M9", 266.94, 261.48], ["M9", 266.94, 267.48], ["M9", 266.94, 273.48],
+  ["M9", 7.74, 304.68], ["M9", 7.74, 310.68], ["M9", 7.74, 316.68],
+  ["M9", 50.94, 304.68], ["M9", 50.94, 310.68], ["M9", 50.94, 316.68],
+  ["M9", 94.14, 304.68], ["M9", 94.14, 310.68], ["M9", 94.14, 316.68],
+  ["M9", 137.34, 304.68], ["M9", 137.34, 310.68], ["M9", 137.34, 316.68],
+  ["M9", 180.54, 304.68], ["M9", 180.54, 310.68], ["M9", 180.54, 316.68],
+  ["M9", 223.74, 304.68], ["M9", 223.74, 310.68], ["M9", 223.74, 316.68],
+  ["M9", 266.94, 304.68], ["M9", 266.94, 310.68], ["M9", 266.94, 316.68],
+  ["M9", 7.74, 347.88], ["M9", 7.74, 353.88], ["M9", 7.74, 359.88],
+  ["M9", 50.94, 347.88], ["M9", 50.94, 353.88], ["M9", 50.94, 359.88],
+  ["M9", 94.14, 347.88], ["M9", 94.14, 353.88], ["M9", 94.14, 359.88],
+  ["M9", 137.34, 347.88], ["M9", 137.34, 353.88], ["M9", 137.34, 359.88],
+  ["M9", 180.54, 347.88], ["M9", 180.54, 353.88], ["M9", 180.54, 359.88],
+  ["M9", 223.74, 347.88], ["M9", 223.74, 353.88], ["M9", 223.74, 359.88],
+  ["M9", 266.94, 347.88], ["M9", 266.94, 353.88], ["M9", 266.94, 359.88],
+  ["M9", 7.74, 391.08], ["M9", 7.74, 397.08], ["M9", 7.74, 403.08],
+  ["M9", 50.94, 391.08], ["M9", 50.94, 397.08], ["M9", 50.94, 403.08],
+  ["M9", 94.14, 391.08], ["M9", 94.14, 397.08], ["M9", 94.14, 403.08],
+  ["M9", 137.34, 391.08], ["M9", 137.34, 397.08], ["M9", 137.34, 403.08],
+  ["M9", 180.54, 391.08], ["M9", 180.54, 397.08], ["M9", 180.54, 403.08],
+  ["M9", 223.74, 391.08], ["M9", 223.74, 397.08], ["M9", 223.74, 403.08],
+  ["M9", 266.94, 391.08], ["M9", 266.94, 397.08], ["M9", 266.94, 403.08],
 ]
 sources.VSS = [
-  ["M9", 26.14, 31.2], ["M9", 26.14, 37.2], ["M9", 26.14, 43.2],
-  ["M9", 69.34, 31.2], ["M9", 69.34, 37.2], ["M9", 69.34, 43.2],
-  ["M9", 112.54, 31.2], ["M9", 112.54, 37.2], ["M9", 112.54, 43.2],
-  ["M9", 155.74, 31.2], ["M9", 155.74, 37.2], ["M9", 155.74, 43.2],
-  ["M9", 198.94, 31.2], ["M9", 198.94, 37.2], ["M9", 198.94, 43.2],
-  ["M9", 242.14, 31.2], ["M9", 242.14, 37.2], ["M9", 242.14, 43.2],
-  ["M9", 26.14, 74.4], ["M9", 26.14, 80.4], ["M9", 26.14, 86.4],
-  ["M9", 69.34, 74.4], ["M9", 69.34, 80.4], ["M9", 69.34, 86.4],
-  ["M9", 112.54, 74.4], ["M9", 112.54, 80.4], ["M9", 112.54, 86.4],
-  ["M9", 155.74, 74.4], ["M9", 155.74, 80.4], ["M9", 155.74, 86.4],
-  ["M9", 198.94, 74.4], ["M9", 198.94, 80.4], ["M9", 198.94, 86.4],
-  ["M9", 242.14, 74.4], ["M9", 242.14, 80.4], ["M9", 242.14, 86.4],
-  ["M9", 26.14, 117.6], ["M9", 26.14, 123.6], ["M9", 26.14, 129.6],
-  ["M9", 69.34, 117.6], ["M9", 69.34, 123.6], ["M9", 69.34, 129.6],
-  ["M9", 112.54, 117.6], ["M9", 112.54, 123.6], ["M9", 112.54, 129.6],
-  ["M9", 155.74, 117.6], ["M9", 155.74, 123.6], ["M9", 155.74, 129.6],
-  ["M9", 198.94, 117.6], ["M9", 198.94, 123.6], ["M9", 198.94, 129.6],
-  ["M9", 242.14, 117.6], ["M9", 242.14, 123.6], ["M9", 242.14, 129.6],
-  ["M9", 26.14, 160.8], ["M9", 26.14, 166.8], ["M9", 26.14, 172.8],
-  ["M9", 69.34, 160.8], ["M9", 69.34, 166.8], ["M9", 69.34, 172.8],
-  ["M9", 112.54, 160.8], ["M9", 112.54, 166.8], ["M9", 112.54, 172.8],
-  ["M9", 155.74, 160.8], ["M9", 155.74, 166.8], ["M9", 155.74, 172.8],
-  ["M9", 198.94, 160.8], ["M9", 198.94, 166.8], ["M9", 198.94, 172.8],
-  ["M9", 242.14, 160.8], ["M9", 242.14, 166.8], ["M9", 242.14, 172.8],
-  ["M9", 26.14, 204.0], ["M9", 26.14, 210.0], ["M9", 26.14, 216.0],
-  ["M9", 69.34, 204.0], ["M9", 69.34, 210.0], ["M9", 69.34, 216.0],
-  ["M9", 112.54, 204.0], ["M9", 112.54, 210.0], ["M9", 112.54, 216.0],
-  ["M9", 155.74, 204.0], ["M9", 155.74, 210.0], ["M9", 155.74, 216.0],
-  ["M9", 198.94, 204.0], ["M9", 198.94, 210.0], ["M9", 198.94, 216.0],
-  ["M9", 242.14, 204.0], ["M9", 242.14, 210.0], ["M9", 242.14, 216.0],
-  ["M9", 26.14, 247.2], ["M9", 26.14, 253.2], ["M9", 26.14, 259.2],
-  ["M9", 69.34, 247.2], ["M9", 69.34, 253.2], ["M9", 69.34, 259.2],
-  ["M9", 112.54, 247.2], ["M9", 112.54, 253.2], ["M9", 112.54, 259.2],
-  ["M9", 155.74, 247.2], ["M9", 155.74, 253.2], ["M9", 155.74, 259.2],
-  ["M9", 198.94, 247.2], ["M9", 198.94, 253.2], ["M9", 198.94, 259.2],
-  ["M9", 242.14, 247.2], ["M9", 242.14, 253.2], ["M9", 242.14, 259.2],
-  ["M9", 26.14, 290.4], ["M9", 26.14, 296.4], ["M9", 26.14, 302.4],
-  ["M9", 69.34, 290.4], ["M9", 69.34, 296.4], ["M9", 69.34, 302.4],
-  ["M9", 112.54, 290.4], ["M9", 112.54, 296.4], ["M9", 112.54, 302.4],
-  ["M9", 155.74, 290.4], ["M9", 155.74, 296.4], ["M9", 155.74, 302.4],
-  ["M9", 198.94, 290.4], ["M9", 198.94, 296.4], ["M9", 198.94, 302.4],
-  ["M9", 242.14, 290.4], ["M9", 242.14, 296.4], ["M9", 242.14, 302.4],
-  ["M9", 26.14, 333.6], ["M9", 26.14, 339.6], ["M9", 26.14, 345.6],
-  ["M9", 69.34, 333.6], ["M9", 69.34, 339.6], ["M9", 69.34, 345.6],
-  ["M9", 112.54, 333.6], ["M9", 112.54, 339.6], ["M9", 112.54, 345.6],
-  ["M9", 155.74, 333.6], ["M9", 155.74, 339.6], ["M9", 155.74, 345.6],
-  ["M9", 198.94, 333.6], ["M9", 198.94, 339.6], ["M9", 198.94, 345.6],
-  ["M9", 242.14, 333.6], ["M9", 242.14, 339.6], ["M9", 242.14, 345.6],
-  ["M9", 26.14, 376.8], ["M9", 26.14, 382.8], ["M9", 26.14, 388.8],
-  ["M9", 69.34, 376.8], ["M9", 69.34, 382.8], ["M9", 69.34, 388.8],
-  ["M9", 112.54, 376.8], ["M9", 112.54, 382.8], ["M9", 112.54, 388.8],
-  ["M9", 155.74, 376.8], ["M9", 155.74, 382.8], ["M9", 155.74, 388.8],
-  ["M9", 198.94, 376.8], ["M9", 198.94, 382.8], ["M9", 198.94, 388.8],
-  ["M9", 242.14, 376.8], ["M9", 242.14, 382.8], ["M9", 242.14, 388.8],
+  ["M9", 26.14, 20.68], ["M9", 26.14, 26.68], ["M9", 26.14, 32.68],
+  ["M9", 69.34, 20.68], ["M9", 69.34, 26.68], ["M9", 69.34, 32.68],
+  ["M9", 112.54, 20.68], ["M9", 112.54, 26.68], ["M9", 112.54, 32.68],
+  ["M9", 155.74, 20.68], ["M9", 155.74, 26.68], ["M9", 155.74, 32.68],
+  ["M9", 198.94, 20.68], ["M9", 198.94, 26.68], ["M9", 198.94, 32.68],
+  ["M9", 242.14, 20.68], ["M9", 242.14, 26.68], ["M9", 242.14, 32.68],
+  ["M9", 26.14, 63.88], ["M9", 26.14, 69.88], ["M9", 26.14, 75.88],
+  ["M9", 69.34, 63.88], ["M9", 69.34, 69.88], ["M9", 69.34, 75.88],
+  ["M9", 112.54, 63.88], ["M9", 112.54, 69.88], ["M9", 112.54, 75.88],
+  ["M9", 155.74, 63.88], ["M9", 155.74, 69.88], ["M9", 155.74, 75.88],
+  ["M9", 198.94, 63.88], ["M9", 198.94, 69.88], ["M9", 198.94, 75.88],
+  ["M9", 242.14, 63.88], ["M9", 242.14, 69.88], ["M9", 242.14, 75.88],
+  ["M9", 26.14, 107.08], ["M9", 26.14, 113.08], ["M9", 26.14, 119.08],
+  ["M9", 69.34, 107.08], ["M9", 69.34, 113.08], ["M9", 69.34, 119.08],
+  ["M9", 112.54, 107.08], ["M9", 112.54, 113.08], ["M9", 112.54, 119.08],
+  ["M9", 155.74, 107.08], ["M9", 155.74, 113.08], ["M9", 155.74, 119.08],
+  ["M9", 198.94, 107.08], ["M9", 198.94, 113.08], ["M9", 198.94, 119.08],
+  ["M9", 242.14, 107.08], ["M9", 242.14, 113.08], ["M9", 242.14, 119.08],
+  ["M9", 26.14, 150.28], ["M9", 26.14, 156.28], ["M9", 26.14, 162.28],
+  ["M9", 69.34, 150.28], ["M9", 69.34, 156.28], ["M9", 69.34, 162.28],
+  ["M9", 112.54, 150.28], ["M9", 112.54, 156.28], ["M9", 112.54, 162.28],
+  ["M9", 155.74, 150.28], ["M9", 155.74, 156.28], ["M9", 155.74, 162.28],
+  ["M9", 198.94, 150.28], ["M9", 198.94, 156.28], ["M9", 198.94, 162.28],
+  ["M9", 242.14, 150.28], ["M9", 242.14, 156.28], ["M9", 242.14, 162.28],
+  ["M9", 26.14, 193.48], ["M9", 26.14, 199.48], ["M9", 26.14, 205.48],
+  ["M9", 69.34, 193.48], ["M9", 69.34, 199.48], ["M9", 69.34, 205.48],
+  ["M9", 112.54, 193.48], ["M9", 112.54, 199.48], ["M9", 112.54, 205.48],
+  ["M9", 155.74, 193.48], ["M9", 155.74, 199.48], ["M9", 155.74, 205.48],
+  ["M9", 198.94, 193.48], ["M9", 198.94, 199.48], ["M9", 198.94, 205.48],
+  ["M9", 242.14, 193.48], ["M9", 242.14, 199.48], ["M9", 242.14, 205.48],
+  ["M9", 26.14, 236.68], ["M9", 26.14, 242.68], ["M9", 26.14, 248.68],
+  ["M9", 69.34, 236.68], ["M9", 69.34, 242.68], ["M9", 69.34, 248.68],
+  ["M9", 112.54, 236.68], ["M9", 112.54, 242.68], ["M9", 112.54, 248.68],
+  ["M9", 155.74, 236.68], ["M9", 155.74, 242.68], ["M9", 155.74, 248.68],
+  ["M9", 198.94, 236.68], ["M9", 198.94, 242.68], ["M9", 198.94, 248.68],
+  ["M9", 242.14, 236.68], ["M9", 242.14, 242.68], ["M9", 242.14, 248.68],
+  ["M9", 26.14, 279.88], ["M9", 26.14, 285.88], ["M9", 26.14, 291.88],
+  ["M9", 69.34, 279.88], ["M9", 69.34, 285.88], ["M9", 69.34, 291.88],
+  ["M9", 112.54, 279.88], ["M9", 112.54, 285.88], ["M9", 112.54, 291.88],
+  ["M9", 155.74, 279.88], ["M9", 155.74, 285.88], ["M9", 155.74, 291.88],
+  ["M9", 198.94, 279.88], ["M9", 198.94, 285.88], ["M9", 198.94, 291.88],
+  ["M9", 242.14, 279.88], ["M9", 242.14, 285.88], ["M9", 242.14, 291.88],
+  ["M9", 26.14, 323.08], ["M9", 26.14, 329.08], ["M9", 26.14, 335.08],
+  ["M9", 69.34, 323.08], ["M9", 69.34, 329.08], ["M9", 69.34, 335.08],
+  ["M9", 112.54, 323.08], ["M9", 112.54, 329.08], ["M9", 112.54, 335.08],
+  ["M9", 155.74, 323.08], ["M9", 155.74, 329.08], ["M9", 155.74, 335.08],
+  ["M9", 198.94, 323.08], ["M9", 198.94, 329.08], ["M9", 198.94, 335.08],
+  ["M9", 242.14, 323.08], ["M9", 242.14, 329.08], ["M9", 242.14, 335.08],
+  ["M9", 26.14, 366.28], ["M9", 26.14, 372.28], ["M9", 26.14, 378.28],
+  ["M9", 69.34, 366.28], ["M9", 69.34, 372.28], ["M9", 69.34, 378.28],
+  ["M9", 112.54, 366.28], ["M9", 112.54, 372.28], ["M9", 112.54, 378.28],
+  ["M9", 155.74, 366.28], ["M9", 155.74, 372.28], ["M9", 155.74, 378.28],
+  ["M9", 198.94, 366.28], ["M9", 198.94, 372.28], ["M9", 198.94, 378.28],
+  ["M9", 242.14, 366.28], ["M9", 242.14, 372.28], ["M9", 242.14, 378.28],
 ]
 
 # The floorplan check must reject a cell in the keep-out of the routed top
