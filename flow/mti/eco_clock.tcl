@@ -172,8 +172,8 @@ proc mti_hclk_leaf_buffer {block} {
 # gate, up to 43.4 um from the dispatcher's data registers (top-15), and
 # those leaf wires gave 21 registers 95.7 ps of clock slew at TT against the
 # 60 ps limit (top-signoff-5). Moving the buffer adds no stage, so the
-# registers keep their place in the skew. Legalization places it with the
-# repair's cells, since it leaves the fixed status.
+# registers keep their place in the skew. The buffer goes to a site of the
+# nearest row, and legalization then places it with the repair's cells.
 proc mti_clock_leaf_move {block} {
   set moved 0
   foreach inst [$block getInsts] {
@@ -211,8 +211,30 @@ proc mti_clock_leaf_move {block} {
       continue
     }
     set master [$inst getMaster]
+
+    # Take the row nearest the middle, since rows stop at the SRAMs
+    set site_row ""
+    set best 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      set gap [expr {abs($row_x - $x) + abs($row_y - $y)}]
+      if {$site_row eq "" || $gap < $best} {
+        set site_row $row
+        set best $gap
+        set target_x $row_x
+      }
+    }
+
+    # Snap the buffer to a site of that row, since legalization left moved
+    # cells off the site grid (DPL-0006, 11 cells in a trial on top-16)
+    lassign [$site_row getOrigin] row_x row_y
+    set pitch [$site_row getSpacing]
+    set site_x [expr {$row_x + (max($target_x - [$master getWidth] / 2 - $row_x, 0) / $pitch) * $pitch}]
     $inst setPlacementStatus PLACED
-    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setOrient [$site_row getOrient]
+    $inst setLocation $site_x $row_y
     incr moved
     puts [format "eco_clock: %s moved %.1f um, to the middle of its %d registers" $name \
       [ord::dbu_to_microns $distance] $count]
