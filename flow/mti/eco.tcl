@@ -116,12 +116,12 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
-# Lock every cell that the repair left as it was, so that legalization moves
-# only the new and resized cells, then free them again
+# Lock every cell that the ECO left as it was, so that legalization moves
+# only the new, resized and moved cells, then free them again
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
