@@ -208,7 +208,8 @@ the fix.
      -
      -
      - 14 of 14 items pass, 333.3 tests per 1,000 cycles, latency 71 cycles;
-       ``scripts/xcheck`` 11 passed, stack simulation 1 passed
+       ``scripts/xcheck`` 11 passed, stack simulation 1 passed; ``mutants``
+       alone 2 of 2 (1,560 s)
    * - ``ci-2``
      - d3391a1
      - CI (``make test``) on a clean clone
@@ -452,6 +453,16 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,882 s
+   * - ``ci-7``
+     - 94d37fc
+     - CI (``make test``) on a clean clone, beside the top's detailed
+       route
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,388 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

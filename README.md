@@ -140,12 +140,20 @@ Known weaknesses:
 
 ## RTL freeze
 
-The RTL of the macro is frozen at commit 1a11a8d. The last two changes came
-from the top's placement runs: the completion queue keeps its oldest mask in
-a register (`top-4` read -133.9 ps through the 32-slot read mux), and the
-tiles' credit and result outputs are gated by `core_run_q` alone (`top-6`
-read -65.7 ps from the reset synchronizer). From here on an RTL change needs
-a reason from a report, a review or a failing test, and its commit names it.
+The RTL of the macro is frozen at commit dbb0144. The last changes came
+from the top's runs: the completion queue keeps its oldest mask in a
+register (`top-4` read -133.9 ps through the 32-slot read mux), the tiles'
+credit and result outputs are gated by `core_run_q` alone (`top-6` read
+-65.7 ps from the reset synchronizer), and the result collector pops into
+its skid register and moves each result from there to the output register
+(`top-signoff-5` read -95.3 ps from `res_ready` into the skid clock gate's
+enable and -24.4 ps on the selection into the output register). The last
+change limits the result port to one result every second cycle and adds a
+cycle of latency (71 cycles); the throughput stays at 333.3 tests per
+1,000 cycles. Its first form (64112ed), with a hold multiplexer on the
+output register, read -41.5 ps at placement and was replaced before its
+clock tree. From here on an RTL change needs a reason from a report, a
+review or a failing test, and its commit names it.
 
 The outline that the tile's 58% utilization and the channels give is
 280 x 420 um, 117,600 um2: tiles of 91.584 x 95.040 um in two columns of
