@@ -417,6 +417,28 @@ the fix.
      -
      -
      - pass: VSS 1.97%, VDD 1.77% (1.68% before), against 2.0%
+   * - ``top-16``
+     - a9081bc
+     - rebuilt from synthesis with the collector of dbb0144, through the
+       ECO stage (moved ``clk`` leaves, test-mode hold), final, GDS, views
+     - -533.1
+     -
+     - -5.8
+     - 165 (M3) at global route
+     - 0 router violations
+     - 24,842 cells synthesized; clk 662.8 ps and 151.5 ps at SS;
+       1,029,600 um of wire
+   * - ``top-signoff-6``
+     - a9081bc
+     - ``signoff run -j 10 --record`` of ``top-16``, the whole run
+     - -577.2
+     -
+     - -10.0
+     -
+     - pass (3 of 3, 3,860 s)
+     - SIGNOFF FAIL: slack (fill bus), electrical (101 pins), clocks (1
+       pin slew, 1 port skew) open; routing and ir pass but for their
+       stale pending rows; LVS 7 of 7, rtl, levels, mutants pass
    * - ``ci-3``
      - 1f4cb79
      - CI (``make test``) on a clean clone
