@@ -13,21 +13,16 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
-sign-off run (SIGNOFF PASS, `tile-signoff-4`), and its Liberty views match
+sign-off run (SIGNOFF PASS, `tile-signoff-5`), and its Liberty views match
 its own timing within 10 ps at every corner. The top is built to GDS and
 views by `make top`, through a scripted ECO stage. Its latest build
-(`top-15`) repairs setup at global route and hold, slew and the SRAM and
-`hclk` clocks in the ECO; on its own extraction it misses setup by
-98.1 ps, at two clock-gate enables of the result collector behind
-`res_ready`, and hold by 0.5 ps, with `clk` at 615.1 ps of insertion and
-87.9 ps of skew at SS. Its first sign-off (`top-signoff-3`) and the one
-before (`top-signoff-2`, `top-14e`) failed routing and LVS on faults that
-the ECO's route took when the stage wrote its database after extracting
-it. The stage now writes the database first: on that build, LVS and DRC
-pass and the routing check finds one fault (`top-signoff-4`). The pair of
-abutted macros is assembled from the macro's GDS. The figures below come
-from the runs named in the table, at the commits given in
-`runs/index.rst`; this text describes main at commit 790f6b9 and later
+(`top-16`, rebuilt from synthesis with the result collector's last change)
+passes 25 sign-off checks (`top-signoff-6`), LVS, DRC, routing and IR drop
+among them, and misses setup by 577.2 ps at SS on the fill bus, the slew
+limit at 101 pins, and the clock checks at two registers. The pair of
+abutted macros is assembled from the macro's GDS of `top-15`. The figures
+below come from the runs named in the table, at the commits given in
+`runs/index.rst`; this text describes main at commit 3d01833 and later
 record commits.
 
 | Target | Specification | Measured | Run |
@@ -37,20 +32,20 @@ record commits.
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | sign-off `mutants` (824f348) |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
-| Top cells of its own | about 16,000 | 21,885 synthesized, 8,054 flip-flops | `top-7` (1a11a8d) |
+| Top cells of its own | about 16,000 | 24,842 synthesized (21,885 before the collector change) | `top-16` (a9081bc), `top-7` |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | routed, with the tiles at their views' mean latency: 615.1 ps and 87.9 ps at SS, 412.0 ps and 101.0 ps at FF; 627.5 ps and 142.4 ps at SS before the ECO's clock balance | `top-15` (7442a2b), `top-14e` (17c9b16) |
-| Top setup and hold, routed | met | -98.1 ps (SS) and -0.5 ps on the ECO's extraction; -79.7 ps and -66.4 ps before the ECO | `top-15` |
-| Top global route | no overflow | total overflow 122 after 15 rounds, all at the west SRAMs' pin edges, passed to the detailed router, which ends with 0 violations (1 left after the ECO's route) | `top-15`, `top-14` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF (`top-15`: 652.7 ps and 95.3 ps at SS) | `top-16` (a9081bc), `top-15` |
+| Top setup and hold, routed | met | -577.2 ps at SS on the fill bus and -10.0 ps at FF in sign-off; -533.1 ps and -5.8 ps on the ECO's extraction | `top-signoff-6`, `top-16` |
+| Top global route | no overflow | total overflow 213 (165 on M3) passed to the detailed router, which ends with 0 violations, and 0 after the ECO's route | `top-16` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC | `tile-signoff-5` (dbb0144), as `tile-signoff-4` (cdf72e0) |
-| Top sign-off | SIGNOFF PASS | not passed. `top-15` with the ECO route written before extraction: LVS passes, routing has 1 M3 spacing fault at tile 1's edge, DRC passes (236 of 1,176 windows). On its first build (`top-signoff-3`): setup -95.3 ps (SS) at `res_ready` into a clock-gate enable, hold -13.6 ps at `rst_n` in the test modes, 94 pins over the slew limit, `clk` slew 95.7 ps at 21 pins and IR 3.11% on VSS, all pending | `top-signoff-4` (3fba784), `top-signoff-3` (7442a2b) |
-| Pair sign-off | SIGNOFF PASS | not run to its end: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam, 13 straps of each rail joined), but that GDS carries the ECO route's faults, and its LVS was stopped | `make pair` (7442a2b) |
+| Top sign-off | SIGNOFF PASS | not passed: 25 checks pass (LVS, DRC 3 of 3, routing, IR with VSS 1.97% on `top-15` and within 2.0% on `top-16`, rtl, mutants); slack, electrical (101 pins) and clocks (2 registers) open | `top-signoff-6` (a9081bc), `ir-bumps-2` |
+| Pair sign-off | SIGNOFF PASS | not run: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam); its DRC on that GDS was stopped at 26 GB after 85 minutes, and `make pair` on `top-16` was stopped unfinished | `make pair` (2df2480) |
 
 ## What is closed and what is open
 
@@ -72,41 +67,25 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's setup: -95.3 ps at SS in `top-signoff-3` (-102.3 ps in the
-  flat timing across the tiles). On `top-15`'s extraction after the ECO,
-  the worst paths end at the enables of the result collector's skid and
-  output clock gates (-98.1 ps and -77.1 ps): `res_ready` arrives 400 ps into the
-  cycle at the west edge, and a clock gate takes its clock at the root of
-  its branch, ahead of the registers. Repair at global route reached
-  -76.2 ps and stopped there. Buffering after the detailed route is not
-  possible in the ECO stage (the resizer's buffering moves need global
-  routes of wired nets, GRT-0703), and sizing there reads placement
-  parasitics on the nets it touches, so its estimate does not hold once
-  they are routed again (`top-14e`: -84.3 ps estimated, -343.0 ps routed).
-- The top's clock tree: in the flat timing of `top-15` with the tiles'
-  own netlists, `clk` insertion is 652.7 ps at SS (a register inside tile
-  6) against 595 ps, and skew 95.3, 103.0 and 107.4 ps at SS, TT and FF
-  against 100 ps, after the ECO's SRAM clock balance. The far branches of
-  the SRAM clock trunk (vertex banks 4, 5 and 8) come last among the
-  SRAMs.
-- The top's IR drop: 3.11% on VSS against 2.0%, the worst point at vertex
-  SRAM 0 with the whole west half of the spine near it
-  (`top-signoff-2`, `top-signoff-3`); VDD passes.
-- The top's routing: one M3 spacing fault between tile 1's edge and
-  `net15250`, which the ECO's detailed route left (`top-signoff-4`). The
-  ECO routes of `top-14e` and `top-15` at 7442a2b were written after
-  extraction, which drops the router's patches (25,084 minimum-area and
-  5,388 corner-spacing faults, 6 M2 shapes missing from the GDS); the
-  stage now writes the database first, and LVS passes on that build.
-- The top's slew (94 pins at SS, the worst 0.95 ns at `_20386_/B`, and
-  tile result nets into the result collector at 0.81 ns at TT), `clk` slew at 21 dispatcher pins (95.7 ps at TT), hold
-  misses at `rst_n` in the test modes (13.6 ps) and `ray_data[156]`
-  (2.4 ps), and the pair's DRC and LVS, which have not been run on the
-  build with the ECO route written before extraction.
+- The top's setup (`top-signoff-6`): -577.2 ps at SS from `fill_in_data[33]`
+  to `fill_path.fill_out_data[33]`, 182 endpoints, on the fill bus, which
+  `top-15` met; not traced yet. The `res_ready` paths that limited
+  `top-15` (-95.3 ps) are met since the result collector's change.
+  Output setup misses by 21.1 ps at `res_data[146]`, and hold by 10.0 ps
+  at FF in the dispatcher.
+- The top's slew: 101 pins over the limit at SS, the worst 1.96 ns on
+  result nets into the result collector, whose detailed routes run far
+  beyond their placed length; the ECO's repair with 20% margins did not
+  hold after its route.
+- The top's clocks: `clk` slew 84.2 ps at TT at one register and port skew
+  76.9 ps at another, both in the dispatcher (`top-signoff-6`); in the flat
+  timing across the tiles, insertion 712.5 ps at SS and skew 170.2, 158.3
+  and 155.9 ps at SS, TT and FF, since the vertex SRAMs' clock pins stay
+  late with every delay buffer taken out.
+- The pair's DRC and LVS, which have not been run on `top-16`'s GDS.
 - `make signoff` from a clean checkout has not been run in one piece: the
-  top's stages were run stage by stage (the route of `top-15` in a copy of
-  the work folder, moved in with its stamp written again from the same
-  committed inputs).
+  top's stages and sign-off ran one by one (`top-16` in a fresh work folder,
+  moved into `build/mti` after its build).
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps.
 
