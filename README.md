@@ -69,7 +69,10 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
 - The top's setup (`top-signoff-6`): -577.2 ps at SS from `fill_in_data[33]`
   to `fill_path.fill_out_data[33]`, 182 endpoints, on the fill bus, which
-  `top-15` met; not traced yet. The `res_ready` paths that limited
+  `top-15` met. The slack is lost on the last wire, from a repair buffer
+  driving 94.9 fF to the register, whose D pin sees 1.92 ns of slew and
+  639 ps of wire delay; whether the buffer's place or the route's detour
+  makes the wire long has not been read (`runs/top.rst`). The `res_ready` paths that limited
   `top-15` (-95.3 ps) are met since the result collector's change.
   Output setup misses by 21.1 ps at `res_data[146]`, and hold by 10.0 ps
   at FF in the dispatcher.
