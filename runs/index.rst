@@ -485,6 +485,30 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,388 s
+   * - ``tile-signoff-6``
+     - 94f5a62
+     - whole ``signoff run -j 4 --record`` of the tile rebuilt by
+       ``make tile`` on a new machine (the work folders were lost)
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 passed in 1,127 s; setup, hold, 15.39 mW, wire
+       length and cell area as ``tile-signoff-5``
+   * - ``top-17``
+     - 94f5a62
+     - ``make top`` on the rebuilt tile, the same flow inputs as
+       ``top-16``; clock tree done, global route running at the
+       session's close
+     -
+     -
+     -
+     -
+     -
+     - flat ``clk`` at the tree, SS: 566.8 ps and 80.1 ps of skew
+       (``top-16``: 567.0 ps and 83.6 ps), so the top does not repeat
+       ``top-16`` exactly
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

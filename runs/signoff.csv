@@ -14,7 +14,7 @@ mti,setup_slack_ns,-0.577224
 mti,synth_cells,24824
 mti,timed_endpoints,62736
 mti,wire_length_um,1.02956e+06
-mti_tile,bench_latency_cycles,70
+mti_tile,bench_latency_cycles,71
 mti_tile,bench_tests_per_kcycle,333.3
 mti_tile,cell_area_um2,5293.6
 mti_tile,core_area_um2,8305.7
@@ -23,7 +23,7 @@ mti_tile,excepted_endpoints,0
 mti_tile,exceptions,6
 mti_tile,hold_slack_ns,0.011573
 mti_tile,period_ns,0.889
-mti_tile,power_mw,15.3285
+mti_tile,power_mw,15.3902
 mti_tile,setup_slack_ns,0.021271
 mti_tile,synth_cells,34414
 mti_tile,timed_endpoints,26286

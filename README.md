@@ -22,8 +22,13 @@ among them, and misses setup by 577.2 ps at SS on the fill bus, the slew
 limit at 101 pins, and the clock checks at two registers. The pair of
 abutted macros is assembled from the macro's GDS of `top-15`. The figures
 below come from the runs named in the table, at the commits given in
-`runs/index.rst`; this text describes main at commit 3d01833 and later
-record commits.
+`runs/index.rst`; this text describes main at commit 94f5a62 and later
+record commits. The work folders of `top-16` were lost with its machine:
+the tile was rebuilt and signed off again (`tile-signoff-6`, the same
+figures as `tile-signoff-5`), and the top's rebuild (`top-17`) had reached
+its global route when this was written. `top-17` does not repeat `top-16`
+exactly (flat `clk` skew 80.1 ps at the tree against 83.6 ps), so the
+top's figures below are `top-16`'s until `top-17` has been signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,7 +48,7 @@ record commits.
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC | `tile-signoff-5` (dbb0144), as `tile-signoff-4` (cdf72e0) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC | `tile-signoff-6` (94f5a62, the tile rebuilt on a new machine, same figures), `tile-signoff-5` (dbb0144) |
 | Top sign-off | SIGNOFF PASS | not passed: 25 checks pass (LVS, DRC 3 of 3, routing, IR with VSS 1.97% on `top-15` and within 2.0% on `top-16`, rtl, mutants); slack, electrical (101 pins) and clocks (2 registers) open | `top-signoff-6` (a9081bc), `ir-bumps-2` |
 | Pair sign-off | SIGNOFF PASS | not run: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam); its DRC on that GDS was stopped at 26 GB after 85 minutes, and `make pair` on `top-16` was stopped unfinished | `make pair` (2df2480) |
 
