@@ -509,6 +509,16 @@ the fix.
      - flat ``clk`` at the tree, SS: 566.8 ps and 80.1 ps of skew
        (``top-16``: 567.0 ps and 83.6 ps), so the top does not repeat
        ``top-16`` exactly
+   * - ``ci-8``
+     - 291d48e
+     - CI (``make test``) on a clean clone, beside ``top-17``'s global
+       route
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,083 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
