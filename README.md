@@ -25,10 +25,11 @@ below come from the runs named in the table, at the commits given in
 `runs/index.rst`; this text describes main at commit 94f5a62 and later
 record commits. The work folders of `top-16` were lost with its machine:
 the tile was rebuilt and signed off again (`tile-signoff-6`, the same
-figures as `tile-signoff-5`), and the top's rebuild (`top-17`) had reached
-its global route when this was written. `top-17` does not repeat `top-16`
-exactly (flat `clk` skew 80.1 ps at the tree against 83.6 ps), so the
-top's figures below are `top-16`'s until `top-17` has been signed off.
+figures as `tile-signoff-5`), and the top's rebuild (`top-17`) was in its
+ECO route when this was written. Up to the ECO's extraction `top-17`
+repeats `top-16`'s figures exactly (1,014,534 um of detailed route, -93.4
+ps and -148.6 ps before the ECO), and the top's figures below are
+`top-16`'s until `top-17` has been signed off.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
