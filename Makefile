@@ -83,6 +83,15 @@ $(TILE_STAMPS)/final.done: $(TILE_STAMPS)/route.done $(TILE_STAMPS)/final.stamp
 	done
 	touch $@
 
+# The views that the top reads are committed in views/mti_tile, so that the
+# top can be built beside the tile. This copies the views just built there;
+# the tile's sign-off (its rebuilt check) fails while they differ.
+TILE_VIEWS_COMMITTED := views/mti_tile
+TILE_VIEW_FILES := mti_tile.lef mti_tile.lib mti_tile_slow.lib mti_tile_typical.lib mti_tile_fast.lib
+.PHONY: tile-views-commit
+tile-views-commit: $(TILE_STAMPS)/final.done
+	for view in $(TILE_VIEW_FILES); do cp $(TILE_VIEWS)/$$view $(TILE_VIEWS_COMMITTED)/$$view; done
+
 tile-synth: $(TILE_STAMPS)/synth.done
 tile-floorplan: $(TILE_STAMPS)/floorplan.done
 tile-place: $(TILE_STAMPS)/place.done
@@ -90,8 +99,9 @@ tile-cts: $(TILE_STAMPS)/cts.done
 tile-route: $(TILE_STAMPS)/route.done
 tile tile-views: $(TILE_STAMPS)/final.done
 
-# Top level, whose flow reads the tile's views from $(TILE_VIEWS) and merges
-# the tile's GDS
+# Top level, whose flow reads the tile's committed views from
+# $(TILE_VIEWS_COMMITTED) and merges the tile's GDS, so that it needs the
+# tile's build only at its final stage
 TOP_WORK := build/mti
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_VIEWS := $(TOP_WORK)/views
@@ -110,7 +120,7 @@ TOP_COMMON = $(TOP_CONFIG) $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) const
 TOP_SDC = constraints/mti.sdc constraints/mti_common.sdc
 TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl
 TOP_ROUTE = flow/mti/route.mk flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
-TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(TILE_VIEWS)/mti_tile.lef $(TILE_VIEWS)/mti_tile.lib
+TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(addprefix $(TILE_VIEWS_COMMITTED)/,$(TILE_VIEW_FILES))
 TOP_INPUTS_floorplan = $(TOP_CONFIG) flow/mti/floorplan.tcl flow/mti/post_floorplan.tcl flow/mti/keepout.tcl \
 	flow/mti/macro_place.tcl flow/mti/pdn.tcl flow/mti/post_pdn.tcl flow/mti/pins.tcl flow/common/scan.tcl
 TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/mti/post_resize.tcl \
@@ -119,13 +129,13 @@ TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl fl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
 TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_clock.tcl flow/mti/eco_route.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
-	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS)/mti_tile_typical.lib \
+	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS_COMMITTED)/mti_tile_typical.lib \
 	$(TILE_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/%.stamp: FORCE
 	@$(PYTHON) flow/common/stamp.py $@ $(TOP_INPUTS_$*) -- "$(TOP_SETTINGS)"
 
-$(TOP_STAMPS)/synth.done: $(TILE_STAMPS)/final.done $(TOP_STAMPS)/synth.stamp
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.stamp
 	$(TOP_ORFS) do-yosys-canonicalize do-yosys do-1_synth
 	touch $@
 
@@ -154,12 +164,15 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.stamp
 	touch $@
 
 # Write the views one corner to a session, as for the tile
-$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.stamp
+$(TOP_STAMPS)/final.done: $(TILE_STAMPS)/final.done $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.stamp
 	$(TOP_ORFS) do-finish do-gds
 	for corner in slow typical fast; do \
 	  $(TOP_ORFS) CORNERS=$$corner MTI_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/mti/views.tcl run; \
 	done
 	touch $@
+
+# The final stage's inputs include the tile's GDS
+$(TOP_STAMPS)/final.stamp: $(TILE_STAMPS)/final.done
 
 .PHONY: top-cts top-route top-eco top-views
 top-place: $(TOP_STAMPS)/place.done

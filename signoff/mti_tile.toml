@@ -62,3 +62,26 @@ build = "FAULT_DB=build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb op
 command = "scripts/check_floorplan tile build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"
 says = "FAIL tile SLVT share"
 needs = ["build/mti_tile/results/asap7/mti_tile/base/3_3_place_gp.odb"]
+
+# The views that the top's flow reads are committed (make tile-views-commit),
+# so that the top can be built beside the tile; each must equal the one that
+# this build wrote
+[[rebuilt]]
+built = "build/mti_tile/views/mti_tile.lef"
+committed = "views/mti_tile/mti_tile.lef"
+
+[[rebuilt]]
+built = "build/mti_tile/views/mti_tile.lib"
+committed = "views/mti_tile/mti_tile.lib"
+
+[[rebuilt]]
+built = "build/mti_tile/views/mti_tile_slow.lib"
+committed = "views/mti_tile/mti_tile_slow.lib"
+
+[[rebuilt]]
+built = "build/mti_tile/views/mti_tile_typical.lib"
+committed = "views/mti_tile/mti_tile_typical.lib"
+
+[[rebuilt]]
+built = "build/mti_tile/views/mti_tile_fast.lib"
+committed = "views/mti_tile/mti_tile_fast.lib"

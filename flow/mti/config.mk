@@ -7,7 +7,9 @@ export PLATFORM        = asap7
 MTI_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
 export MTI_FLOW_DIR := $(MTI_ROOT)/flow/mti
 export MTI_FLOW_COMMON := $(MTI_ROOT)/flow/common
-TILE_VIEWS = $(MTI_ROOT)/build/mti_tile/views
+# The tile's views, committed beside the flow (make tile-views-commit), so
+# that the top can be built beside the tile
+TILE_VIEWS = $(MTI_ROOT)/views/mti_tile
 SRAM_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
             $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib
 

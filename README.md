@@ -162,7 +162,8 @@ The test command, which CI runs, is `make test`.
 | `make test` | The checks that CI runs, ending with the pass and fail counts |
 | `make tile-place` | The tile through placement, with scan stitched |
 | `make tile` | The tile to GDS, with its LEF and Liberty views in `build/mti_tile/views/` |
-| `make top-place`, `make top` | The top level through placement, and to GDS and views, through the ECO stage |
+| `make tile-views-commit` | Copies those views to `views/mti_tile/`, the committed views that the top's flow reads; the tile's sign-off (`rebuilt`) fails while the two differ |
+| `make top-place`, `make top` | The top level through placement, and to GDS and views, through the ECO stage; it reads the committed tile views, so `make -j 2 tile top` builds both side by side, and only the top's final stage waits for the tile's GDS |
 | `make pair`, `make pair-picture` | Two abutted macros from the macro's GDS and abstract, and their picture |
 | `make signoff` | Every level to GDS, then sign-off of each level |
 | `make bench`, `make stack` | The macro testbench, and the fill bus through a stack |
