@@ -519,6 +519,18 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,083 s
+   * - ``tile-signoff-7``
+     - 5d94b67
+     - whole ``signoff run -j 4 --record`` of the tile rebuilt by
+       ``make tile`` on another new machine (2 h 50 min, 4 threads), with
+       the views committed and listed under ``rebuilt``
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed in about 2,250 s (``rebuilt`` 5 of 5);
+       the 14 figures in ``runs/signoff.csv`` unchanged
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -103,3 +103,14 @@ at the seam, and its filler cells are not in this layout. The pair has to
 be built again from the routed macro's views and run through ``lvs``,
 ``drc`` and ``make pair-seam``. LVS traces the pair's metal to the
 macros' pins and takes each macro's inside as signed off at its own level.
+
+Assembly on the top's abstract of this build
+--------------------------------------------
+
+``make pair`` on ``top-16``'s GDS had been stopped unfinished, so where it
+stalled was not known. ``flow/mti_pair/pair.tcl`` alone, on an abstract
+written by ``write_abstract_lef`` from ``top-18``'s clock-tree database,
+ran in 0.5 s with the same result as above: 142 of 142 fill pins meet on
+the seam, 13 VDD and 13 VSS straps joined, 1,558 signal pins. The pair's
+netlist and OpenROAD step are therefore not where ``make pair`` stalled;
+the GDS merge (``flow/mti_pair/stream.py``) is the step left to time.

@@ -214,3 +214,22 @@ route 2 h 8 min, the detailed router 1 h 38 min of it; synthesis to views
 
 The 3,606 values are the earlier 3,610 less the four arcs of ``test_mode``,
 which case analysis now removes. ``signoff run`` took 2,407 s.
+
+tile-signoff-7: another new machine, and committed views
+--------------------------------------------------------
+
+The work folders were lost again with the machine. ``make tile`` rebuilt
+the tile from 5c7b3f7's files in 2 h 50 min (4 threads: clock tree
+23 min, global route 21 min, detailed route 1 h 40 min, final report
+4 min), and ``signoff run -j 4 signoff/mti_tile.toml --record`` passed
+with the same figures (SIGNOFF PASS, 28 passed in about 2,250 s; setup
++21.3 ps at SS, hold +11.6 ps at FF, 15.39 mW; ``runs/signoff.csv``
+unchanged).
+
+The top's flow used to wait for the tile's whole build, since it reads the
+tile's views. The views are now committed in ``views/mti_tile`` (``make
+tile-views-commit`` copies them from the build), the top's flow reads those
+copies, and only the top's final stage, which merges the tile's GDS, waits
+for the tile. The tile's sign-off lists each view under ``rebuilt``, so its
+run fails when a rebuilt view differs from the committed copy; on this
+build all five were equal (``rebuilt`` 5 of 5).
