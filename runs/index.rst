@@ -531,6 +531,16 @@ the fix.
      - 0
      - SIGNOFF PASS, 28 passed in about 2,250 s (``rebuilt`` 5 of 5);
        the 14 figures in ``runs/signoff.csv`` unchanged
+   * - ``ci-9``
+     - 5d94b67
+     - CI (``make test``) on a clean clone, beside ``top-18``'s global
+       route
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,591 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
