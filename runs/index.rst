@@ -541,6 +541,19 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,591 s
+   * - ``top-18``
+     - 5d94b67
+     - ``make top`` on the rebuilt tile with the committed views, the same
+       flow inputs as ``top-16``; in its detailed route at this record
+     - -126.9
+     -
+     - -144.4
+     - 213
+     -
+     - repeats ``top-16`` through the global route: ``clk`` 566.8 ps and
+       80.1 ps at the tree, repair at global route to -37.5 ps, overflow
+       213; at global route the SRAMs' clock spreads over 486.9 to
+       701.4 ps (the trunk net, ``runs/top.rst``)
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -13,23 +13,25 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
-sign-off run (SIGNOFF PASS, `tile-signoff-5`), and its Liberty views match
-its own timing within 10 ps at every corner. The top is built to GDS and
-views by `make top`, through a scripted ECO stage. Its latest build
+sign-off run (SIGNOFF PASS, `tile-signoff-7`, the same figures as
+`tile-signoff-5`), and its Liberty views match its own timing within 10 ps
+at every corner; the views are committed in `views/mti_tile`, so the top
+builds beside the tile. The top is built to GDS and views by `make top`,
+through a scripted ECO stage. Its latest build that reached sign-off
 (`top-16`, rebuilt from synthesis with the result collector's last change)
 passes 25 sign-off checks (`top-signoff-6`), LVS, DRC, routing and IR drop
 among them, and misses setup by 577.2 ps at SS on the fill bus, the slew
 limit at 101 pins, and the clock checks at two registers. The pair of
-abutted macros is assembled from the macro's GDS of `top-15`. The figures
-below come from the runs named in the table, at the commits given in
-`runs/index.rst`; this text describes main at commit 94f5a62 and later
-record commits. The work folders of `top-16` were lost with its machine:
-the tile was rebuilt and signed off again (`tile-signoff-6`, the same
-figures as `tile-signoff-5`), and the top's rebuild (`top-17`) was in its
-ECO route when this was written. Up to the ECO's extraction `top-17`
-repeats `top-16`'s figures exactly (1,014,534 um of detailed route, -93.4
-ps and -148.6 ps before the ECO), and the top's figures below are
-`top-16`'s until `top-17` has been signed off.
+abutted macros is assembled from the macro's GDS of `top-15`; its DRC and
+LVS have not run on a routed macro. The figures below come from the runs
+named in the table, at the commits given in `runs/index.rst`; this text
+describes main at commit a523ca8 and later record commits. The build
+machine was replaced again and every work folder was lost: the tile was
+rebuilt in 2 h 50 min on 4 threads, and the top's rebuild (`top-18`, the
+same flow inputs as `top-16`, with the tile's views now read from
+`views/mti_tile`) passed its clock tree with `top-16`'s figures (566.8 ps
+and 80.1 ps at SS before the tree's repair) and was in its global route's
+repair when this was written. The top's figures below are `top-16`'s.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -49,9 +51,9 @@ ps and -148.6 ps before the ECO), and the top's figures below are
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC | `tile-signoff-6` (94f5a62, the tile rebuilt on a new machine, same figures), `tile-signoff-5` (dbb0144) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
 | Top sign-off | SIGNOFF PASS | not passed: 25 checks pass (LVS, DRC 3 of 3, routing, IR with VSS 1.97% on `top-15` and within 2.0% on `top-16`, rtl, mutants); slack, electrical (101 pins) and clocks (2 registers) open | `top-signoff-6` (a9081bc), `ir-bumps-2` |
-| Pair sign-off | SIGNOFF PASS | not run: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam); its DRC on that GDS was stopped at 26 GB after 85 minutes, and `make pair` on `top-16` was stopped unfinished | `make pair` (2df2480) |
+| Pair sign-off | SIGNOFF PASS | not run: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam); its DRC on that GDS was stopped at 26 GB after 85 minutes, and `make pair` on `top-16` was stopped unfinished in its GDS merge (its OpenROAD step takes 0.5 s on `top-18`'s tree abstract) | `make pair` (2df2480), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
@@ -90,11 +92,19 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   76.9 ps at another, both in the dispatcher (`top-signoff-6`); in the flat
   timing across the tiles, insertion 712.5 ps at SS and skew 170.2, 158.3
   and 155.9 ps at SS, TT and FF, since the vertex SRAMs' clock pins stay
-  late with every delay buffer taken out.
+  late with every delay buffer taken out. Traced on `top-18`'s global
+  route (`runs/top.rst`): one net, the SRAMs' clock trunk, joins a BUFx12
+  to the ten SRAM clock buffers over 304 um with 805 um of global route,
+  and the far SRAMs' buffers switch up to 276 ps after its driver, where
+  the tree's estimate on M5 had them within 23 ps; clock nets are routed
+  on M2 to M7 with the signals.
 - The pair's DRC and LVS, which have not been run on `top-16`'s GDS.
 - `make signoff` from a clean checkout has not been run in one piece: the
   top's stages and sign-off ran one by one (`top-16` in a fresh work folder,
-  moved into `build/mti` after its build).
+  moved into `build/mti` after its build). On the build machine of
+  `tile-signoff-7` the tile alone takes 2 h 50 min and the top's stages up
+  to its global route over 2 h, so the whole chain with the sign-off runs
+  is longer than a working session there.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps.
 
