@@ -3,14 +3,19 @@
 # Run through the flow's RUN_SCRIPT with MTI_PATH_ODB (a database in the
 # results folder), MTI_PATH_SPEF (its extraction, or "placement" for
 # placement parasitics), MTI_PATH_COUNT (paths to list in each group) and,
-# if given, MTI_PATH_TO (a pattern of endpoint pins). For each net of each path it prints the driver and its place,
-# the span of the net's pins (half-perimeter), the routed wire length, the
-# via count and the wire delay and slew at the path's next pin, so that a
+# if given, MTI_PATH_TO (a pattern of endpoint pins) and MTI_PATH_SDC (the
+# database's constraints, by default named after it). For each net of
+# each path it prints the driver and its place, the span of the net's
+# pins (half-perimeter), the routed wire length, the guide count and the wire delay and slew at the path's next pin, so that a
 # wire much longer than its span (a detour) tells itself from a driver
 # placed far from its load.
 
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(MTI_PATH_ODB) [file rootname $::env(MTI_PATH_ODB)].sdc
+set sdc [file rootname $::env(MTI_PATH_ODB)].sdc
+if {[info exists ::env(MTI_PATH_SDC)] && $::env(MTI_PATH_SDC) ne ""} {
+  set sdc $::env(MTI_PATH_SDC)
+}
+load_design $::env(MTI_PATH_ODB) $sdc
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(MTI_FLOW_SDC)
@@ -35,10 +40,40 @@ proc pin_place {dbpin} {
 }
 
 proc um {dbu} {
-  return [format %.1f [ord::dbu_to_microns $dbu]]
+  return [format %.1f [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]]
 }
 
-# Span, routed length and vias of a net, in um
+# Routed length of a wire in dbu, summed over its decoded segments. A branch
+# that starts at a junction counts from its second point, so the sum is a
+# lower bound; on nets without junctions it was within 1% of
+# report_wire_length -detailed_route. (dbWire's getLength returns an
+# unusable pointer in Tcl.)
+proc wire_length {wire} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set length 0
+  set previous ""
+  while {1} {
+    set op [$decoder next]
+    if {$op == $::odb::dbWireDecoder_END_DECODE} {
+      break
+    }
+    if {$op == $::odb::dbWireDecoder_PATH || $op == $::odb::dbWireDecoder_SHORT
+        || $op == $::odb::dbWireDecoder_JUNCTION} {
+      set previous ""
+    } elseif {$op == $::odb::dbWireDecoder_POINT || $op == $::odb::dbWireDecoder_POINT_EXT} {
+      set point [$decoder getPoint]
+      if {$previous ne ""} {
+        set length [expr {$length + abs([lindex $point 0] - [lindex $previous 0])
+          + abs([lindex $point 1] - [lindex $previous 1])}]
+      }
+      set previous $point
+    }
+  }
+  return $length
+}
+
+# Span and routed length of a net, in um, and its guide count
 proc net_facts {net} {
   set xs {}
   set ys {}
@@ -63,12 +98,10 @@ proc net_facts {net} {
   }
   set wire [$net getWire]
   set length 0
-  set vias 0
   if {$wire ne "NULL"} {
-    set length [$wire getLength]
-    set vias [llength [$wire getViaBoxes]]
+    set length [wire_length $wire]
   }
-  return [list [um $span] [um $length] $vias [llength [$net getGuides]]]
+  return [list [um $span] [um $length] [llength [$net getGuides]]]
 }
 
 set count $::env(MTI_PATH_COUNT)
@@ -103,10 +136,10 @@ foreach entry $listed {
     if {$previous_pin ne "" && [$pin is_load]} {
       set net [$dbpin getNet]
       lassign [pin_place $dbpin] x y
-      lassign [net_facts $net] span length vias guides
+      lassign [net_facts $net] span length guides
       set slew [get_property $pin slew_max]
-      puts [format "path_nets:   net %s span %s um wire %s um vias %d guides %d, wire delay %.1f ps, slew %.1f ps at %s (%s %s)" \
-        [$net getName] $span $length $vias $guides [expr {$arrival - $previous_arrival}] $slew \
+      puts [format "path_nets:   net %s span %s um wire %s um guides %d, wire delay %.1f ps, slew %.1f ps at %s (%s %s)" \
+        [$net getName] $span $length $guides [expr {$arrival - $previous_arrival}] $slew \
         [get_full_name $pin] [um $x] [um $y]]
     } elseif {[$pin is_driver]} {
       lassign [pin_place $dbpin] x y
