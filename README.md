@@ -79,8 +79,10 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   to `fill_path.fill_out_data[33]`, 182 endpoints, on the fill bus, which
   `top-15` met. The slack is lost on the last wire, from a repair buffer
   driving 94.9 fF to the register, whose D pin sees 1.92 ns of slew and
-  639 ps of wire delay; whether the buffer's place or the route's detour
-  makes the wire long has not been read (`runs/top.rst`). The `res_ready` paths that limited
+  639 ps of wire delay. On `top-18`, which repeats it, the route is the
+  cause: the ECO's slew repair builds that net for a straight 100 um, and
+  the ECO's incremental global route gives it 538 um of wire (203 guides),
+  where the same bit met timing before the ECO (`runs/top.rst`). The `res_ready` paths that limited
   `top-15` (-95.3 ps) are met since the result collector's change.
   Output setup misses by 21.1 ps at `res_data[146]`, and hold by 10.0 ps
   at FF in the dispatcher.
