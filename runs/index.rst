@@ -544,16 +544,17 @@ the fix.
    * - ``top-18``
      - 5d94b67
      - ``make top`` on the rebuilt tile with the committed views, the same
-       flow inputs as ``top-16``; in its detailed route at this record
-     - -126.9
-     -
-     - -144.4
+       flow inputs as ``top-16``, to GDS and views (4 h 23 min, 8 threads)
+     - -533.1
+     - -3,499.6
+     - -5.8
      - 213
-     -
-     - repeats ``top-16`` through the global route: ``clk`` 566.8 ps and
-       80.1 ps at the tree, repair at global route to -37.5 ps, overflow
-       213; at global route the SRAMs' clock spreads over 486.9 to
-       701.4 ps (the trunk net, ``runs/top.rst``)
+     - 0
+     - repeats ``top-16`` at every stage read: ``clk`` 566.8 ps and
+       80.1 ps at the tree, -37.5 ps after repair at global route,
+       1,014,534 um of detailed route, and on the ECO's extraction
+       -533.1 ps, -5.8 ps, ``clk`` 662.8 ps and 151.5 ps; the fill-bus
+       miss traced to the ECO's incremental global route (``runs/top.rst``)
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -114,3 +114,11 @@ ran in 0.5 s with the same result as above: 142 of 142 fill pins meet on
 the seam, 13 VDD and 13 VSS straps joined, 1,558 signal pins. The pair's
 netlist and OpenROAD step are therefore not where ``make pair`` stalled;
 the GDS merge (``flow/mti_pair/stream.py``) is the step left to time.
+
+``make pair`` on ``top-18``'s GDS and abstract (436351f) ran through in
+15 s: the netlist, the same abutment report (142 of 142 fill pins, 13 VDD
+and 13 VSS straps, 1,558 signal pins) and the merged GDS (139.7 MB, 2
+instances, 270 cells). ``make pair-picture`` drew ``doc/images/mti_pair.png``
+from it in 15 s. Why the run on ``top-16`` stalled was not found; it did
+not recur. The pair's DRC and LVS were not run on it, since the session's
+time did not cover them.

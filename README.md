@@ -9,7 +9,7 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed through the ECO stage (run top-15), drawn by the flow's final report; the cross marks the one router violation left"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-15)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed through the ECO stage (run top-18, which repeats top-16), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-18)">
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
@@ -22,16 +22,20 @@ through a scripted ECO stage. Its latest build that reached sign-off
 passes 25 sign-off checks (`top-signoff-6`), LVS, DRC, routing and IR drop
 among them, and misses setup by 577.2 ps at SS on the fill bus, the slew
 limit at 101 pins, and the clock checks at two registers. The pair of
-abutted macros is assembled from the macro's GDS of `top-15`; its DRC and
+abutted macros is assembled from the macro's GDS of `top-18`; its DRC and
 LVS have not run on a routed macro. The figures below come from the runs
 named in the table, at the commits given in `runs/index.rst`; this text
 describes main at commit a523ca8 and later record commits. The build
 machine was replaced again and every work folder was lost: the tile was
 rebuilt in 2 h 50 min on 4 threads, and the top's rebuild (`top-18`, the
 same flow inputs as `top-16`, with the tile's views now read from
-`views/mti_tile`) passed its clock tree with `top-16`'s figures (566.8 ps
-and 80.1 ps at SS before the tree's repair) and was in its global route's
-repair when this was written. The top's figures below are `top-16`'s.
+`views/mti_tile`) ran to GDS and views with `top-16`'s figures at every
+stage read (566.8 ps and 80.1 ps at SS from the tree builder, -37.5 ps
+after the repair at global route, 1,014,534 um of detailed route, and
+-533.1 ps, -5.8 ps, 662.8 ps and 151.5 ps on the ECO's extraction), in
+4 h 23 min on 8 threads. It has not been signed off, so the top's figures
+below are `top-16`'s and `top-signoff-6`'s. `make pair` on its GDS took
+15 s.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -53,7 +57,7 @@ repair when this was written. The top's figures below are `top-16`'s.
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
 | Top sign-off | SIGNOFF PASS | not passed: 25 checks pass (LVS, DRC 3 of 3, routing, IR with VSS 1.97% on `top-15` and within 2.0% on `top-16`, rtl, mutants); slack, electrical (101 pins) and clocks (2 registers) open | `top-signoff-6` (a9081bc), `ir-bumps-2` |
-| Pair sign-off | SIGNOFF PASS | not run: the pair is assembled from `top-15`'s GDS (142 of 142 fill-bus pins meet on the seam); its DRC on that GDS was stopped at 26 GB after 85 minutes, and `make pair` on `top-16` was stopped unfinished in its GDS merge (its OpenROAD step takes 0.5 s on `top-18`'s tree abstract) | `make pair` (2df2480), `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | not run; its DRC on that GDS was stopped at 26 GB after 85 minutes. `make pair` on `top-18`'s GDS: 142 of 142 fill pins and 26 straps joined, 15 s | `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
