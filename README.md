@@ -25,7 +25,7 @@ limit at 101 pins, and the clock checks at two registers. The pair of
 abutted macros is assembled from the macro's GDS of `top-18`; its DRC and
 LVS have not run on a routed macro. The figures below come from the runs
 named in the table, at the commits given in `runs/index.rst`; this text
-describes main at commit a523ca8 and later record commits. The build
+describes main at commit 7791ee3 and later record commits. The build
 machine was replaced again and every work folder was lost: the tile was
 rebuilt in 2 h 50 min on 4 threads, and the top's rebuild (`top-18`, the
 same flow inputs as `top-16`, with the tile's views now read from
@@ -104,7 +104,7 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   and the far SRAMs' buffers switch up to 276 ps after its driver, where
   the tree's estimate on M5 had them within 23 ps; clock nets are routed
   on M2 to M7 with the signals.
-- The pair's DRC and LVS, which have not been run on `top-16`'s GDS.
+- The pair's DRC and LVS, which have not been run on a routed macro's pair (`top-18`'s pair is built, 15 s).
 - `make signoff` from a clean checkout has not been run in one piece: the
   top's stages and sign-off ran one by one (`top-16` in a fresh work folder,
   moved into `build/mti` after its build). On the build machine of
