@@ -49,6 +49,7 @@ set before [cell_places $block]
 # (no segment at the pin position). Slew repair, sizing, Vt and pin swaps
 # and hold buffers run without reading the old routes.
 source $::env(PLATFORM_DIR)/setRC.tcl
+puts "eco: clock nets on layers [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
 global_route -start_incremental -allow_congestion
 
 # Repair on the extracted parasitics, with the nets that the repair builds

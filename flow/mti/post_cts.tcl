@@ -138,6 +138,51 @@ foreach name $::mti_sram_clocks {
   buffer_clock_pin [$block findInst $name] clk sram_clock_buffer
 }
 estimate_parasitics -placement
+
+# Split the trunk into three branches, a BUFx12 amid each: the SRAMs below
+# 150 um, from 150 to 250 um and above. As one net, the trunk joined its
+# buffer to the ten pin buffers over 304 um, and its global route held
+# 805 um of guides, which spread the SRAMs' clock over 215 ps at global
+# route against 23 ps at the tree (top-18). Split so on top-18's tree, with
+# clock nets on M5 to M7 (pre_global_route.tcl), the spread at global route
+# was 101 ps, and the flat insertion 628.0 ps against 701.4 ps.
+set pin_buffer [driver_of [[[$block findInst [lindex $::mti_sram_clocks 0]] findITerm clk] getNet]]
+set trunk_net [[$pin_buffer findITerm A] getNet]
+if {![string match sram_clock_trunk* [$trunk_net getName]]} {
+  error "post_cts: [$pin_buffer getName] hangs on [$trunk_net getName], not on the SRAM clock trunk"
+}
+set branches {}
+foreach pin [$trunk_net getITerms] {
+  if {[$pin isOutputSignal]} {
+    continue
+  }
+  lassign [$pin getAvgXY] found x y
+  set branch [expr {$y < [ord::microns_to_dbu 150.0] ? 0 : ($y < [ord::microns_to_dbu 250.0] ? 1 : 2)}]
+  dict lappend branches $branch [list [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $x $y]
+}
+if {[dict size $branches] != 3} {
+  error "post_cts: the SRAM clock trunk's loads fall in [dict size $branches] height bands, not 3"
+}
+foreach branch [lsort -integer [dict keys $branches]] {
+  set loads [dict get $branches $branch]
+  set sum_x 0
+  set sum_y 0
+  set pins {}
+  foreach load $loads {
+    lassign $load pin x y
+    incr sum_x $x
+    incr sum_y $y
+    lappend pins $pin
+  }
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
+    -buffer_name sram_clock_branch -net_name sram_clock_branch_net
+  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
+  puts [format "post_cts: SRAM clock branch %d, %d pin buffers, its buffer at (%.1f, %.1f) um" $branch \
+    [llength $loads] {*}$location]
+}
+estimate_parasitics -placement
 puts [format "post_cts: %d SRAM clock pins on %s at %.1f ps" $count [$tap getName] [net_arrival $tap]]
 
 # List what can be delayed: each tile with its own latency from its Liberty

@@ -4,6 +4,16 @@
 set ::env(SETUP_SLACK_MARGIN) $::env(MTI_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(MTI_HOLD_MARGIN)
 
+# Route clock nets on M5 to M7, the layers that the tree's wire estimate
+# takes (set_wire_rc -clock -layer M5). The platform's range, M4 to M7,
+# stored with the floorplan, let the gated branches' routes run longer and
+# lower than that estimate: their latest pin went from 566.8 ps at the tree
+# to 674 to 728 ps at global route (top-18). The range is kept in the
+# database, so the detailed route and the ECO stage's routes keep it too.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+set block [ord::get_db_block]
+puts "pre_global_route: clock nets on layers [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
+
 # Skip the flow's metrics report, which took four minutes after the tree.
 # post_global_route.tcl reports slack and the clock instead.
 set ::env(SKIP_REPORT_METRICS) 1
