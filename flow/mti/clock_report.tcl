@@ -86,6 +86,9 @@ proc mti_clock_report {label} {
     set all {}
     foreach group $groups {
       if {![dict exists $arrivals $group,$corner]} {
+        # Say so: with scan_en held at 1 no gated register had an arrival,
+        # and the report once left them out without a word
+        puts [format "clock_report: %s %s %-9s no pin has a clk arrival" $label $corner $group]
         continue
       }
       set values [dict get $arrivals $group,$corner]

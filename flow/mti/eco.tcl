@@ -117,6 +117,15 @@ for {set round 0} {$round < 4} {incr round} {
   }
 }
 
+# Return to the mission constraints, which the SDC written below hands to
+# the ECO's route and the final stage. Held at 1, scan_en opens every clock
+# gate's SE pin, and OpenSTA passes no rising edge through a gate so held:
+# the ECO route's report of top-18 and top-19 timed none of the 7,666 gated
+# registers, and read rst_n against its test-mode budget.
+unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports test_mode]
+read_sdc $::env(MTI_FLOW_SDC)
+
 # Lock every cell that the ECO left as it was, so that legalization moves
 # only the new, resized and moved cells, then free them again
 set locked {}
