@@ -426,7 +426,8 @@ the fix.
      - -5.8
      - 165 (M3) at global route
      - 0 router violations
-     - 24,842 cells synthesized; clk 662.8 ps and 151.5 ps at SS;
+     - 24,842 cells synthesized; clk 662.8 ps and 151.5 ps at SS (gated
+       registers left out, see ``top-19`` in ``runs/top.rst``);
        1,029,600 um of wire
    * - ``top-signoff-6``
      - a9081bc
@@ -553,8 +554,72 @@ the fix.
      - repeats ``top-16`` at every stage read: ``clk`` 566.8 ps and
        80.1 ps at the tree, -37.5 ps after repair at global route,
        1,014,534 um of detailed route, and on the ECO's extraction
-       -533.1 ps, -5.8 ps, ``clk`` 662.8 ps and 151.5 ps; the fill-bus
+       -533.1 ps, -5.8 ps, ``clk`` 662.8 ps and 151.5 ps (gated registers
+       left out, see ``top-19``); the fill-bus
        miss traced to the ECO's incremental global route (``runs/top.rst``)
+   * - ``top-signoff-7``
+     - 6152901
+     - ``signoff run -j 10 signoff/mti.toml --record`` of ``top-18``, the
+       whole run (84 min)
+     - -577.2
+     -
+     - -10.0
+     -
+     - pass (3 of 3, 3,349 s)
+     - SIGNOFF OPEN: 27 passed; slack (fill bus), electrical (101 pins)
+       and clocks (1 pin slew, 1 port skew) open, each on its pending
+       row; the same figures as ``top-signoff-6`` to the last digit, and
+       ``runs/signoff.csv`` unchanged
+   * - ``top-19``
+     - e2c90f2
+     - ``top-18``'s placement, rebuilt from the tree with the SRAM clock
+       trunk split and clock nets on M5 to M7 (``make top-eco
+       TOP_WORK=build/mti_trial``, 3 h 23 min), then the final stage's
+       commands by hand
+     - -31.6
+     - -800.7
+     - -13.5
+     - 482 (296 M6)
+     - 0
+     - the flow's report after the ECO, read again with the mission
+       constraints (``runs/top.rst``): SRAMs 511.2 to 551.5 ps, flat
+       ``clk`` 737.9 ps and skew 239.2 ps on the dispatcher's
+       ``upper_clock`` branch; 1,017,892 um before the ECO
+   * - ``top-19-signoff-partial``
+     - e2c90f2
+     - ``signoff run -j 8 ... -D top=build/mti_trial/... --only
+       parasitics,slack,clocks,electrical,routing,lvs``
+     - -31.6
+     -
+     - -13.5
+     -
+     - not run
+     - SIGNOFF PARTIAL: parasitics, routing, LVS pass; setup -31.6 ps on
+       36 endpoints, output setup met, slew 39 pins (worst 0.62 ns),
+       port skew 162.3 ps and clock slew 90.0 ps on the ``upper_clock``
+       branch
+   * - ``pair-signoff-1``
+     - 6152901
+     - ``signoff run -j 6 signoff/mti_pair.toml --only lock,drc,lvs`` on
+       ``top-18``'s pair (3 h 24 min)
+     -
+     -
+     -
+     -
+     - pass (3 of 3, 0 judged violations in 471 of 2,352 windows,
+       12,234 s)
+     - SIGNOFF PARTIAL, the pair's layout checks alone: lock, LVS (7 of
+       7: 1,560 ports, 0 shorts, 0 of 1,702 nets open, 6,049 s) and DRC
+       pass; the run's process reached 26 GB
+   * - ``ci-10``
+     - 07edbcb
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,346 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -122,3 +122,34 @@ instances, 270 cells). ``make pair-picture`` drew ``doc/images/mti_pair.png``
 from it in 15 s. Why the run on ``top-16`` stalled was not found; it did
 not recur. The pair's DRC and LVS were not run on it, since the session's
 time did not cover them.
+
+pair-signoff-1: DRC and LVS of top-18's pair
+--------------------------------------------
+
+``signoff run -j 6 signoff/mti_pair.toml --only lock,drc,lvs`` ran on the
+pair that ``make pair`` built from ``top-18``'s GDS and abstract (from
+6152901, 3 h 24 min, beside ``top-signoff-7``'s last minutes and the
+``top-19`` build). The run's process grew to 26 GB while it cut the die
+into windows.
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  lvs          7 of 7 items passed, 6049 s
+           note: asap7 has no LVS deck: the GDS's metal and vias were traced to the cells' pins, and no device was extracted
+           note: traced to their pins, and not checked inside: mti
+   PASS  drc          3 of 3 items passed, 12234 s
+           note: the deck ran on 471 of the die's 2352 windows; --seed draws others
+           note: 303441 markers lie in 18 rules that stock blocks break too, and are not judged
+   SIGNOFF PARTIAL mti_pair (not signed off): 3 passed; not run: design, bench, ...
+
+LVS: 1,560 ports labelled on their pins, 0 shorts, 0 of 1,702 nets open,
+and no wire, via or pin of the database missing from the GDS. DRC: 258
+rules on 471 of the 2,352 windows with 0 judged violations, and the GDS
+equal to the database. The verdict is PARTIAL because the run names only
+these checks: the pair is a layout of two macros for DRC and LVS, with no
+RTL, bench, modes or parasitics of its own, so the other checks of a block
+have nothing of the pair's to read; each macro inside it is judged at its
+own level (``top-signoff-7``, SIGNOFF OPEN). ``make pair-seam``, the
+flow's deck over the whole seam, has not run on this pair; its last run
+was on ``top-10``'s placement (above).

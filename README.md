@@ -13,29 +13,24 @@ dispatcher, the result collector and the AHB-Lite slave.
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
-sign-off run (SIGNOFF PASS, `tile-signoff-7`, the same figures as
-`tile-signoff-5`), and its Liberty views match its own timing within 10 ps
-at every corner; the views are committed in `views/mti_tile`, so the top
-builds beside the tile. The top is built to GDS and views by `make top`,
-through a scripted ECO stage. Its latest build that reached sign-off
-(`top-16`, rebuilt from synthesis with the result collector's last change)
-passes 25 sign-off checks (`top-signoff-6`), LVS, DRC, routing and IR drop
-among them, and misses setup by 577.2 ps at SS on the fill bus, the slew
-limit at 101 pins, and the clock checks at two registers. The pair of
-abutted macros is assembled from the macro's GDS of `top-18`; its DRC and
-LVS have not run on a routed macro. The figures below come from the runs
-named in the table, at the commits given in `runs/index.rst`; this text
-describes main at commit 7791ee3 and later record commits. The build
-machine was replaced again and every work folder was lost: the tile was
-rebuilt in 2 h 50 min on 4 threads, and the top's rebuild (`top-18`, the
-same flow inputs as `top-16`, with the tile's views now read from
-`views/mti_tile`) ran to GDS and views with `top-16`'s figures at every
-stage read (566.8 ps and 80.1 ps at SS from the tree builder, -37.5 ps
-after the repair at global route, 1,014,534 um of detailed route, and
--533.1 ps, -5.8 ps, 662.8 ps and 151.5 ps on the ECO's extraction), in
-4 h 23 min on 8 threads. It has not been signed off, so the top's figures
-below are `top-16`'s and `top-signoff-6`'s. `make pair` on its GDS took
-15 s.
+sign-off run (SIGNOFF PASS, `tile-signoff-7`), and its Liberty views match
+its own timing within 10 ps at every corner; the views are committed in
+`views/mti_tile`, so the top builds beside the tile. The top is built to
+GDS and views by `make top`, through a scripted ECO stage. Every level has
+a sign-off verdict on record: the tile SIGNOFF PASS (`tile-signoff-7`),
+the macro SIGNOFF OPEN (`top-signoff-7` on `top-18`: 27 checks pass, LVS,
+DRC, routing and IR among them; slack, electrical and clocks open on their
+pending rows), and the pair SIGNOFF PARTIAL with its lock, DRC and LVS checks, the
+only ones the pair's layout is for, all passing (`pair-signoff-1` on
+`top-18`'s pair). The figures below come from the
+runs named in the table, at the commits given in `runs/index.rst`; this
+text describes main at commit 07edbcb and the record commit after it.
+`top-19` rebuilt `top-18` from its clock tree with the SRAMs' clock trunk
+split into three branches and clock nets on M5 to M7, the flow's present
+state; a partial sign-off run on it (`top-19-signoff-partial`) reads setup
+-31.6 ps at SS against `top-18`'s -577.2 ps and 39 slew misses against
+101, with worse clock checks on one gated branch of the dispatcher. It has
+had no whole sign-off run, so the macro's verdict stays `top-18`'s.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,16 +43,16 @@ below are `top-16`'s and `top-signoff-6`'s. `make pair` on its GDS took
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF (`top-15`: 652.7 ps and 95.3 ps at SS) | `top-16` (a9081bc), `top-15` |
-| Top setup and hold, routed | met | -577.2 ps at SS on the fill bus and -10.0 ps at FF in sign-off; -533.1 ps and -5.8 ps on the ECO's extraction | `top-signoff-6`, `top-16` |
-| Top global route | no overflow | total overflow 213 (165 on M3) passed to the detailed router, which ends with 0 violations, and 0 after the ECO's route | `top-16` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18` as on `top-16`; `top-19` in the flow's report after the ECO: 737.9 ps and 239.2 ps at SS, the SRAMs within 511.2 to 551.5 ps, the late end on one gated branch of the dispatcher | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-19` (e2c90f2) |
+| Top setup and hold, routed | met | `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF; `top-19`: -31.6 ps at SS in the result collector and -13.5 ps at FF | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
+| Top global route | no overflow | total overflow 213 (165 on M3) on `top-18`, 482 (296 on M6) on `top-19`, passed to the detailed router, which ends with 0 violations, and 0 after the ECO's route | `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
-| Top sign-off | SIGNOFF PASS | not passed: 25 checks pass (LVS, DRC 3 of 3, routing, IR with VSS 1.97% on `top-15` and within 2.0% on `top-16`, rtl, mutants); slack, electrical (101 pins) and clocks (2 registers) open | `top-signoff-6` (a9081bc), `ir-bumps-2` |
-| Pair sign-off | SIGNOFF PASS | not run; its DRC on that GDS was stopped at 26 GB after 85 minutes. `make pair` on `top-18`'s GDS: 142 of 142 fill pins and 26 straps joined, 15 s | `make pair` (436351f), `runs/pair-1.rst` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-18`: 27 checks pass (LVS, DRC 3 of 3, routing, IR within 2.0%, rtl, mutants, levels); slack, electrical (101 pins) and clocks (2 registers) open on their pending rows. `top-19`, partial: parasitics, routing and LVS pass; slack, electrical (39 pins) and clocks open | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB. `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s | `pair-signoff-1` (6152901), `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
@@ -65,8 +60,8 @@ Closed: the specification (`doc/interface.rst`, `doc/plan.rst`), the
 reference model and its vectors, the full RTL at the specification's size,
 the self-checking testbench and the stack simulation, the constraints of
 every level and mode, the tile flow to GDS with views at each corner, the
-top flow to GDS and views with its ECO stage, and the pair's assembly and
-picture. The sign-off command's `lock`, `design`, `bench`, `coverage`,
+top flow to GDS and views with its ECO stage, and the pair's assembly,
+picture, DRC and LVS (on `top-18`'s pair). The sign-off command's `lock`, `design`, `bench`, `coverage`,
 `mutants`, `equiv`, `gatesim`, `crossings`, `structure`, `sdc` and
 `constrained` checks pass at both levels. The project's own checks are
 written and each has been seen to fail on a bad input: `scripts/flat_timing`
@@ -79,38 +74,42 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's setup (`top-signoff-6`): -577.2 ps at SS from `fill_in_data[33]`
-  to `fill_path.fill_out_data[33]`, 182 endpoints, on the fill bus, which
-  `top-15` met. The slack is lost on the last wire, from a repair buffer
-  driving 94.9 fF to the register, whose D pin sees 1.92 ns of slew and
-  639 ps of wire delay. On `top-18`, which repeats it, the route is the
-  cause: the ECO's slew repair builds that net for a straight 100 um, and
-  the ECO's incremental global route gives it 538 um of wire (203 guides),
-  where the same bit met timing before the ECO (`runs/top.rst`). The `res_ready` paths that limited
-  `top-15` (-95.3 ps) are met since the result collector's change.
-  Output setup misses by 21.1 ps at `res_data[146]`, and hold by 10.0 ps
-  at FF in the dispatcher.
-- The top's slew: 101 pins over the limit at SS, the worst 1.96 ns on
-  result nets into the result collector, whose detailed routes run far
-  beyond their placed length; the ECO's repair with 20% margins did not
-  hold after its route.
-- The top's clocks: `clk` slew 84.2 ps at TT at one register and port skew
-  76.9 ps at another, both in the dispatcher (`top-signoff-6`); in the flat
-  timing across the tiles, insertion 712.5 ps at SS and skew 170.2, 158.3
-  and 155.9 ps at SS, TT and FF, since the vertex SRAMs' clock pins stay
-  late with every delay buffer taken out. Traced on `top-18`'s global
-  route (`runs/top.rst`): one net, the SRAMs' clock trunk, joins a BUFx12
-  to the ten SRAM clock buffers over 304 um with 805 um of global route,
-  and the far SRAMs' buffers switch up to 276 ps after its driver, where
-  the tree's estimate on M5 had them within 23 ps; clock nets are routed
-  on M2 to M7 with the signals.
-- The pair's DRC and LVS, which have not been run on a routed macro's pair (`top-18`'s pair is built, 15 s).
+- The top's setup: on `top-18` (`top-signoff-7`) -577.2 ps at SS from
+  `fill_in_data[33]` to `fill_path.fill_out_data[33]`, 182 endpoints, on
+  the fill bus, where the ECO's slew repair builds a net for a straight
+  100 um and the ECO's incremental global route gives it 538 um of wire;
+  output setup -21.1 ps at `res_data[146]`; hold -10.0 ps at FF in the
+  dispatcher. On `top-19` (partial run) setup misses by 31.6 ps on 36
+  endpoints in the result collector's skid register, the fill bus and the
+  result port meet, and hold misses by 13.5 ps at FF on scan inputs of
+  the dispatcher's upper registers.
+- The top's slew: 101 pins over the limit at SS on `top-18` (worst
+  1.96 ns on result nets into the result collector), 39 on `top-19`
+  (worst 0.62 ns).
+- The top's clocks: on `top-18`, `clk` slew 84.2 ps at TT at one register
+  and port skew 76.9 ps at another, both behind the dispatcher's
+  `upper_clock` gate; on `top-19` 90.0 ps at two pins and 162.3 ps. In the
+  flat timing across the tiles (`top-18`), insertion 712.5 ps at SS and
+  skew 170.2, 158.3 and 155.9 ps at SS, TT and FF. The SRAMs' clock,
+  which set the late end before, sits within 40 ps on `top-19` since the
+  trunk is split; the late end is now the `upper_clock` branch, whose
+  second-level net joins 11 buffers over 150 um with 520 um of global
+  route. Routing clock nets on M5 to M7, which the tree's wire estimate
+  takes, leaves M6 as the only horizontal clock layer and raised its
+  overflow from 16 to 296 on `top-19`.
+- The flow's report after the ECO's route timed no gated register on
+  `top-15` to `top-19`, since the ECO's SDC kept `scan_en` at 1; the
+  ECO stage now frees it (07edbcb), which no build has run yet. The
+  sign-off runs read their own constraints and were not affected.
+- The pair's verdict is PARTIAL by design of its run (lock, DRC and LVS
+  alone, since the pair has no RTL, bench or modes of its own), and it is
+  `top-18`'s pair; `top-19`'s pair has not been built or checked.
 - `make signoff` from a clean checkout has not been run in one piece: the
-  top's stages and sign-off ran one by one (`top-16` in a fresh work folder,
-  moved into `build/mti` after its build). On the build machine of
-  `tile-signoff-7` the tile alone takes 2 h 50 min and the top's stages up
-  to its global route over 2 h, so the whole chain with the sign-off runs
-  is longer than a working session there.
+  levels' stages and sign-off runs ran one by one. On the present build
+  machine the tile takes 2 h 50 min, the top about 4 h 23 min (the two
+  side by side with `make -j 2 tile top`), the top's sign-off 84 minutes
+  and the pair's DRC and LVS 3 h 24 min, so the chain is longer than a
+  working session here.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps.
 
