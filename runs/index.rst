@@ -611,6 +611,17 @@ the fix.
      - SIGNOFF PARTIAL, the pair's layout checks alone: lock, LVS (7 of
        7: 1,560 ports, 0 shorts, 0 of 1,702 nets open, 6,049 s) and DRC
        pass; the run's process reached 26 GB
+   * - ``pair-seam-2``
+     - e5c9e49
+     - ``flow/mti_pair/seam_drc.py`` (``make pair-seam``'s command) on
+       ``top-18``'s pair, 17 min
+     -
+     -
+     -
+     -
+     - fail: 26 markers that only abutment gives
+     - M4.S.5 (20) and M5.S.5 (6) within 1.1 um of the seam, edges of 1
+       to 10 nm; 7,703 markers in each band; not read in the layout yet
    * - ``ci-10``
      - 07edbcb
      - CI (``make test``) on a clean clone

@@ -153,3 +153,29 @@ have nothing of the pair's to read; each macro inside it is judged at its
 own level (``top-signoff-7``, SIGNOFF OPEN). ``make pair-seam``, the
 flow's deck over the whole seam, has not run on this pair; its last run
 was on ``top-10``'s placement (above).
+
+``make pair-seam`` on top-18's pair
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The seam check (``flow/mti_pair/seam_drc.py``, run by hand with the
+target's arguments and 8 threads, 17 minutes, since ``make pair-seam``
+would first have rebuilt the top from the changed flow) **fails** on
+``top-18``'s pair:
+
+::
+
+   seam: 7703 markers in the abutted band
+   seam: 7703 markers in the band pulled apart
+   seam: M4.S.5, 20 markers, first at (153.874,418.968;153.875,418.968)
+   seam: M5.S.5, 6 markers, first at (139.704,418.981;139.704,418.987)
+   seam: FAIL, 26 markers that only abutment gives, in 2 rules
+
+M4.S.5 and M5.S.5 are the deck's minimum parallel run length of two wires
+on adjacent tracks (44 nm, edges under 25 nm apart). The 26 markers lie
+within 1.1 um of the seam (y 418.97 to 420.53 um, x 124.6 to 154.0 um,
+where the fill pins are), on both sides of it, and each marks edges of 1
+to 10 nm. Whether they are real faults of the abutted metal or pieces
+that the deck cuts where the two macros' shapes merge has not been read
+in the layout. The sign-off run's DRC passed because its 471 sampled
+windows do not cover them; the seam check, which covers the whole seam,
+stands as the project's open item ``pair_seam`` in ``signoff/pending``.
