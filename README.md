@@ -24,7 +24,7 @@ pending rows), and the pair SIGNOFF PARTIAL with its lock, DRC and LVS checks, t
 only ones the pair's layout is for, all passing (`pair-signoff-1` on
 `top-18`'s pair). The figures below come from the
 runs named in the table, at the commits given in `runs/index.rst`; this
-text describes main at commit 07edbcb and the record commit after it.
+text describes main at commit 07edbcb and the record commits after it.
 `top-19` rebuilt `top-18` from its clock tree with the SRAMs' clock trunk
 split into three branches and clock nets on M5 to M7, the flow's present
 state; a partial sign-off run on it (`top-19-signoff-partial`) reads setup
