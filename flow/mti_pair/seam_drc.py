@@ -51,6 +51,30 @@ def markers(report):
     return found
 
 
+def abutment_only(together, apart, seam, gap, abutted, dbu):
+    """The markers of the abutted band that no marker of the band pulled apart explains.
+
+    The northern macro's markers come back down by the gap. A marker that
+    touches one of its rule's markers of the macros apart is the same
+    fault, since the deck merges a shape that runs across the seam, and
+    with it its markers. Every box grows by one database unit first: an
+    edge pair's box has no width or no height, and a region drops such a
+    box, which made 26 markers of top-18's pair look new.
+    """
+    lowered = {}
+    for rule, box in apart:
+        if box.bottom >= seam + gap / 2:
+            box = box.moved(0, -gap)
+        lowered.setdefault(rule, db.Region()).insert(box.to_itype(dbu).enlarged(1))
+    inner = abutted.enlarged(0, -0.6)
+    new = []
+    for rule, box in together:
+        probe = db.Region(box.to_itype(dbu).enlarged(1))
+        if box.touches(inner) and probe.interacting(lowered.get(rule, db.Region())).is_empty():
+            new.append((rule, box))
+    return new
+
+
 def run_deck(deck, gds, folder, name):
     report = folder / f"{name}.lyrdb"
     log = folder / f"{name}.log"
@@ -103,21 +127,7 @@ def main():
     apart = run_deck(deck, folder / "apart.gds", folder, "apart")
     print(f"seam: {len(apart)} markers in the band pulled apart")
 
-    # Bring the northern macro's markers back down, then keep what only
-    # abutment gives. A marker that touches one of its rule's markers of
-    # the macros apart is the same fault, since the deck merges a shape
-    # that runs across the seam, and with it its markers.
-    lowered = {}
-    for rule, box in apart:
-        if box.bottom >= seam + args.gap / 2:
-            box = box.moved(0, -args.gap)
-        lowered.setdefault(rule, db.Region()).insert(box.to_itype(layout.dbu))
-    inner = abutted.enlarged(0, -0.6)
-    new = []
-    for rule, box in together:
-        probe = db.Region(box.to_itype(layout.dbu).enlarged(1))
-        if box.touches(inner) and probe.interacting(lowered.get(rule, db.Region())).is_empty():
-            new.append((rule, box))
+    new = abutment_only(together, apart, seam, args.gap, abutted, layout.dbu)
     rules = {}
     for rule, box in new:
         rules.setdefault(rule, []).append(box)
