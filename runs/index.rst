@@ -620,8 +620,27 @@ the fix.
      -
      -
      - fail: 26 markers that only abutment gives
-     - M4.S.5 (20) and M5.S.5 (6) within 1.1 um of the seam, edges of 1
-       to 10 nm; 7,703 markers in each band; not read in the layout yet
+     - a fault of the check: the 26 edge-pair markers (M4.S.5, M5.S.5)
+       have no area, and the band pulled apart holds the same ones, but a
+       region dropped their boxes; fixed in ``seam_drc.py``
+   * - ``pair-seam-3``
+     - 8db2230
+     - the same check again on ``top-18``'s pair, 21 min
+     -
+     -
+     -
+     -
+     - pass: abutment adds no marker
+     - 7,703 markers in each band, all of the macro's own
+   * - ``ci-11``
+     - 1c9807a
+     - CI (``make test``) on a clean clone
+     -
+     -
+     -
+     -
+     -
+     - 10 passed, 0 failed in 1,267 s
    * - ``ci-10``
      - 07edbcb
      - CI (``make test``) on a clean clone

@@ -150,17 +150,16 @@ equal to the database. The verdict is PARTIAL because the run names only
 these checks: the pair is a layout of two macros for DRC and LVS, with no
 RTL, bench, modes or parasitics of its own, so the other checks of a block
 have nothing of the pair's to read; each macro inside it is judged at its
-own level (``top-signoff-7``, SIGNOFF OPEN). ``make pair-seam``, the
-flow's deck over the whole seam, has not run on this pair; its last run
-was on ``top-10``'s placement (above).
+own level (``top-signoff-7``, SIGNOFF OPEN). ``make pair-seam``'s check
+on this pair is below.
 
 ``make pair-seam`` on top-18's pair
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The seam check (``flow/mti_pair/seam_drc.py``, run by hand with the
 target's arguments and 8 threads, 17 minutes, since ``make pair-seam``
-would first have rebuilt the top from the changed flow) **fails** on
-``top-18``'s pair:
+would first have rebuilt the top from the changed flow) failed on
+``top-18``'s pair (``pair-seam-2``):
 
 ::
 
@@ -172,10 +171,35 @@ would first have rebuilt the top from the changed flow) **fails** on
 
 M4.S.5 and M5.S.5 are the deck's minimum parallel run length of two wires
 on adjacent tracks (44 nm, edges under 25 nm apart). The 26 markers lie
-within 1.1 um of the seam (y 418.97 to 420.53 um, x 124.6 to 154.0 um,
-where the fill pins are), on both sides of it, and each marks edges of 1
-to 10 nm. Whether they are real faults of the abutted metal or pieces
-that the deck cuts where the two macros' shapes merge has not been read
-in the layout. The sign-off run's DRC passed because its 471 sampled
-windows do not cover them; the seam check, which covers the whole seam,
-stands as the project's open item ``pair_seam`` in ``signoff/pending``.
+within 1.1 um of the seam (y 418.97 to 420.53 um, x 124.6 to 154.0 um) and
+each is an edge pair with no width or no height, such as
+(153.874, 418.968; 153.875, 418.968). The shapes there (read with
+KLayout's Python module in ``abutted.gds``) are wire ends of one macro on
+adjacent M4 tracks, y 418.944 to 418.968 and 418.992 to 419.016 um, that
+overlap by 1 nm in x, 1 um from the seam and untouched by the other
+macro; ``apart.lyrdb`` holds the same 26 markers at the same places
+(7,703 in each band). The fault was the check's: it put each marker's
+box of the band pulled apart into a region, and a region drops a box with
+no area, so these markers had nothing to be matched with. The boxes now
+grow by one database unit first (``abutment_only`` in
+``flow/mti_pair/seam_drc.py``). On the same two reports the comparison
+then finds no new marker, and with two markers planted in the abutted
+band's list (an edge pair with no height and a 10 nm box across the seam)
+it finds both:
+
+::
+
+   dbu 0.00025; 7703 and 7703 markers; new on top-18's reports: 0
+   with a planted edge marker and a planted box marker: 2 new: [('M4.S.5', (100,419.5;100.001,419.5)), ('M2.S.1', (60,419.9;60.01,420.1))]
+
+The whole check then ran again on the same pair with the fixed script
+(``pair-seam-3``, the target's command by hand, 8 threads, 21 minutes):
+
+::
+
+   seam: 7703 markers in the abutted band
+   seam: 7703 markers in the band pulled apart
+   seam: PASS, abutment adds no marker
+
+The markers themselves are the macro's own, in rules that the sign-off
+command counts among those that stock blocks break too.

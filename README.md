@@ -24,7 +24,7 @@ pending rows), and the pair SIGNOFF PARTIAL with its lock, DRC and LVS checks, t
 only ones the pair's layout is for, all passing (`pair-signoff-1` on
 `top-18`'s pair). The figures below come from the
 runs named in the table, at the commits given in `runs/index.rst`; this
-text describes main at commit 07edbcb and the record commits after it.
+text describes main at commit 8db2230 and the record commit after it.
 `top-19` rebuilt `top-18` from its clock tree with the SRAMs' clock trunk
 split into three branches and clock nets on M5 to M7, the flow's present
 state; a partial sign-off run on it (`top-19-signoff-partial`) reads setup
@@ -52,7 +52,7 @@ had no whole sign-off run, so the macro's verdict stays `top-18`'s.
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-18`: 27 checks pass (LVS, DRC 3 of 3, routing, IR within 2.0%, rtl, mutants, levels); slack, electrical (101 pins) and clocks (2 registers) open on their pending rows. `top-19`, partial: parasitics, routing and LVS pass; slack, electrical (39 pins) and clocks open | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check fails with 26 markers at the seam. `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s | `pair-signoff-1` (6152901), `make pair` (436351f), `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s | `pair-signoff-1` (6152901), `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
@@ -105,10 +105,9 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   alone, since the pair has no RTL, bench or modes of its own), and it is
   `top-18`'s pair; `top-19`'s pair has not been built or checked. The
   project's seam check (`make pair-seam`, the flow's deck over the whole
-  seam) fails on it: 26 markers that only abutment gives, in M4.S.5 and
-  M5.S.5 (parallel run length on adjacent tracks), within 1.1 um of the
-  seam where the fill pins are, not yet read in the layout; the sign-off
-  run's DRC samples windows that miss them (`runs/pair-1.rst`).
+  seam) passes on it (`pair-seam-3`), after a fix to the check, which had
+  dropped markers without area and so failed on 26 of the macro's own
+  (`pair-seam-2`, `runs/pair-1.rst`).
 - `make signoff` from a clean checkout has not been run in one piece: the
   levels' stages and sign-off runs ran one by one. On the present build
   machine the tile takes 2 h 50 min, the top about 4 h 23 min (the two
