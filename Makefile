@@ -12,6 +12,8 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 4
 TOP_CORES ?= 8
 PYTHON ?= python3
+# Python with the klayout module, for the checks that read GDS
+PYTHON_EXE ?= /opt/eda/bin/python3
 
 # Tile flow, with its own ORFS work folder. Yosys would map every flop to
 # DFFHQx4, which has no scan twin, so it is barred here: the platform
@@ -118,18 +120,20 @@ TOP_SETTINGS := $(TILE_SETTINGS) TOP_CORES=$(TOP_CORES)
 TOP_CONFIG = flow/mti/config.mk
 TOP_COMMON = $(TOP_CONFIG) $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) constraints/mti.sdc constraints/mti_common.sdc
 TOP_SDC = constraints/mti.sdc constraints/mti_common.sdc
-TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl
-TOP_ROUTE = flow/mti/route.mk flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl
+TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl flow/mti/strays.tcl
+TOP_ROUTE = flow/mti/route.mk flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl flow/mti/overflow_check.tcl
 TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(addprefix $(TILE_VIEWS_COMMITTED)/,$(TILE_VIEW_FILES))
 TOP_INPUTS_floorplan = $(TOP_CONFIG) flow/mti/floorplan.tcl flow/mti/post_floorplan.tcl flow/mti/keepout.tcl \
 	flow/mti/macro_place.tcl flow/mti/pdn.tcl flow/mti/post_pdn.tcl flow/mti/pins.tcl flow/common/scan.tcl
-TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/mti/post_resize.tcl \
+TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.tcl flow/mti/pre_resize.tcl flow/mti/post_resize.tcl \
+	flow/mti/pre_detail_place.tcl flow/mti/strays.tcl \
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
 TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_clock.tcl flow/mti/eco_route.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
-	flow/mti/views.tcl constraints/mti_views.sdc $(TILE_VIEWS_COMMITTED)/mti_tile_typical.lib \
+	flow/mti/views.tcl flow/mti/timing_view.py flow/mti/abstract_lef.py constraints/mti_views.sdc \
+	$(TILE_VIEWS_COMMITTED)/mti_tile_typical.lib \
 	$(TILE_RESULTS)/6_final.gds
 
 $(TOP_STAMPS)/%.stamp: FORCE
@@ -163,11 +167,13 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.stamp
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
 	touch $@
 
-# Write the views one corner to a session, as for the tile
+# Write the views one corner to a session, as for the tile, each with a log
+# of its own for the hand-off's manifest
 $(TOP_STAMPS)/final.done: $(TILE_STAMPS)/final.done $(TOP_STAMPS)/eco.done $(TOP_STAMPS)/final.stamp
 	$(TOP_ORFS) do-finish do-gds
 	for corner in slow typical fast; do \
-	  $(TOP_ORFS) CORNERS=$$corner MTI_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/mti/views.tcl run; \
+	  $(TOP_ORFS) CORNERS=$$corner MTI_VIEWS=$(ROOT)/$(TOP_VIEWS) RUN_SCRIPT=$(ROOT)/flow/mti/views.tcl \
+	    RUN_LOG_NAME_STEM=6_views_$$corner run; \
 	done
 	touch $@
 
@@ -180,6 +186,29 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-route: $(TOP_STAMPS)/route.done
 top-eco: $(TOP_STAMPS)/eco.done
 top top-views: $(TOP_STAMPS)/final.done
+
+# The macro's views for integrators, committed in views/mti from the build
+# that is released. Unlike the tile's, no flow reads them.
+TOP_VIEWS_COMMITTED := views/mti
+TOP_VIEW_FILES := mti.lef mti_slow.lib mti_typical.lib mti_fast.lib
+.PHONY: top-views-commit
+top-views-commit: $(TOP_STAMPS)/final.done
+	for view in $(TOP_VIEW_FILES); do cp $(TOP_VIEWS)/$$view $(TOP_VIEWS_COMMITTED)/$$view; done
+
+# Hand-off of the macro: layout, abstract, views, netlists, parasitics,
+# constraints and scan chains of the present build, with a manifest, then
+# its check. It depends on no stage, so that it never starts the flow;
+# instead the stamps of the checked-out inputs are written beside it and
+# the manifest says at which stages the build differs from them.
+HANDOFF := build/handoff/mti
+HANDOFF_RUN ?=
+TOP_STAGES := synth floorplan place cts route eco final
+.PHONY: handoff
+handoff:
+	rm -rf $(HANDOFF)
+	$(foreach stage,$(TOP_STAGES),$(PYTHON) flow/common/stamp.py $(HANDOFF)/stamps/$(stage).stamp $(TOP_INPUTS_$(stage)) -- "$(TOP_SETTINGS)" > /dev/null;)
+	$(PYTHON) scripts/handoff --work $(TOP_WORK) --out $(HANDOFF) --run "$(HANDOFF_RUN)" --tile-netlist $(TILE_RESULTS)/6_final.v
+	$(PYTHON_EXE) scripts/check_handoff $(HANDOFF)
 
 # Top synthesis for CI's early sign-off, with the tiles as black boxes so
 # that it needs no tile views

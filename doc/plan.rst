@@ -419,6 +419,72 @@ registers. Both levels count these budgets from the mean clock arrival at
 their registers, and the insertion-delay split keeps the arrivals of the
 two levels within the 100 ps skew.
 
+Clock distribution
+------------------
+
+``clk`` is distributed by a planned tree. Its trunk, halves and row taps
+stand in the middle of the west logic strip (x = 107 um), where most of the
+clocked cells are, and each tile has a tap in the middle of its side's
+logic strip (x = 107 um and 172.6 um). The tree builder grows only the
+local trees below the row taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 44
+
+   * - Stage
+     - Place
+     - Load
+   * - ``clk`` pin
+     - West edge, middle channel (y = 209.9 um)
+     - 107 um of trunk along the channel to ``clock_trunk``
+   * - ``clock_trunk``
+     - West strip, y = 209.9 um
+     - ``clock_lower`` and ``clock_upper``, 107 um each way
+   * - ``clock_lower``, ``clock_upper``
+     - West strip, between tile rows 0 and 1, and 2 and 3
+     - The taps of their two rows, 53 um each way, and 65 um more to the
+       east tile taps
+   * - ``clock_row_0`` to ``clock_row_3``
+     - West strip, at each tile row's middle
+     - The row's clock gates and free-running registers, through a tree
+       that the tree builder grows, and the row's SRAMs through a branch
+       buffer amid them
+   * - ``clock_tiles_0w`` to ``clock_tiles_3e``
+     - Each strip, at each tile row's middle
+     - The clock pin of the tile on that side of the row
+
+Every sink belongs to the row whose band holds it. A band reaches to the
+middle of the channels beside its row. A clock gate whose registers lie in
+more than one band, or on both sides of the SRAM columns, is copied, and
+each copy sits at the middle of the registers that it keeps. No gated branch
+then spans more than one band and one side.
+
+The trunk and the two halves are routed at double width and double
+spacing. Every clock net is routed on M4 to M7, so that it has two
+horizontal layers and leaves M6 over the SRAM columns to the signals that
+cross them.
+
+After the tree is built, each group of sinks is delayed toward a common
+target at SS by whole buffers. The target is the 90th percentile of the
+spine registers' arrivals, so that the late gated branches set it, not the
+mean.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Sink class
+     - Target arrival at SS
+   * - Spine registers, free-running and gated
+     - The target, about 500 ps
+   * - SRAM clock pins
+     - 30 ps before the target, for the 50 ps hold of their inputs
+   * - Tile clock pins
+     - The target less the tile's own mean insertion delay (about 200 ps)
+   * - Row taps
+     - About 245 ps
+
 Power grid
 ----------
 

@@ -13,19 +13,19 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(TILE_VIEWS)/mti_tile_typical.l
 export MTI_SETUP_MARGIN = 10
 export MTI_HOLD_MARGIN  = 5
 
-# Clock tree. Its nets get no routing rule, because a congested global route
-# took the rules off one clock net at a time and restarted at each. The tree
-# builder counts the 121 clock gates as macro sinks beside the tiles, and by
-# default clusters macro sinks four at a time within 190 um. That put the
-# gates' branches 300 um from their drivers on average and 17 delay buffers
-# ahead of the free-running registers (660.2 ps of insertion and 115.2 ps of
-# skew at SS); clusters of 20 within 60 um gave 565.0 ps and 78.6 ps.
+# Clock tree. pre_cts.tcl builds the planned distribution and the tree
+# builder grows the trees below its row taps and the clock gates, with no
+# routing rule. It counts the clock gates as macro sinks, and clusters them
+# ten at a time within 60 um. At 20 a cluster, it stopped on an assertion
+# in its sink clustering on a row tap with 18 gates (top-21); at four, skew
+# after the balancing rose from 59.3 to 92.7 ps at SS (trials on top-21's
+# placement).
 export PRE_CTS_TCL            = $(MTI_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(MTI_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
                                 -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
-                                -macro_clustering_size 20 -macro_clustering_max_diameter 60
+                                -macro_clustering_size 10 -macro_clustering_max_diameter 60
 
 # Routing, in a file of its own so that a change there does not build the
 # tree again

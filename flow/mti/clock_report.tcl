@@ -26,8 +26,11 @@ proc mti_arrivals {pin clock_name} {
   return $found
 }
 
-# Return {corner value} of the tile's own clk latency, the middle of the
-# min and max clock-tree arcs in its Liberty view at each corner
+# Return {corner value} of the tile's own clk latency, the max clock-tree
+# arc of its Liberty view at each corner. The arcs' middle lay 30 ps under
+# the mean register arrival of the tile's sign-off at SS (204.4 ps against
+# 234.0 ps, tile-signoff-2), and the max arc within 10 ps of it at every
+# corner.
 proc mti_tile_latency {} {
   set latency {}
   foreach corner {slow fast typical} {
@@ -46,7 +49,7 @@ proc mti_tile_latency {} {
       if {[llength $values] != 4} {
         error "clock_report: no clock-tree arcs in $file"
       }
-      dict set latency $corner [expr {([lindex $values 1] + [lindex $values 3]) / 2.0}]
+      dict set latency $corner [tcl::mathfunc::max [lindex $values 1] [lindex $values 3]]
     }
   }
   return $latency

@@ -73,7 +73,9 @@ export MAX_ROUTING_LAYER = M7
 # routability mode, which took three quarters of the placement time, is off.
 export PRE_GLOBAL_PLACE_TCL   = $(MTI_FLOW_DIR)/place.tcl
 export POST_GLOBAL_PLACE_TCL  = $(MTI_FLOW_DIR)/post_global_place.tcl
+export PRE_RESIZE_TCL         = $(MTI_FLOW_DIR)/pre_resize.tcl
 export POST_RESIZE_TCL        = $(MTI_FLOW_DIR)/post_resize.tcl
+export PRE_DETAIL_PLACE_TCL   = $(MTI_FLOW_DIR)/pre_detail_place.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 

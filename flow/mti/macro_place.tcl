@@ -86,7 +86,10 @@ puts "macro_place: [$ray_sram getName] R0 at ([ord::dbu_to_microns $west_x], [or
 # nearest the middle. Leave a gap between SRAMs, because the columns block M1
 # to M4, and without gaps the operand bus and the east tiles' results cross
 # them on M6 alone, which overflowed global routing beside the ray buffer.
-set gap [expr {round(5.0 * $dbu)}]
+# Gaps of 5 um still left the wall of vertex banks 0 and 1 and the ray
+# buffer (y = 139.6 to 233.4 um) with one gap, and the nets that cross there
+# overflowed M6 at bank 0's west edge in 91 places after 20 rounds (top-20).
+set gap [expr {round(10.0 * $dbu)}]
 set cursors [dict create \
   {west up} [expr {$ray_y + $ray_height + $gap}] {east up} [expr {$ray_y + $ray_height + $gap}] \
   {west down} [expr {$ray_y - $gap}] {east down} [expr {$ray_y - $gap}]]

@@ -79,7 +79,10 @@ proc mean_arrival {pins latency} {
   return [expr {$sum / [llength $pins] + $latency}]
 }
 
-# Take the spine's registers' mean arrival at the slow corner as the target
+# Take the spine registers' 90th percentile arrival at the slow corner as
+# the target. Balanced to their mean of 475.6 ps, the latest gated
+# registers stayed at 525.6 ps, and skew was 84.9 ps on placement
+# parasitics (a trial on top-19's placement).
 set spine {}
 foreach pin [all_registers -clock clk -clock_pins] {
   set master [[[sta::sta_to_db_pin $pin] getInst] getMaster]
@@ -87,103 +90,52 @@ foreach pin [all_registers -clock clk -clock_pins] {
     lappend spine $pin
   }
 }
-set target [mean_arrival $spine 0.0]
+set arrivals [lsort -real [lmap pin $spine {mean_arrival [list $pin] 0.0}]]
+set target [lindex $arrivals [expr {int(0.9 * [llength $arrivals])}]]
+puts [format "post_cts: spine registers from %.1f to %.1f ps at SS, target %.1f ps" \
+  [lindex $arrivals 0] [lindex $arrivals end] $target]
 
 # Clock the SRAMs 30 ps ahead of the registers, within the skew budget, to
 # give their inputs' 50 ps of hold some room
 set sram_offset -30.0
 
-# Hang the SRAMs' clock pins on the register tree's delay chain through a
-# trunk buffer amid them and a buffer of each at its pin. The tap is the
-# first net up the chain from clk_regs that leaves 180 ps for those two
-# buffers and their wires (150 ps from clk_regs at the slow corner), and the
-# balancing below adds the rest. Tapped off
-# a leaf, the pin's 25 fF at the end of a long wire came 100 ps after the
-# registers, and ten wires on clk_regs made the free-running registers 40 ps
-# later than the gated ones.
-set tap [$block findNet clk_regs]
-if {$tap eq "NULL"} {
-  error "post_cts: the tree builder made no clk_regs net"
-}
-while {[net_arrival $tap] > $target + $sram_offset - 180.0} {
-  set driver [driver_of $tap]
-  if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
-    break
-  }
-  foreach pin [$driver getITerms] {
-    if {[$pin isInputSignal]} {
-      set tap [$pin getNet]
-    }
-  }
-}
-set sum_x 0
-set sum_y 0
+# Hang each row's SRAMs on that row's tap through a branch buffer amid them
+# and a buffer at each pin, and let the balancing below add the rest. As
+# one trunk to all ten SRAMs, the clock joined its buffer to the pin buffers
+# over 304 um and spread them over 215 ps at global route (top-18). Tapped
+# off the row's register tree, they moved with the delay buffers that
+# balance its registers, and came 46 ps late (a trial on top-19's
+# placement).
 set sram_pins {}
 foreach name $::mti_sram_clocks {
   set pin [[$block findInst $name] findITerm clk]
-  $pin connect $tap
   lassign [$pin getAvgXY] found x y
-  incr sum_x $x
-  incr sum_y $y
-  lappend sram_pins [get_pins $name/clk]
+  dict lappend sram_pins [row_band $y] $pin
 }
-estimate_parasitics -placement
-set count [llength $::mti_sram_clocks]
-set trunk [list [ord::dbu_to_microns [expr {$sum_x / $count}]] [ord::dbu_to_microns [expr {$sum_y / $count}]]]
-insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sram_pins -location $trunk \
-  -buffer_name sram_clock_trunk -net_name sram_clock_trunk_net
-[[[$block findInst [lindex $::mti_sram_clocks 0]] findITerm clk] getNet] setSigType CLOCK
-estimate_parasitics -placement
-foreach name $::mti_sram_clocks {
-  buffer_clock_pin [$block findInst $name] clk sram_clock_buffer
-}
-estimate_parasitics -placement
-
-# Split the trunk into three branches, a BUFx12 amid each: the SRAMs below
-# 150 um, from 150 to 250 um and above. As one net, the trunk joined its
-# buffer to the ten pin buffers over 304 um, and its global route held
-# 805 um of guides, which spread the SRAMs' clock over 215 ps at global
-# route against 23 ps at the tree (top-18). Split so on top-18's tree, with
-# clock nets on M5 to M7 (pre_global_route.tcl), the spread at global route
-# was 101 ps, and the flat insertion 628.0 ps against 701.4 ps.
-set pin_buffer [driver_of [[[$block findInst [lindex $::mti_sram_clocks 0]] findITerm clk] getNet]]
-set trunk_net [[$pin_buffer findITerm A] getNet]
-if {![string match sram_clock_trunk* [$trunk_net getName]]} {
-  error "post_cts: [$pin_buffer getName] hangs on [$trunk_net getName], not on the SRAM clock trunk"
-}
-set branches {}
-foreach pin [$trunk_net getITerms] {
-  if {[$pin isOutputSignal]} {
-    continue
-  }
-  lassign [$pin getAvgXY] found x y
-  set branch [expr {$y < [ord::microns_to_dbu 150.0] ? 0 : ($y < [ord::microns_to_dbu 250.0] ? 1 : 2)}]
-  dict lappend branches $branch [list [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]] $x $y]
-}
-if {[dict size $branches] != 3} {
-  error "post_cts: the SRAM clock trunk's loads fall in [dict size $branches] height bands, not 3"
-}
-foreach branch [lsort -integer [dict keys $branches]] {
-  set loads [dict get $branches $branch]
+dict for {band pins} $sram_pins {
+  set tap [$block findNet clock_row_${band}_net]
   set sum_x 0
   set sum_y 0
-  set pins {}
-  foreach load $loads {
-    lassign $load pin x y
+  set loads {}
+  foreach pin $pins {
+    $pin connect $tap
+    lassign [$pin getAvgXY] found x y
     incr sum_x $x
     incr sum_y $y
-    lappend pins $pin
+    lappend loads [get_pins [[$pin getInst] getName]/clk]
   }
-  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $loads]}]] \
-    [ord::dbu_to_microns [expr {$sum_y / [llength $loads]}]]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $pins -location $location \
+  estimate_parasitics -placement
+  set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
+    [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
     -buffer_name sram_clock_branch -net_name sram_clock_branch_net
-  [[sta::sta_to_db_pin [lindex $pins 0]] getNet] setSigType CLOCK
-  puts [format "post_cts: SRAM clock branch %d, %d pin buffers, its buffer at (%.1f, %.1f) um" $branch \
-    [llength $loads] {*}$location]
+  [[lindex $pins 0] getNet] setSigType CLOCK
+  foreach pin $pins {
+    buffer_clock_pin [$pin getInst] clk sram_clock_buffer
+  }
+  estimate_parasitics -placement
+  puts [format "post_cts: row %s, %d SRAM clock pins on %s at %.1f ps" $band [llength $pins] [$tap getName] [net_arrival $tap]]
 }
-estimate_parasitics -placement
-puts [format "post_cts: %d SRAM clock pins on %s at %.1f ps" $count [$tap getName] [net_arrival $tap]]
 
 # List what can be delayed: each tile with its own latency from its Liberty
 # view, each SRAM, and each clock gate with the registers below it
@@ -197,6 +149,21 @@ foreach pin [all_registers -clock clk -clock_pins] {
   }
 }
 set groups {}
+set free {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set db_pin [sta::sta_to_db_pin $pin]
+  set master [[$db_pin getInst] getMaster]
+  if {![$master isBlock] && ![string match ICG* [$master getName]] && ![mti_is_gated [$db_pin getNet]]} {
+    lassign [$db_pin getAvgXY] found x y
+    dict lappend free [row_band $y] $pin
+  }
+}
+dict for {band pins} $free {
+  set root [$block findNet clock_row_${band}_net_regs]
+  if {$root ne "NULL"} {
+    lappend groups [list [driver_of $root] A $pins 0.0]
+  }
+}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {$master eq "mti_tile"} {

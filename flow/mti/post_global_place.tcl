@@ -66,6 +66,32 @@ foreach chain $chains {
   puts "scan: chain $index on $clock through [llength $insts] spine flops"
 }
 
+# Remove the buffers that the stitch left driving nothing. The global
+# placer's timing repair buffers the tiles' scan outputs before the chains
+# are stitched, and four such buffers lost their only load to the stitch
+# (top-14 to top-20).
+set removed 0
+set emptied 1
+while {$emptied} {
+  set emptied 0
+  foreach inst [$block getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && ([llength [$output getITerms]] > 1 || [llength [$output getBTerms]])} {
+      continue
+    }
+    odb::dbInst_destroy $inst
+    if {$output ne "NULL"} {
+      odb::dbNet_destroy $output
+    }
+    incr removed
+    set emptied 1
+  }
+}
+puts "post_global_place: $removed buffers without a load removed"
+
 # Pull a west port's buffer back to its pin's channel when the global placer
 # put it over the west tile column but across a tile from its pin. The placer
 # does not see that the tiles block routing, and such a net then crosses a

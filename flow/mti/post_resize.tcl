@@ -20,3 +20,7 @@ if {$swapped} {
   puts "vt: $swapped SLVT cells swapped for LVT"
 }
 puts [vt::report placement]
+
+# Bring the repair's cells over the tile columns back to the spine before legalization
+source $::env(MTI_FLOW_DIR)/strays.tcl
+mti_pull_strays

@@ -1,27 +1,53 @@
 # Before global routing of mti
 
+# Keep legalization after repair from dropping buffers into the channels
+source $::env(MTI_FLOW_DIR)/strays.tcl
+mti_guard_legalization
+
 # Repair at global route with the margins of the back end
 set ::env(SETUP_SLACK_MARGIN) $::env(MTI_SETUP_MARGIN)
 set ::env(HOLD_SLACK_MARGIN) $::env(MTI_HOLD_MARGIN)
 
-# Route clock nets on M5 to M7, the layers that the tree's wire estimate
-# takes (set_wire_rc -clock -layer M5). The platform's range, M4 to M7,
-# stored with the floorplan, let the gated branches' routes run longer and
-# lower than that estimate: their latest pin went from 566.8 ps at the tree
-# to 674 to 728 ps at global route (top-18). The range is kept in the
-# database, so the detailed route and the ECO stage's routes keep it too.
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M5-$::env(MAX_ROUTING_LAYER)
+# Route clock nets on M4 to M7. With M5 to M7 alone, M6 was the clock's
+# only horizontal layer, and the gated branches there took it from the
+# signals that cross the SRAM columns, where M4 is blocked: M6 overflowed
+# in 296 places (top-19, against 16 on top-18 with M4). The range is kept in
+# the database, so the detailed route and the ECO stage's routes keep it too.
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -clock M4-$::env(MAX_ROUTING_LAYER)
 set block [ord::get_db_block]
 puts "pre_global_route: clock nets on layers [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
+
+# Give the trunk and the halves of clk double width and spacing on the
+# clock layers, so that their wires keep their estimated delay. The taps get
+# no rule: a global route that ends with overflow takes the rule off one
+# net at a time and starts its rounds again, and with all 15 planned nets
+# ruled it restarted after 30 rounds on clock_tiles_1_net (top-20).
+create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+set planned 0
+foreach net [$block getNets] {
+  if {[regexp {^clock_(trunk|lower|upper)_net$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+    incr planned
+  }
+}
+if {$planned != 3} {
+  error "pre_global_route: $planned nets of the clock trunk found, not 3"
+}
+puts "pre_global_route: $planned clock trunk nets at double width and spacing"
+
+# Clear the congestion reports of an earlier run, which post_global_route.tcl reads
+foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
+  file delete $::env(REPORTS_DIR)/$name.rpt
+}
 
 # Skip the flow's metrics report, which took four minutes after the tree.
 # post_global_route.tcl reports slack and the clock instead.
 set ::env(SKIP_REPORT_METRICS) 1
 
-# The flow's incremental routes after the main one (power recovery) are
-# called without -allow_congestion, and stop on the overflow that the main
-# route hands to the detailed router (GRT-0116, top-14). Pass the flag to
-# every call.
+# Let every route of the stage end with overflow, the flow's incremental
+# routes after repair too, which it calls without the flag (GRT-0116 on
+# top-14), so that the stage reports the clock and the slack on the global
+# routes before post_global_route.tcl stops it on the overflow
 if {[info commands ::mti_global_route] eq ""} {
   rename ::global_route ::mti_global_route
   proc ::global_route {args} {

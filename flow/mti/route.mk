@@ -4,17 +4,14 @@
 # nothing to do.
 export PRE_GLOBAL_ROUTE_TCL         = $(MTI_FLOW_DIR)/pre_global_route.tcl
 
-# Give global routing 15 rounds, and hand what overflow is left to the
-# detailed router. top-11 ended with none after 16 rounds. top-14 ended with
-# a total overflow of 73 after 30 rounds and 122 after 15 (about 80 s a
-# round), all at the west SRAMs' pin edges and over vertex bank 0 (x 119 to
-# 136 um, y 139 to 217 um), at 28% usage overall: either is a local rest for
-# the detailed router, and the fifteen rounds more took 20 minutes. Global
-# route stops on any overflow (GRT-0116) unless allowed, and
-# pre_global_route.tcl passes the flag to the flow's later incremental
-# routes too. Bound the detailed router's rounds, so that a stuck route
-# ends with its violations counted.
-export GLOBAL_ROUTE_ARGS            = -congestion_iterations 15 -congestion_report_iter_step 5 -verbose \
+# Give global routing 30 rounds to clear its overflow. Detailed routing
+# starts only from a global route without overflow: post_global_route.tcl
+# reports the clock and the slack on the global routes and then stops the
+# flow on any overflow left in the main route or the repairs' routes. top-18
+# and top-19 handed 213 and 482 overflows to the detailed router, which
+# cleared them by detours. Bound the detailed router's rounds, so that a
+# stuck route ends with its violations counted.
+export GLOBAL_ROUTE_ARGS            = -congestion_iterations 30 -congestion_report_iter_step 10 -verbose \
                                       -allow_congestion
 export DETAILED_ROUTE_END_ITERATION = 32
 
