@@ -31,7 +31,34 @@
     "rtl/mti_pair.sv"
   ],
   "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.889, "target_ns": 0.889},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "mti_pair_tb",
+    "files": ["tb/mti_pair_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 4,
+    "plusargs": [
+      "+test=workload",
+      "+test=seam",
+      "+test=backpressure",
+      "+test=core_reset",
+      "+test=ahb",
+      "+test=corner",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
+  },
   "spec": "doc/interface.rst",
-  "macros": ["mti"],
-  "platform": "asap7"
+  "model": "model/mti_model.py",
+  "macros": ["fakeram_256x64", "fakeram7_64x256", "mti"],
+  "platform": "asap7",
+  "flow": {"config": "flow/mti_pair/pair.mk", "sdc": ["constraints/mti_pair_func.sdc"]},
+  "goal": {"figure": "bench_tests_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
 }

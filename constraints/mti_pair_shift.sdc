@@ -1,0 +1,16 @@
+# Pair constraints, scan shift
+
+# Create the tester clocks on both instances' clock ports
+create_clock -name clk -period 10000 [get_ports {clk[0] clk[1]}]
+create_clock -name hclk -period 10000 [get_ports {hclk[0] hclk[1]}]
+
+# Hold test_mode and scan_en of both instances high while shifting
+set_case_analysis 1 [get_ports {test_mode[0] test_mode[1]}]
+set_case_analysis 1 [get_ports {scan_en[0] scan_en[1]}]
+
+# Add the shared constraints
+source [file join [file dirname [info script]] mti_pair_common.sdc]
+
+# Time rst_n as a tester input, since test mode bypasses its synchronizer
+set_input_delay {*}$core -max 400 [get_ports {rst_n[*]}]
+set_input_delay {*}$core -min 0 [get_ports {rst_n[*]}]
