@@ -460,8 +460,7 @@ more than one band, or on both sides of the SRAM columns, is copied, and
 each copy sits at the middle of the registers that it keeps. No gated branch
 then spans more than one band and one side.
 
-The trunk and the two halves are routed at double width and double
-spacing. Every clock net is routed on M4 to M7, so that it has two
+The trunk and the two halves are routed at double spacing. Every clock net is routed on M4 to M7, so that it has two
 horizontal layers and leaves M6 over the SRAM columns to the signals that
 cross them.
 

@@ -17,12 +17,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 puts "pre_global_route: clock nets on layers [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
 
-# Give the trunk and the halves of clk double width and spacing on the
-# clock layers, so that their wires keep their estimated delay. The taps get
-# no rule: a global route that ends with overflow takes the rule off one
-# net at a time and starts its rounds again, and with all 15 planned nets
-# ruled it restarted after 30 rounds on clock_tiles_1_net (top-20).
-create_ndr -name clock_trunk -spacing {M4:M7 *2} -width {M4:M7 *2}
+# Give the trunk and the halves of clk double spacing on the clock layers.
+# At double width too, the detailed router left 33 Rect Only faults on M4
+# and M5 where their wide wires met vias, all on these three nets (top-21).
+# The taps get no rule: a global route that ends with overflow takes the
+# rule off one net at a time and starts its rounds again, and with all 15
+# planned nets ruled it restarted after 30 rounds on clock_tiles_1_net
+# (top-20).
+create_ndr -name clock_trunk -spacing {M4:M7 *2}
 set planned 0
 foreach net [$block getNets] {
   if {[regexp {^clock_(trunk|lower|upper)_net$} [$net getName]]} {
@@ -33,7 +35,7 @@ foreach net [$block getNets] {
 if {$planned != 3} {
   error "pre_global_route: $planned nets of the clock trunk found, not 3"
 }
-puts "pre_global_route: $planned clock trunk nets at double width and spacing"
+puts "pre_global_route: $planned clock trunk nets at double spacing"
 
 # Clear the congestion reports of an earlier run, which post_global_route.tcl reads
 foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
