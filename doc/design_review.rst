@@ -145,6 +145,65 @@ it. Runs named ``test=NAME`` are runs of the sign-off testbench.
        partner's registers must be balanced to it.
      - Sign-off timing of ``mti``, whose port budgets use the mean
        arrival. The Liberty views carry the same timing.
+   * - C1
+     - Global route hands overflow to the detailed router, which clears it
+       by detours: ``top-18`` started detailed routing with 213 overflows
+       and ``top-19`` with 482, and the detours became the fill bus's and
+       the result nets' setup misses.
+     - high
+     - The global-route stage stops on any overflow, the repairs' routes
+       included, once it has reported the clock and the slack. Its causes
+       are removed: a buffer at the spine end of each west port's channel,
+       cells that repair leaves over the tile columns moved back to the
+       spine, SRAM gaps of 10 um, and clock nets on M4 to M7.
+     - The overflow check, seen to fail on ``top-19``'s reports. The
+       global route of ``top-20`` and ``top-21``.
+   * - C2
+     - The ECO stage destroys every signal wire and routes the whole top
+       again from guides, a second full detailed route whose detours on the
+       repair's new nets (4 to 5 times their span) were the worst setup
+       paths.
+     - high
+     - The ECO reroutes only the nets that it changes, and checks each
+       changed net's global route against its span before the detailed
+       route.
+     - The ECO stage's count of rerouted nets and its router violations.
+   * - C3
+     - The clock tree is the stock builder's, patched afterwards, and the
+       flat figures miss the insertion and skew targets (``top-18``:
+       712.5 ps and 170.2 ps at SS against 595 ps and 100 ps).
+     - high
+     - A planned distribution (plan, Clock distribution) with clock gates
+       copied per row band and side, each group of sinks balanced to one
+       target, and the tile's latency taken from its view's late arc.
+     - ``mti_clock_report`` at the tree and at global route, and
+       ``scripts/flat_timing`` on the routed top.
+   * - C4
+     - The registers on port paths sit on a gated branch that spans
+       150 um, so port skew misses the bound of the mean (76.9 ps on
+       ``top-18``, 162.3 ps on ``top-19``, against 44.45 ps).
+     - medium
+     - The branch's clock gate is copied per row band and side, and every
+       gated group is balanced to the same target.
+     - The ``clocks`` check of the top's sign-off run.
+   * - C5
+     - ``make signoff`` has never run in one piece from an empty build
+       folder. A top build took 4 h 23 min and the pair's DRC and LVS
+       3 h 24 min.
+     - medium
+     - The ECO reroutes only its nets, levels that do not depend on each
+       other build and sign off side by side, and the pair's run takes 12
+       threads after the top's.
+     - A ``make signoff`` from an empty build folder, with its stage
+       times.
+   * - C6
+     - The pair has never been signed off whole, and its seam has never
+       been timed.
+     - medium
+     - The pair has its own RTL description, bench, modes and views, and
+       a whole sign-off run.
+     - ``test=seam`` of the pair's bench, and the pair's whole sign-off
+       run.
 
 Results of the covering runs
 ----------------------------
@@ -223,3 +282,32 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
        enables (-95.3 ps at SS), with hold misses of 13.6 ps at ``rst_n``
        in the test modes and 2.4 ps at ``ray_data[156]``. Not closed.
      - ``top-signoff-3``
+   * - C1
+     - Shown: the overflow check fails on ``top-19``'s reports (178), and
+       ``top-21`` is the first build whose global route ends without
+       overflow, the repairs' routes included (16 rounds). Its detailed
+       route still ends with 33 faults, on the trunk's double-width wires.
+     - ``overflow-check-1``, ``top-21``
+   * - C2
+     - Open. The ECO stage still routes the whole top again. A trial that
+       keeps the untouched wires found the causes but did not give a
+       routed database.
+     - ``runs/top.rst`` (``top-21``)
+   * - C3
+     - Open. The planned tree gives 529.2 ps and 61.4 ps at SS on placement
+       parasitics, but 645.8 ps and 211.3 ps once routed and extracted,
+       from wires between the row taps and the delay buffers that the
+       balancing set by estimate.
+     - ``top-21``
+   * - C4
+     - Not run. ``top-21`` has had no sign-off run.
+     - none yet
+   * - C5
+     - Open. Not run in one piece.
+     - none yet
+   * - C6
+     - Partly shown: the pair's bench passes with fills across the seam
+       (``test=seam``). The sign-off command cannot time the pair, whose
+       nets join by abutment and carry no wire, so those checks stand on
+       ``tool:`` rows.
+     - ``pair_dev_function3`` (7b3b291)

@@ -650,6 +650,41 @@ the fix.
      -
      -
      - 10 passed, 0 failed in 1,346 s
+   * - ``overflow-check-1``
+     - 012dd86
+     - ``flow/mti/overflow_check.tcl`` on ``top-19``'s global-route reports
+     -
+     -
+     -
+     - 178
+     -
+     - fails as it must: 178 overflow in 178 cells of the main route's
+       report
+   * - ``top-20``
+     - 012dd86 (its tree)
+     - ``make top-route TOP_WORK=build/mti_t20``: planned clock tree, 5 um
+       SRAM gaps; global route stopped by hand after 30 rounds
+     - -155.5 at the tree
+     -
+     - +0.9 at the tree
+     - 96 after 20 rounds
+     - not run
+     - flat ``clk`` 531.5 ps and 52.0 ps at SS at the tree; overflow at
+       the west edge of vertex bank 0; the router took the routing rule
+       off ``clock_tiles_1_net`` and restarted its rounds
+   * - ``top-21``
+     - 012dd86
+     - ``make top-route TOP_WORK=build/mti_t21 TOP_CORES=8``, then the
+       ECO stage's extraction (its route not finished when recorded)
+     - -83.2
+     - -7,873.5
+     - -100.9
+     - 0
+     - 33 (Rect Only, on the trunk's double-width wires)
+     - first global route without overflow (16 rounds); tree: flat
+       ``clk`` 529.2 ps and 61.4 ps at SS; extracted after the detailed
+       route: 645.8 ps and 211.3 ps at SS, 442.8 ps and 174.3 ps at FF;
+       994,324 um; stages 13 min, 9 min, 36 min, 1 h 27 min
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

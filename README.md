@@ -15,22 +15,23 @@ The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
 sign-off run (SIGNOFF PASS, `tile-signoff-7`), and its Liberty views match
 its own timing within 10 ps at every corner; the views are committed in
-`views/mti_tile`, so the top builds beside the tile. The top is built to
-GDS and views by `make top`, through a scripted ECO stage. Every level has
-a sign-off verdict on record: the tile SIGNOFF PASS (`tile-signoff-7`),
-the macro SIGNOFF OPEN (`top-signoff-7` on `top-18`: 27 checks pass, LVS,
+`views/mti_tile`, so the top builds beside the tile. The macro's recorded
+verdict is SIGNOFF OPEN (`top-signoff-7` on `top-18`: 27 checks pass, LVS,
 DRC, routing and IR among them; slack, electrical and clocks open on their
-pending rows), and the pair SIGNOFF PARTIAL with its lock, DRC and LVS checks, the
-only ones the pair's layout is for, all passing (`pair-signoff-1` on
-`top-18`'s pair). The figures below come from the
-runs named in the table, at the commits given in `runs/index.rst`; this
-text describes main at commit 8db2230 and the record commit after it.
-`top-19` rebuilt `top-18` from its clock tree with the SRAMs' clock trunk
-split into three branches and clock nets on M5 to M7, the flow's present
-state; a partial sign-off run on it (`top-19-signoff-partial`) reads setup
--31.6 ps at SS against `top-18`'s -577.2 ps and 39 slew misses against
-101, with worse clock checks on one gated branch of the dispatcher. It has
-had no whole sign-off run, so the macro's verdict stays `top-18`'s.
+pending rows). The pair's last run is SIGNOFF PARTIAL with its lock, DRC
+and LVS passing (`pair-signoff-1` on `top-18`'s pair); the pair now has a
+bench, modes and views of its own for a whole run, whose timing checks the
+sign-off command cannot serve (below).
+
+The flow has changed since `top-18` (commits 012dd86 and 37b5f79): a
+planned clock distribution, a global route that stops the flow on any
+overflow, and fixes to the causes of `top-18`'s and `top-19`'s overflow.
+`top-21`, built with them, is the first build whose global route ends with
+no overflow; its clock met 529.2 ps and 61.4 ps of skew at SS at the tree
+but reads 645.8 ps and 211.3 ps once routed and extracted, and it has had
+no ECO result or sign-off run when this text was written. The figures come
+from the runs named in the table, at the commits given in `runs/index.rst`;
+this text describes main at commit 37b5f79 and the record commit after it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -43,16 +44,16 @@ had no whole sign-off run, so the macro's verdict stays `top-18`'s.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18` as on `top-16`; `top-19` in the flow's report after the ECO: 737.9 ps and 239.2 ps at SS, the SRAMs within 511.2 to 551.5 ps, the late end on one gated branch of the dispatcher | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-19` (e2c90f2) |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18` as on `top-16`; `top-19` in the flow's report after the ECO: 737.9 ps and 239.2 ps at SS, the SRAMs within 511.2 to 551.5 ps, the late end on one gated branch of the dispatcher; `top-21` (planned tree): 529.2 ps and 61.4 ps at SS at the tree, 645.8 ps and 211.3 ps at SS and 442.8 ps and 174.3 ps at FF in the top after its detailed route, extracted | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-19` (e2c90f2), `top-21` (012dd86) |
 | Top setup and hold, routed | met | `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF; `top-19`: -31.6 ps at SS in the result collector and -13.5 ps at FF | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
-| Top global route | no overflow | total overflow 213 (165 on M3) on `top-18`, 482 (296 on M6) on `top-19`, passed to the detailed router, which ends with 0 violations, and 0 after the ECO's route | `top-18`, `top-19` |
+| Top global route | no overflow | 0 after 16 rounds and after the repairs on `top-21`; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow now stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-21` (012dd86), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-18`: 27 checks pass (LVS, DRC 3 of 3, routing, IR within 2.0%, rtl, mutants, levels); slack, electrical (101 pins) and clocks (2 registers) open on their pending rows. `top-19`, partial: parasitics, routing and LVS pass; slack, electrical (39 pins) and clocks open | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s | `pair-signoff-1` (6152901), `make pair` (436351f), `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s; the pair's own bench passes (12 of 12, with fills across the seam), and a whole run reaches every check, but the timing, parasitics, power and IR checks stop because the abutted pair has no wire to extract (`tool:` rows); the seam timed in OpenSTA through `top-18`'s views misses setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-1` (6152901), `pair_dev_all1` and `pair_dev_function3` (7b3b291), `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
@@ -116,6 +117,36 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   working session here.
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps.
+- The planned clock tree does not survive its wires (`top-21`): 645.8 ps
+  and 211.3 ps of skew at SS once routed, against 529.2 ps and 61.4 ps at
+  the tree, from the wires between the row taps and the delay buffers that
+  balance the groups. Balancing again at global route, whose estimate was
+  within 2.2 ps of the extraction, is the next change.
+- `top-21`'s detailed route ends with 33 Rect Only faults on the clock
+  trunk's double-width wires; the rule is double spacing alone since
+  37b5f79, which no build has run yet. Its ECO and final stages and its
+  sign-off run had not ended when these records were written.
+- The ECO stage still routes the whole top again. A trial that keeps the
+  untouched wires found the causes of the full re-route (every net kept its
+  guides, the session's extraction rewrites every wire, pin swaps were not
+  counted) but the router does not hold the kept wires, and the trial gave
+  no routed database (`runs/top.rst`).
+- The pair's timing, parasitics, clocks, electrical, power and IR checks
+  cannot run, because the sign-off command extracts no wire from a pair
+  whose nets join by abutment; they stand on `tool:` rows in
+  `signoff/pending`, with the seam's figures from OpenSTA. The pair's port
+  budgets, counted from the clock pins since the pair has no registers of
+  its own, miss by construction in that OpenSTA run. The pair's mutants
+  check catches 23 of 30 (26 needed). `runs/signoff.csv` has no pair row.
+- The sign-off suite of `make signoff` now runs the pair whole after the
+  top's run, with 12 threads; it has not run.
+- The macro's Liberty views now carry the derates and the output wires
+  (`flow/mti/timing_view.py`), and `scripts/check_views top` passed within
+  0.0 ps on views written from `top-18`'s database in a scratch folder;
+  the check and the generator time the ports the same way, so it shows a
+  stale or wrong view, not the timing method. The tile's views still leave
+  out both, so the tile's port comparison fails. No build has written the
+  new views through `make top` yet, and `views/mti` holds only its README.
 
 Known weaknesses:
 
@@ -128,9 +159,9 @@ Known weaknesses:
   zero-delay cell models showed a race between the free-running pin
   registers and the gated datapath clock, which disappears with a 20 ps
   flip-flop delay.
-- The flow leaves four buffers from placement whose outputs drive nothing
-  (`top-14`), found when the flat timing's drivers without parasitics were
-  listed.
+- The flow left four buffers from placement whose outputs drive nothing
+  (`top-14` to `top-20`): the scan stitch took their only loads. The
+  placement stage now removes them (3 on `top-21`).
 - Three mutants of the last draws survive, and no test at the specified
   clocks reaches them: `rtl/mti_counters.sv:74` (`armed_q`, because a
   request that spans a core reset falls before the core's settling ends
