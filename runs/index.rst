@@ -685,6 +685,41 @@ the fix.
        ``clk`` 529.2 ps and 61.4 ps at SS; extracted after the detailed
        route: 645.8 ps and 211.3 ps at SS, 442.8 ps and 174.3 ps at FF;
        994,324 um; stages 13 min, 9 min, 36 min, 1 h 27 min
+   * - ``pair_dev_function3``
+     - 7b3b291
+     - ``signoff run -j 3 signoff/mti_pair.toml --only
+       lock,design,bench,coverage`` on ``top-18``'s pair and views
+     -
+     -
+     -
+     -
+     -
+     - PARTIAL: design 14 of 14, bench 12 of 12 (``test=seam`` among
+       them), lines 99.6%, branches 99.6%, 333.3 tests per 1,000 cycles
+   * - ``pair_dev_all1``
+     - 7b3b291
+     - the pair's run without drc, lvs, mutants and gatesim
+     -
+     -
+     -
+     -
+     - not run
+     - FAIL: 10 checks pass, ``record`` fails (no pair row in
+       ``runs/signoff.csv``), 14 open on ``tool:`` rows (no wire to
+       extract), 5 N/A; ``mutants`` alone 23 of 30 (``pair_dev_mutants2``)
+   * - ``views-dev-1``
+     - 4300d2b
+     - ``flow/mti/views.tcl`` at SS, TT and FF on ``top-18``'s final
+       database in a scratch folder, then ``scripts/check_views top``
+     -
+     -
+     -
+     -
+     -
+     - 12 passed: 960 setup, 960 hold, 4,858 clock-to-output and 4,858
+       slew values a corner, none over 10 ps; on ``top-18``'s own views
+       10,684 of 11,636 values at SS were over (derates and output wires
+       left out)
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

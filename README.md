@@ -53,7 +53,7 @@ this text describes main at commit 37b5f79 and the record commit after it.
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-18`: 27 checks pass (LVS, DRC 3 of 3, routing, IR within 2.0%, rtl, mutants, levels); slack, electrical (101 pins) and clocks (2 registers) open on their pending rows. `top-19`, partial: parasitics, routing and LVS pass; slack, electrical (39 pins) and clocks open | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s; the pair's own bench passes (12 of 12, with fills across the seam), and a whole run reaches every check, but the timing, parasitics, power and IR checks stop because the abutted pair has no wire to extract (`tool:` rows); the seam timed in OpenSTA through `top-18`'s views misses setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-1` (6152901), `pair_dev_all1` and `pair_dev_function3` (7b3b291), `make pair` (436351f), `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s; the pair's own bench passes (12 of 12, with fills across the seam), and a whole run reaches every check, but the timing, parasitics, power and IR checks stop because the abutted pair has no wire to extract (`tool:` rows); the seam timed in OpenSTA through `top-18`'s views misses setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-1` (6152901), `pair_dev_all1`, `pair_dev_function3` (7b3b291), `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
