@@ -632,6 +632,15 @@ the fix.
      -
      - pass: abutment adds no marker
      - 7,703 markers in each band, all of the macro's own
+   * - ``ci-12``
+     - 37b5f79
+     - CI (``make test``) on a clean clone, beside ``top-21``'s ECO stage
+     -
+     -
+     -
+     -
+     -
+     - 11 passed, 0 failed in 1,751 s (the pair's bench is new)
    * - ``ci-11``
      - 1c9807a
      - CI (``make test``) on a clean clone
