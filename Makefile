@@ -120,8 +120,8 @@ TOP_SETTINGS := $(TILE_SETTINGS) TOP_CORES=$(TOP_CORES)
 TOP_CONFIG = flow/mti/config.mk
 TOP_COMMON = $(TOP_CONFIG) $(wildcard flow/mti/*.tcl) $(wildcard rtl/*.sv) constraints/mti.sdc constraints/mti_common.sdc
 TOP_SDC = constraints/mti.sdc constraints/mti_common.sdc
-TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl flow/mti/strays.tcl
-TOP_ROUTE = flow/mti/route.mk flow/mti/pre_global_route.tcl flow/mti/post_global_route.tcl flow/mti/overflow_check.tcl
+TOP_BACKEND = flow/mti/backend.mk flow/mti/clock_report.tcl flow/mti/clock_balance.tcl flow/mti/strays.tcl
+TOP_ROUTE = flow/mti/route.mk flow/mti/pre_global_route.tcl flow/mti/global_route_clock.tcl flow/mti/post_global_route.tcl flow/mti/overflow_check.tcl
 TOP_INPUTS_synth = $(TOP_CONFIG) $(TOP_SDC) $(wildcard rtl/*.sv) $(addprefix $(TILE_VIEWS_COMMITTED)/,$(TILE_VIEW_FILES))
 TOP_INPUTS_floorplan = $(TOP_CONFIG) flow/mti/floorplan.tcl flow/mti/post_floorplan.tcl flow/mti/keepout.tcl \
 	flow/mti/macro_place.tcl flow/mti/pdn.tcl flow/mti/post_pdn.tcl flow/mti/pins.tcl flow/common/scan.tcl
@@ -130,7 +130,7 @@ TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.t
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
-TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_clock.tcl flow/mti/eco_route.tcl
+TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_vt.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
 	flow/mti/views.tcl flow/mti/timing_view.py flow/mti/abstract_lef.py constraints/mti_views.sdc \
 	$(TILE_VIEWS_COMMITTED)/mti_tile_typical.lib \
@@ -159,12 +159,12 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
 	$(TOP_ORFS) do-route
 	touch $@
 
-# Repair the last timing misses on the routed database, then route in a
-# session of its own. The step reads the filled route and writes the flow's
-# 5_route.odb again, so it can repeat.
+# Extract the routed database, then repair its last timing misses by
+# threshold swaps in a session of its own. The step reads the filled route
+# and writes the flow's 5_route.odb again, so it can repeat.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.stamp
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
-	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco_route run
+	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
 	touch $@
 
 # Write the views one corner to a session, as for the tile, each with a log

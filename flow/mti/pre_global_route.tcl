@@ -38,7 +38,8 @@ if {$planned != 3} {
 puts "pre_global_route: $planned clock trunk nets at double spacing"
 
 # Clear the congestion reports of an earlier run, which post_global_route.tcl reads
-foreach name {congestion congestion_post_repair_design congestion_post_repair_timing congestion_post_recover_power} {
+source $::env(MTI_FLOW_DIR)/overflow_check.tcl
+foreach name $::mti_congestion_reports {
   file delete $::env(REPORTS_DIR)/$name.rpt
 }
 
@@ -49,7 +50,11 @@ set ::env(SKIP_REPORT_METRICS) 1
 # Let every route of the stage end with overflow, the flow's incremental
 # routes after repair too, which it calls without the flag (GRT-0116 on
 # top-14), so that the stage reports the clock and the slack on the global
-# routes before post_global_route.tcl stops it on the overflow
+# routes before post_global_route.tcl stops it on the overflow. After the
+# stage's first full route, balance the clock on its parasitics
+# (global_route_clock.tcl), before the flow's repair reads them.
+source $::env(MTI_FLOW_DIR)/global_route_clock.tcl
+set ::mti_clock_balanced 0
 if {[info commands ::mti_global_route] eq ""} {
   rename ::global_route ::mti_global_route
   proc ::global_route {args} {
@@ -57,19 +62,26 @@ if {[info commands ::mti_global_route] eq ""} {
       lappend args -allow_congestion
     }
     uplevel 1 [list ::mti_global_route {*}$args]
+    if {!$::mti_clock_balanced && "-start_incremental" ni $args && "-end_incremental" ni $args} {
+      set ::mti_clock_balanced 1
+      mti_global_route_clock
+    }
   }
 }
 
-# Repair setup alone at global route. With hold repaired there too
-# (top-14's route with the repair on), hold repair stood at -28.7 ps on
-# vertex bank 4's write data for over 600 rounds while its buffers grew
-# from 165 to 432, since that SRAM's clock comes late. The ECO stage
-# repairs hold on the extracted wires instead.
+# Repair setup and hold at global route, with the kit's hold cells freed
+# as after the tree. The global routes' parasitics came within 2.2 ps of the
+# extracted wires' on the flat clock figures (top-21), and an ECO after the
+# detailed route cannot add cells without routing the top again. Hold
+# repair here once stood at -28.7 ps on vertex bank 4's write data for over
+# 600 rounds (top-14), when that SRAM's clock came late; the SRAMs are now
+# clocked 30 ps ahead of the registers.
 if {[info commands ::mti_repair_timing] eq ""} {
   rename ::repair_timing ::mti_repair_timing
   proc ::repair_timing {args} {
     if {"-setup" ni $args && "-hold" ni $args && "-recover_power" ni $args} {
-      lappend args -setup
+      unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_*]
+      lappend args -max_buffer_percent 40
     }
     uplevel 1 [list ::mti_repair_timing {*}$args]
   }

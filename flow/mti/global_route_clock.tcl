@@ -1,0 +1,180 @@
+# Clock of mti at global route
+
+source $::env(MTI_FLOW_DIR)/clock_report.tcl
+source $::env(MTI_FLOW_DIR)/clock_balance.tcl
+
+# Balance the clock again on the global routes' parasitics, after the
+# stage's first full route and before the flow's repair. Balanced on
+# placement parasitics after the tree, the wire from a row tap to its
+# group's delay buffers was put at about 30 ps and routed at 136.4 ps, and
+# the flat clock read 645.8 ps with 211.3 ps of skew at SS (top-21). The
+# global routes' estimate came within 2.2 ps of the extracted figures there.
+proc mti_global_route_clock {} {
+  set block [ord::get_db_block]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
+  mti_clock_report global_route_first
+
+  # Leaf buffers amid their registers, for the clock slew at TT
+  ::mti_global_route -start_incremental -allow_congestion
+  mti_hclk_leaf_buffer $block
+  mti_clock_leaf_move $block
+  detailed_placement
+  ::mti_global_route -end_incremental -allow_congestion \
+    -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_leaves.rpt
+  estimate_parasitics -global_routing
+
+  # Balance every group to the spine registers' median arrival, taking
+  # delay buffers out ahead of late groups as well as adding them ahead of
+  # early ones. The 90th percentile that the tree's balancing takes would
+  # here include the late tenth of top-21's routed registers (row 1's trees,
+  # up to 643.6 ps at global route), and balancing to it would lift every
+  # other group above the 595 ps insertion target.
+  set target [mti_spine_target global_route_clock 0.5]
+  set groups [mti_clock_groups $block]
+  for {set round 1} {$round <= 4} {incr round} {
+    ::mti_global_route -start_incremental -allow_congestion
+    lassign [mti_balance_round $groups $target 25.0 1] added removed
+    detailed_placement
+    ::mti_global_route -end_incremental -allow_congestion \
+      -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
+    estimate_parasitics -global_routing
+    puts [format "global_route_clock: round %d, %d delay buffers added and %d taken out toward %.1f ps" \
+      $round $added $removed $target]
+    if {!$added && !$removed} {
+      break
+    }
+  }
+  mti_clock_report global_route_balanced
+}
+
+# Give each far hclk leaf a buffer amid its registers. The tree builder
+# left hclk's leaf buffers beside its root, in the spine, up to 68.9 um from
+# the AHB slave's registers at the west channel (top-14), and those leaf
+# wires gave the registers 105.75 ps of clock slew at TT against the 60 ps
+# limit (top-signoff-1). A leaf whose buffer stands more than 10 um from the
+# middle of its registers gets a new buffer there, which legalization places
+# as it places the repair's buffers. Moving the leaf buffers themselves left
+# six cells off the site grid after the ECO's legalization (DPL-0006, top-15).
+proc mti_hclk_leaf_buffer {block} {
+  set leaves {}
+  foreach inst [$block getInsts] {
+    if {[string match clkbuf_*_hclk [$inst getName]]} {
+      lappend leaves $inst
+    }
+  }
+  set added 0
+  foreach inst $leaves {
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set sinks {}
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        continue
+      }
+      if {[string match clkbuf* [[$pin getInst] getName]]} {
+        set leaf 0
+        break
+      }
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      lappend sinks [get_pins [[$pin getInst] getName]/[[$pin getMTerm] getName]]
+    }
+    if {!$leaf || [llength $sinks] == 0} {
+      continue
+    }
+    set x [expr {$sum_x / [llength $sinks]}]
+    set y [expr {$sum_y / [llength $sinks]}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance < [ord::microns_to_dbu 10.0]} {
+      continue
+    }
+    insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $sinks \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name hclk_leaf -net_name hclk_leaf_net
+    [[sta::sta_to_db_pin [lindex $sinks 0]] getNet] setSigType CLOCK
+    incr added
+    puts [format "global_route_clock: %s's %d registers get a buffer %.1f um away, amid them" [$inst getName] \
+      [llength $sinks] [ord::dbu_to_microns $distance]]
+  }
+  puts "global_route_clock: $added hclk leaf buffers added"
+}
+
+# Move each far clk leaf buffer to the middle of its registers. The tree
+# builder left the leaf buffers of some gated branches beside their clock
+# gate, up to 43.4 um from the dispatcher's data registers (top-15), and
+# those leaf wires gave 21 registers 95.7 ps of clock slew at TT against the
+# 60 ps limit (top-signoff-5). Moving the buffer adds no stage, so the
+# registers keep their place in the skew. The buffer goes to a site of the
+# nearest row, and legalization then places it with the repair's cells.
+proc mti_clock_leaf_move {block} {
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![string match clkbuf_* $name] || [string match *hclk* $name]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    set leaf 1
+    foreach pin [$net getITerms] {
+      if {[$pin getInst] eq $inst} {
+        continue
+      }
+      set master [[$pin getInst] getMaster]
+      if {[string match BUF* [$master getName]] || [$master isBlock]} {
+        set leaf 0
+        break
+      }
+      lassign [$pin getAvgXY] found x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+    if {!$leaf || $count == 0} {
+      continue
+    }
+    set x [expr {$sum_x / $count}]
+    set y [expr {$sum_y / $count}]
+    lassign [$inst getLocation] old_x old_y
+    set distance [expr {abs($x - $old_x) + abs($y - $old_y)}]
+    if {$distance < [ord::microns_to_dbu 20.0]} {
+      continue
+    }
+    set master [$inst getMaster]
+
+    # Take the row nearest the middle, since rows stop at the SRAMs
+    set site_row ""
+    set best 0
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      set row_x [expr {min(max($x, [$box xMin]), [$box xMax] - [$master getWidth])}]
+      set row_y [expr {min(max($y, [$box yMin]), [$box yMax])}]
+      set gap [expr {abs($row_x - $x) + abs($row_y - $y)}]
+      if {$site_row eq "" || $gap < $best} {
+        set site_row $row
+        set best $gap
+        set target_x $row_x
+      }
+    }
+
+    # Snap the buffer to a site of that row, since legalization left moved
+    # cells off the site grid (DPL-0006, 11 cells in a trial on top-16)
+    lassign [$site_row getOrigin] row_x row_y
+    set pitch [$site_row getSpacing]
+    set site_x [expr {$row_x + (max($target_x - [$master getWidth] / 2 - $row_x, 0) / $pitch) * $pitch}]
+    $inst setPlacementStatus PLACED
+    $inst setOrient [$site_row getOrient]
+    $inst setLocation $site_x $row_y
+    incr moved
+    puts [format "global_route_clock: %s moved %.1f um, to the middle of its %d registers" $name \
+      [ord::dbu_to_microns $distance] $count]
+  }
+  puts "global_route_clock: $moved clk leaf buffers moved"
+}
