@@ -17,12 +17,12 @@ it. Runs named ``test=NAME`` are runs of the sign-off testbench.
      - Covered by
    * - R1
      - The tile needs 838 operand bits and two 416-bit beats carry 832, so
-       tmax cannot reach the tile. A ray and triangle with T'/|det| = 5
+       tmax cannot reach the tile. A ray and triangle with ``T'/|det|`` = 5
        would hit at tmax 10 and at tmax 2 alike.
      - high
      - Two beats of 420 bits. The tag and slots stay in the collector entry
        reserved at dispatch.
-     - Model cases with tmax just above and just below T'/|det| and tmax of
+     - Model cases with tmax just above and just below ``T'/|det|`` and tmax of
        +0, -0, -1 and +inf (``test=corner``).
    * - R2
      - With a registered ready from the tile, the dispatcher sends three
@@ -164,10 +164,12 @@ it. Runs named ``test=NAME`` are runs of the sign-off testbench.
        repair's new nets (4 to 5 times their span) were the worst setup
        paths.
      - high
-     - The ECO reroutes only the nets that it changes, and checks each
-       changed net's global route against its span before the detailed
-       route.
-     - The ECO stage's count of rerouted nets and its router violations.
+     - Cells are added and moved only up to global route, where the clock
+       is balanced again and setup and hold are repaired on the global
+       routes' parasitics. The ECO stage on the routed database swaps
+       threshold voltages only, which keeps every footprint, pin and wire.
+     - The ECO stage's count of swapped cells, and the routed figures before
+       and after it.
    * - C3
      - The clock tree is the stock builder's, patched afterwards, and the
        flat figures miss the insertion and skew targets (``top-18``:
@@ -204,6 +206,15 @@ it. Runs named ``test=NAME`` are runs of the sign-off testbench.
        a whole sign-off run.
      - ``test=seam`` of the pair's bench, and the pair's whole sign-off
        run.
+   * - C7
+     - The IR drop figures were described as fed from bumps, while the
+       macro has no bumps of its own and is fed by its parent's grid on
+       its M9 straps.
+     - low
+     - The integration notes' power section names the feed points on the
+       M9 straps, their pitch, and the drop that the figures assume.
+     - The integration notes (Power feed), against the sign-off's
+       ``power.sources``.
 
 Results of the covering runs
 ----------------------------
@@ -311,3 +322,9 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
        nets join by abutment and carry no wire, so those checks stand on
        ``tool:`` rows.
      - ``pair_dev_function3`` (7b3b291)
+   * - C7
+     - Closed in the documents: the integration notes' Power section gives
+       the feed points on the M9 straps (43.2 um apart in x and y), the
+       same points that the macro's sign-off takes as its power sources,
+       and the drop that they give (2.0% on ``top-18``).
+     - ``top-signoff-7``

@@ -467,7 +467,14 @@ cross them.
 After the tree is built, each group of sinks is delayed toward a common
 target at SS by whole buffers. The target is the 90th percentile of the
 spine registers' arrivals, so that the late gated branches set it, not the
-mean.
+mean. The estimate of the clock wires by placement comes out short (the
+gated registers' mean rose from 508.9 ps after the tree to 604.5 ps at the
+first global route of ``top-22``), so the groups are balanced again on the
+global routes' parasitics, before the repair at global route. There a
+group's delay buffers are taken out as well as added, toward the lowest
+arrival that every group can reach, or the spine registers' median if that
+is lower. Every cell that the repairs need is added by then. The ECO on the
+routed database only swaps threshold voltages, which keeps every wire.
 
 .. list-table::
    :header-rows: 1
@@ -491,18 +498,19 @@ The grid runs from the M1 and M2 rails through straps on M5, M6 and M7 to
 1.6 um straps on M8 and M9 at a pitch of 21.6 um, and the M9 straps are the
 macro's supply pins, VSS's centred at x = 4.54 + 21.6 n um and VDD's at
 7.74 + 21.6 n um. The M8 straps run across them at the same pitch, VSS's
-centred at y = 5.08 + 21.6 n um and VDD's at 8.28 + 21.6 n um. The macro is
-fed from micro-bumps above M9. Each rail's bumps stand 43.2 um apart in both
-directions, each over a crossing of its own rail's M8 and M9 straps, so that
-the pad feeds M8 through the via array under it. The VSS array is offset
-from the VDD array by 18.4 um in x and in y, so neighbouring bumps are
-26.0 um apart. That gives seven VDD columns (x = 7.74 um to 266.94 um) of
-ten bumps (y = 8.28 um to 397.08 um) and six VSS columns (x = 26.14 um to
+centred at y = 5.08 + 21.6 n um and VDD's at 8.28 + 21.6 n um. The macro has no
+bumps of its own. The parent's grid feeds its M9 straps from above at feed
+points 43.2 um apart in both directions for each rail, each over a crossing
+of its own rail's M8 and M9 straps, so that the feed reaches M8 through the
+via array under it. The VSS points are offset from the VDD points by
+18.4 um in x and in y, so neighbouring points are 26.0 um apart. That gives
+seven VDD columns (x = 7.74 um to 266.94 um) of ten points (y = 8.28 um to
+397.08 um) and six VSS columns (x = 26.14 um to
 242.14 um) of nine (y = 26.68 um to 372.28 um). These are the feed points
-of the top's sign-off. With the VSS pads between M8 straps, as first
-planned, the current of each pad ran along M9 to the next crossing, and
+of the top's sign-off. With the VSS points between M8 straps, as first
+planned, the current of each point ran along M9 to the next crossing, and
 VSS dropped 3.11% on ``top-15``, at least 3.9 mV at every cell, where VDD,
-whose pads touched a crossing, dropped 1.68%. With the pads over the
+whose points touched a crossing, dropped 1.68%. With the points over the
 crossings the same build drops 1.97% on VSS and 1.77% on VDD
 (``ir-bumps-2``).
 
@@ -510,12 +518,12 @@ The pitch follows from the static drop. The macro draws about 200 mW at the
 typical corner (eight tiles at 17 mW, 32 mW in the SRAMs and the spine's
 logic and clock), which is 2.4 A/mm2 at 0.7 V. The M8 and M9 straps of one
 rail form a mesh of about 5.4 ohm a square (0.4 ohm a square at 1.6 um in
-every 21.6 um). The drop from a 16 um pad to the middle between bumps is
+every 21.6 um). The drop from a 16 um feed to the middle between feed points is
 about J P^2 R / (2 pi) x (ln(P / 16 um) + 0.6), with J the current density,
 P the pitch and R the mesh's sheet resistance. That is 6 mV (0.9%) at a
 43.2 um pitch and 17 mV (2.5%) at 64.8 um, so the smaller pitch leaves about
 half of the top's 2.0% for the straps and rails below M8. Sign-off feeds each
-bump at three points 6 um apart along the strap under its pad.
+point over 16 um, at three places 6 um apart along the strap.
 
 Test
 ----

@@ -729,6 +729,18 @@ the fix.
        slew values a corner, none over 10 ps; on ``top-18``'s own views
        10,684 of 11,636 values at SS were over (derates and output wires
        left out)
+   * - ``pair-bb-probe-1``
+     - cc5f9c1
+     - ``signoff run -j 4 --only lvs,drc,levels`` on a scratch copy of the
+       pair's configuration without the macro's GDS (11 min 55 s)
+     -
+     -
+     -
+     -
+     - pass, no markers (713 s)
+     - PARTIAL: lvs passes in 2 s with ``mti`` as its LEF pins, levels
+       N/A; shows that the ASAP7 decks black-box only a macro without a
+       GDS, so the pair keeps its GDS and its hours of drc and lvs
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -203,3 +203,39 @@ The whole check then ran again on the same pair with the fixed script
 
 The markers themselves are the macro's own, in rules that the sign-off
 command counts among those that stock blocks break too.
+
+Why the pair's drc and lvs take hours
+-------------------------------------
+
+``pair-signoff-1`` spent 3 h 24 min and 26 GB in drc and lvs. The pair's
+configuration meets every condition that the sign-off command's help on
+decks gives for taking a macro of one's own as signed off: the ``mti``
+entry names its GDS, LEF, Liberty and ``report``, that report (``top-18``'s
+run) passed drc and lvs, and it names the same GDS file with the same
+checksum (sha256 f4892a68...d0308e) as the pair's input. The pair's GDS
+holds two instances of the ``mti`` cell, not a flattened copy.
+
+The ASAP7 part of the same help decides otherwise: there, only a macro
+without a ``gds`` is a black box, and the ASAP7 decks never look for an
+earlier passing run. The recorded reports agree. The pair's lvs says
+"traced to their pins, and not checked inside: mti", not the note of a
+macro taken as passed, and its drc cut 471 of 2,352 windows through both
+macros' full layout and counted 303,441 stock markers, twice the macro's
+own 149,975 on 236 of 1,176 windows.
+
+A probe (``pair-bb-probe-1``, a scratch copy of the pair's configuration
+without the macro's ``gds`` and with the ``mti`` cell emptied in the pair's
+GDS, ``--only lvs,drc,levels -j 4``) took 11 min 55 s and 0.4 GB:
+
+::
+
+   lvs     PASS  2 s     black boxes with no layout, taken as their LEF pins: mti
+   drc     PASS  713 s   no markers
+   levels  N/A           no macro is a hardened block with a gds and no netlist
+
+That setting is not taken. It would drop ``levels``, which holds the pair
+to the macro's passing run on this GDS, and the macro run's power figure,
+and the GDS signed off would no longer be the one handed off. The pair's
+drc and lvs therefore read both macros in full, and the time stays. The
+item is open with a reason that starts with ``tool:`` in the README: the
+command's ASAP7 decks do not take a macro's passing run as its check.

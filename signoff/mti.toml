@@ -145,9 +145,9 @@ reason = "reserved bits of the result, which the macro returns as 0 (Fredericia-
 [power]
 workload = "test=workload"
 
-# Micro-bumps over crossings of each rail's M8 and M9 straps, 43.2 um apart
-# for each rail, with the VSS array offset by (18.4, 18.4) um. Each bump feeds
-# its M9 strap at three points under its 16 um pad. The grid puts VSS first:
+# Feed points of the parent's grid over crossings of each rail's M8 and M9
+# straps, 43.2 um apart for each rail, with the VSS points offset by
+# (18.4, 18.4) um. Each point feeds its M9 strap at three places over 16 um. The grid puts VSS first:
 # its M9 straps are centred at x = 4.54 + 21.6 n um and its M8 straps at
 # y = 5.08 + 21.6 n um, VDD's at 7.74 and 8.28 + 21.6 n um.
 sources.VDD = [

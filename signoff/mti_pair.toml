@@ -55,7 +55,10 @@ model = ["tb/macros/fakeram_256x64.sv"]
 name = "fakeram7_64x256"
 model = ["tb/macros/fakeram7_64x256.sv"]
 
-# The macro, signed off at its own level
+# The macro, signed off at its own level. On ASAP7 the sign-off decks take
+# only a macro without a gds as a black box, and read no earlier passing run
+# of it, so the pair's drc and lvs read both instances in full. The gds
+# stays, because levels holds the pair to the macro's run on this GDS.
 [[macro]]
 name = "mti"
 lef = "$macro_lef"

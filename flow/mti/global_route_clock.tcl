@@ -15,26 +15,42 @@ proc mti_global_route_clock {} {
   estimate_parasitics -global_routing
   mti_clock_report global_route_first
 
-  # Leaf buffers amid their registers, for the clock slew at TT
-  ::mti_global_route -start_incremental -allow_congestion
+  # Leaf buffers amid their registers, for the clock slew at TT. Legalize
+  # first, because insert_buffer's legalization stopped with signal 8 in
+  # Opendp::pointOffMacro before the placer's grid was set up in the session.
+  # As in the flow's repair, the router learns of the edits from the
+  # database, and the incremental route is opened only around legalization:
+  # with the edits inside it, timing stopped with EST-0104.
+  detailed_placement
   mti_hclk_leaf_buffer $block
   mti_clock_leaf_move $block
+  ::mti_global_route -start_incremental -allow_congestion
   detailed_placement
   ::mti_global_route -end_incremental -allow_congestion \
     -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_leaves.rpt
   estimate_parasitics -global_routing
 
-  # Balance every group to the spine registers' median arrival, taking
-  # delay buffers out ahead of late groups as well as adding them ahead of
-  # early ones. The 90th percentile that the tree's balancing takes would
-  # here include the late tenth of top-21's routed registers (row 1's trees,
-  # up to 643.6 ps at global route), and balancing to it would lift every
-  # other group above the 595 ps insertion target.
-  set target [mti_spine_target global_route_clock 0.5]
+  # Balance every group to the lowest arrival that every group can reach by
+  # taking its delay buffers out, or to the spine registers' median if that
+  # is lower, adding delay buffers ahead of early groups. The tree's
+  # balancing set its target on placement parasitics (507.5 ps at SS on
+  # top-22), and at the first global route every group came about 100 ps
+  # later (604.5 ps mean over the gated registers).
+  set step 25.0
   set groups [mti_clock_groups $block]
+  set median [mti_spine_target global_route_clock 0.5]
+  set floor 0.0
+  foreach group $groups {
+    lassign $group inst pin_name sinks latency
+    set reach [expr {[mti_mean_arrival $sinks $latency] - $step * [mti_delay_count $inst $pin_name]}]
+    set floor [expr {max($floor, $reach)}]
+  }
+  set target [expr {min($floor, $median)}]
+  puts [format "global_route_clock: %d groups reach %.1f ps at the earliest, median %.1f ps, target %.1f ps" \
+    [llength $groups] $floor $median $target]
   for {set round 1} {$round <= 4} {incr round} {
+    lassign [mti_balance_round $groups $target $step 1] added removed
     ::mti_global_route -start_incremental -allow_congestion
-    lassign [mti_balance_round $groups $target 25.0 1] added removed
     detailed_placement
     ::mti_global_route -end_incremental -allow_congestion \
       -congestion_report_file $::env(REPORTS_DIR)/congestion_clock_balance.rpt
@@ -46,6 +62,22 @@ proc mti_global_route_clock {} {
     }
   }
   mti_clock_report global_route_balanced
+}
+
+# Return the number of delay buffers in a chain ahead of a group's pin
+proc mti_delay_count {inst pin_name} {
+  set count 0
+  set driver [mti_driver_of [[$inst findITerm $pin_name] getNet]]
+  while {$driver ne "" && [string match clock_delay* [$driver getName]]} {
+    incr count
+    foreach pin [$driver getITerms] {
+      if {[$pin isInputSignal]} {
+        set net [$pin getNet]
+      }
+    }
+    set driver [mti_driver_of $net]
+  }
+  return $count
 }
 
 # Give each far hclk leaf a buffer amid its registers. The tree builder

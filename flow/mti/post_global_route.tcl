@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 # routes' parasitics, routed incrementally like the flow's repairs. Until
 # top-21 they ran in the ECO stage after the detailed route, which then had
 # to route the whole top again.
-global_route -start_incremental
 set ::clock_tree_built 1
 read_sdc $::env(MTI_FLOW_SDC)
 set_propagated_clock [all_clocks]
@@ -48,6 +47,7 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(MTI_FLOW_SDC)
 set_propagated_clock [all_clocks]
+global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_test_repair.rpt
 estimate_parasitics -global_routing
