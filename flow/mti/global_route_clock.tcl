@@ -62,6 +62,18 @@ proc mti_global_route_clock {} {
     }
   }
   mti_clock_report global_route_balanced
+
+  # Read the constraints again, so that the port delays count from the
+  # balanced clock's mean arrival before the flow's repair. The stage's
+  # constraints kept the arrivals of the tree (gated mean 508.9 ps), about
+  # 125 ps before the balanced clock's, and the repair of top-22's first
+  # attempt ended at -108.8 ps and -73,846 ps of TNS against them. The flow
+  # has unset SDC_FILE, beside which the constraints find their shared part.
+  set ::clock_tree_built 1
+  set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
+  read_sdc $::env(MTI_FLOW_SDC)
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -global_routing
 }
 
 # Return the number of delay buffers in a chain ahead of a group's pin

@@ -8,6 +8,7 @@ set block [ord::get_db_block]
 # top-21 they ran in the ECO stage after the detailed route, which then had
 # to route the whole top again.
 set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
 read_sdc $::env(MTI_FLOW_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
