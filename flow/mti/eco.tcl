@@ -1,12 +1,29 @@
 # Extraction of the routed mti
 
+# Drop rst_n's input delays from the stage's constraints. They are the test
+# modes' (post_global_route.tcl), which reading the mission constraints again
+# does not remove, and unset_input_delay leaves a delay with a reference pin:
+# rst_n read -312.9 ps against its 889 ps bound at top-22's global route,
+# from a 400 ps input delay that the mission constraints do not set.
+set stream [open $::env(RESULTS_DIR)/5_1_grt.sdc]
+set lines [split [read $stream] \n]
+close $stream
+set stream [open $::env(RESULTS_DIR)/5_4_eco.sdc w]
+foreach line $lines {
+  if {![regexp {^set_input_delay .*\[get_ports \{rst_n\}\]} $line]} {
+    puts $stream $line
+  }
+}
+close $stream
+
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_1_grt.sdc
+load_design 5_3_fillcell.odb 5_4_eco.sdc
 source $::env(MTI_FLOW_DIR)/clock_report.tcl
 
 # Read the constraints with the built tree, so that the port delays count
 # from the mean arrival of clk
 set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
 read_sdc $::env(MTI_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
