@@ -15,6 +15,10 @@ foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
 set before [vt::census]
+set masters {}
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
 # Change only threshold voltages. A swap keeps the cell's footprint and
 # pins, so every wire stays as routed. The earlier ECO added and moved cells
@@ -38,11 +42,25 @@ set after [vt::census]
 puts "eco_vt: cells by flavour before [dict get $before SL]/[dict get $before L]/[dict get $before R], after [dict get $after SL]/[dict get $after L]/[dict get $after R] (SLVT/LVT/RVT), SLVT [format %.1f [vt::share $after]]%"
 check_placement
 
-# Write the database, whose wires are the detailed route's
-orfs_write_db $::env(RESULTS_DIR)/5_route.odb
+# List the swaps for eco_apply.tcl, which makes them on the routed database
+# in a session without the router. In this session the incremental route
+# that the swaps need took the wires off every net on a swapped cell
+# (1,977 nets on top-22), so this database is not written.
+set stream [open $::env(RESULTS_DIR)/5_5_eco_swaps.txt w]
+set swaps 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $masters [$inst getName]] && [dict get $masters [$inst getName]] ne $master} {
+    puts $stream "[$inst getName] $master"
+    incr swaps
+  }
+}
+close $stream
+puts "eco_vt: $swaps swaps listed"
 orfs_write_sdc $::env(RESULTS_DIR)/5_route.sdc
 
-# Report the result on the same parasitics, which the swaps leave valid
+# Report the result. The repair estimates the nets of the cells that it
+# swaps by placement, so these figures are an estimate.
 mti_clock_report eco_after
 report_tns -digits 1
 foreach corner $::env(CORNERS) {
