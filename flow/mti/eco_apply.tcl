@@ -24,7 +24,11 @@ foreach line [split [read $stream] \n] {
   if {$line eq ""} {
     continue
   }
-  lassign $line name master_name
+  # Split at the last space, since a name holds escaped brackets that a
+  # Tcl list would unescape
+  set split [string last " " $line]
+  set name [string range $line 0 [expr {$split - 1}]]
+  set master_name [string range $line [expr {$split + 1}] end]
   set inst [$block findInst $name]
   set master [$db findMaster $master_name]
   if {$inst eq "NULL" || $master eq "NULL"} {
