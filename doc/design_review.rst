@@ -295,21 +295,22 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``top-signoff-3``
    * - C1
      - Shown: the overflow check fails on ``top-19``'s reports (178), and
-       ``top-21`` is the first build whose global route ends without
-       overflow, the repairs' routes included (16 rounds). Its detailed
-       route still ends with 33 faults, on the trunk's double-width wires.
-     - ``overflow-check-1``, ``top-21``
+       ``top-21`` and ``top-22`` end their global routes without overflow,
+       the repairs' and the clock's routes included. ``top-22``'s detailed
+       route ends with no violation in 41 minutes.
+     - ``overflow-check-1``, ``top-21``, ``top-22``
    * - C2
-     - Open. The ECO stage still routes the whole top again. A trial that
-       keeps the untouched wires found the causes but did not give a
-       routed database.
-     - ``runs/top.rst`` (``top-21``)
+     - Shown on ``top-22``: the ECO stage swapped 880 cells' threshold
+       voltages on the routed database and routed no net again; the stage
+       checks that every wired net keeps its wire. It cannot add cells, so
+       hold rests on the repair at global route.
+     - ``top-22``
    * - C3
-     - Open. The planned tree gives 529.2 ps and 61.4 ps at SS on placement
-       parasitics, but 645.8 ps and 211.3 ps once routed and extracted,
-       from wires between the row taps and the delay buffers that the
-       balancing set by estimate.
-     - ``top-21``
+     - Open. Balanced again at global route, ``top-22`` meets skew there
+       (97.4 ps at SS, 67.1 ps at FF), but routed and extracted it reads
+       614.8 ps and 123.3 ps at SS and 400.3 ps and 80.4 ps at FF, against
+       595 ps and 100 ps. ``top-21`` read 645.8 ps and 211.3 ps.
+     - ``top-21``, ``top-22``
    * - C4
      - Not run. ``top-21`` has had no sign-off run.
      - none yet

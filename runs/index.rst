@@ -741,6 +741,80 @@ the fix.
      - PARTIAL: lvs passes in 2 s with ``mti`` as its LEF pins, levels
        N/A; shows that the ASAP7 decks black-box only a macro without a
        GDS, so the pair keeps its GDS and its hours of drc and lvs
+   * - ``top-22``
+     - cc5f9c1
+     - global route, first attempt from ``top-21``'s placement; stopped
+       with signal 8 in ``Opendp::pointOffMacro`` at the clock's balancing
+     -
+     -
+     -
+     -
+     - not run
+     - the tree as ``top-21``'s (529.2 ps, 61.4 ps at SS); first global
+       route 696.7 ps and 204.5 ps at SS
+   * - ``top-22``
+     - 20d0b34
+     - global route, second attempt (1 h 5 min); stopped in
+       ``post_global_route.tcl`` (``SDC_FILE`` unset)
+     - -108.8
+     - -73,846
+     - -15.4
+     - 0
+     - not run
+     - repair read the tree's port delays, 125 ps early; balanced clock
+       678.6 ps and 91.5 ps at SS
+   * - ``top-22``
+     - dac6442
+     - global route (1 h 13 min 41 s), clock balanced again on its
+       parasitics, setup and hold repaired there
+     - -270.2 (``rst_n``, a constraint left by the test modes' repair),
+       -134.3 (``scan_out[6]``)
+     -
+     - -10.0
+     - 0
+     - not run
+     - flat ``clk`` 650.8 ps and 97.4 ps at SS, 428.8 ps and 67.1 ps at FF
+   * - ``top-22``
+     - dac6442
+     - detailed route (41 min 47 s), extracted before the ECO
+     - -140.1
+     - -11,036.5
+     - -20.4
+     - 0
+     - 0 router violations
+     - flat ``clk`` 614.8 ps and 123.3 ps at SS, 400.3 ps and 80.4 ps at
+       FF; 43 pins over the slew limit
+   * - ``top-22``
+     - 4a2383e
+     - ECO stage (880 threshold swaps, no wire changed) and final stage,
+       after two stopped forms (wires lost, then a name unescaped)
+     - -89.8 (the flow's estimate)
+     - -2,731.0
+     - -20.4
+     - 0
+     - in ``top-signoff-8``
+     - the first ECO form took the wires off 1,977 nets and was run again
+   * - ``ci-13``
+     - 39cdcc6
+     - clean-clone CI (``.ci/run``)
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,284 s
+   * - ``handoff-top-22``
+     - 4a2383e
+     - ``make handoff HANDOFF_RUN=top-22`` on ``top-22``'s final build
+     -
+     -
+     -
+     -
+     -
+     - 22 of 22 checks passed (LEF pins on drawn metal, keep-out, Liberty
+       and netlist pins, fill pins abut); its first run, on the ECO's first
+       form, failed the LEF pins check with five connected output ports
+       without metal, which found the 1,977 unwired nets
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -286,3 +286,20 @@ build = "FAULT_DB=build/mti/results/asap7/mti/base/6_final.odb openroad -no_init
 command = "scripts/check_floorplan top build/mti/results/asap7/mti/base/6_final.odb"
 says = "FAIL top keep-out empty"
 needs = ["build/mti/results/asap7/mti/base/6_final.odb"]
+
+# Committed views of the macro, which integrators take
+[[rebuilt]]
+built = "build/mti/views/mti.lef"
+committed = "views/mti/mti.lef"
+
+[[rebuilt]]
+built = "build/mti/views/mti_slow.lib"
+committed = "views/mti/mti_slow.lib"
+
+[[rebuilt]]
+built = "build/mti/views/mti_typical.lib"
+committed = "views/mti/mti_typical.lib"
+
+[[rebuilt]]
+built = "build/mti/views/mti_fast.lib"
+committed = "views/mti/mti_fast.lib"

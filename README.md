@@ -9,7 +9,7 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed through the ECO stage (run top-18, which repeats top-16), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-18)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-22), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-22), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-18)">
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
@@ -18,20 +18,28 @@ its own timing within 10 ps at every corner; the views are committed in
 `views/mti_tile`, so the top builds beside the tile. The macro's recorded
 verdict is SIGNOFF OPEN (`top-signoff-7` on `top-18`: 27 checks pass, LVS,
 DRC, routing and IR among them; slack, electrical and clocks open on their
-pending rows). The pair's last run is SIGNOFF PARTIAL with its lock, DRC
+pending rows); the whole run of `top-22`, `top-signoff-8`, had not ended
+when this text was written. The pair's last run is SIGNOFF PARTIAL with its lock, DRC
 and LVS passing (`pair-signoff-1` on `top-18`'s pair); the pair now has a
 bench, modes and views of its own for a whole run, whose timing checks the
 sign-off command cannot serve (below).
 
-The flow has changed since `top-18` (commits 012dd86 and 37b5f79): a
-planned clock distribution, a global route that stops the flow on any
-overflow, and fixes to the causes of `top-18`'s and `top-19`'s overflow.
-`top-21`, built with them, is the first build whose global route ends with
-no overflow; its clock met 529.2 ps and 61.4 ps of skew at SS at the tree
-but reads 645.8 ps and 211.3 ps once routed and extracted, and it has had
-no ECO result or sign-off run when this text was written. The figures come
-from the runs named in the table, at the commits given in `runs/index.rst`;
-this text describes main at commit 37b5f79 and the record commit after it.
+The flow has changed since `top-18`: a planned clock distribution, a
+global route that stops the flow on any overflow, fixes to the causes of
+`top-18`'s and `top-19`'s overflow (012dd86, 37b5f79), and from cc5f9c1 to
+dac6442 a second balancing of the clock on the global routes' parasitics,
+hold repair at global route, and an ECO stage that swaps threshold voltages
+only, so that no wire is routed again. `top-21` was the first build whose
+global route ended without overflow; its clock met 529.2 ps and 61.4 ps of
+skew at SS at the tree but read 645.8 ps and 211.3 ps once routed. `top-22`,
+built from `top-21`'s placement with the new global-route stage, meets the
+skew target at global route (97.4 ps at SS, 67.1 ps at FF) with 650.8 ps
+of insertion at SS. Routed, with no router violation in 41 minutes, and extracted, it reads
+614.8 ps and 123.3 ps of skew at SS (400.3 ps and 80.4 ps at FF), setup
+-140.1 ps and hold -20.4 ps; after the ECO's 880 threshold swaps the flow
+estimates -89.8 ps. The figures come from the runs named in
+the table, at the commits given in `runs/index.rst`; this text describes
+main at the commit that records it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -44,9 +52,9 @@ this text describes main at commit 37b5f79 and the record commit after it.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18` as on `top-16`; `top-19` in the flow's report after the ECO: 737.9 ps and 239.2 ps at SS, the SRAMs within 511.2 to 551.5 ps, the late end on one gated branch of the dispatcher; `top-21` (planned tree): 529.2 ps and 61.4 ps at SS at the tree, 645.8 ps and 211.3 ps at SS and 442.8 ps and 174.3 ps at FF in the top after its detailed route, extracted | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-19` (e2c90f2), `top-21` (012dd86) |
-| Top setup and hold, routed | met | `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF; `top-19`: -31.6 ps at SS in the result collector and -13.5 ps at FF | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
-| Top global route | no overflow | 0 after 16 rounds and after the repairs on `top-21`; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow now stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-21` (012dd86), `top-18`, `top-19` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18`; `top-21` (planned tree): 529.2 ps and 61.4 ps at SS at the tree, 645.8 ps and 211.3 ps at SS and 442.8 ps and 174.3 ps at FF routed and extracted; `top-22` (balanced again at global route): 650.8 ps and 97.4 ps at SS, 428.8 ps and 67.1 ps at FF at global route; routed and extracted 614.8 ps and 123.3 ps at SS, 400.3 ps and 80.4 ps at FF | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-21` (012dd86), `top-22` (dac6442) |
+| Top setup and hold, routed | met | `top-22`: -140.1 ps at SS (the result collector's skid register) and -20.4 ps of hold before the ECO, -89.8 ps in the flow's estimate after it; `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF; `top-19`: -31.6 ps at SS in the result collector and -13.5 ps at FF | `top-22` (4a2383e), `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
+| Top global route | no overflow | 0 on `top-22` in every route of the stage (the first, the clock's balancing, the repairs); 0 after 16 rounds on `top-21`; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-22` (dac6442), `top-21` (012dd86), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
@@ -98,10 +106,6 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   route. Routing clock nets on M5 to M7, which the tree's wire estimate
   takes, leaves M6 as the only horizontal clock layer and raised its
   overflow from 16 to 296 on `top-19`.
-- The flow's report after the ECO's route timed no gated register on
-  `top-15` to `top-19`, since the ECO's SDC kept `scan_en` at 1; the
-  ECO stage now frees it (07edbcb), which no build has run yet. The
-  sign-off runs read their own constraints and were not affected.
 - The pair's verdict is PARTIAL by design of its run (lock, DRC and LVS
   alone, since the pair has no RTL, bench or modes of its own), and it is
   `top-18`'s pair; `top-19`'s pair has not been built or checked. The
@@ -114,23 +118,35 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   machine the tile takes 2 h 50 min, the top about 4 h 23 min (the two
   side by side with `make -j 2 tile top`), the top's sign-off 84 minutes
   and the pair's DRC and LVS 3 h 24 min, so the chain is longer than a
-  working session here.
+  working session here. The pair's DRC and LVS read both macros in full
+  (tool: the command's ASAP7 decks take only a macro without a GDS as a
+  black box and read no earlier passing run of it; a probe without the
+  macro's GDS took 12 minutes but drops `levels`, `runs/pair-1.rst`).
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
   corner, above the 250 ps share, although the mean is 234.0 ps.
-- The planned clock tree does not survive its wires (`top-21`): 645.8 ps
-  and 211.3 ps of skew at SS once routed, against 529.2 ps and 61.4 ps at
-  the tree, from the wires between the row taps and the delay buffers that
-  balance the groups. Balancing again at global route, whose estimate was
-  within 2.2 ps of the extraction, is the next change.
-- `top-21`'s detailed route ends with 33 Rect Only faults on the clock
+- The macro's `clk` insertion: balanced again at global route, `top-22`
+  meets the skew target (97.4 ps at SS, 67.1 ps at FF) but its flat
+  insertion is 650.8 ps at SS against 595 ps. The balancing can only delay
+  groups, and the latest group arrives at 675.9 ps with all its delay
+  buffers taken out, so the tree itself must get faster: its wires were
+  estimated at M5's resistance at the tree and came out about 100 ps slower
+  at the first global route. Not yet attempted.
+- `top-21`'s detailed route ended with 33 Rect Only faults on the clock
   trunk's double-width wires; the rule is double spacing alone since
-  37b5f79, which no build has run yet. Its ECO and final stages and its
-  sign-off run had not ended when these records were written.
-- The ECO stage still routes the whole top again. A trial that keeps the
-  untouched wires found the causes of the full re-route (every net kept its
-  guides, the session's extraction rewrites every wire, pin swaps were not
-  counted) but the router does not hold the kept wires, and the trial gave
-  no routed database (`runs/top.rst`).
+  37b5f79, first built in `top-22`.
+- The ECO stage no longer routes the whole top again: every cell is added
+  by the end of global route, and the ECO on the routed database swaps
+  threshold voltages only (91 cells on `top-21`'s route in a trial, none of
+  them moved, its setup unchanged at -83.2 ps). It cannot add hold cells,
+  and slowing cells for hold took that trial's setup to -1,129.0 ps, so
+  hold rests on the repair at global route. Incremental routing of touched
+  nets was tried and not landed (`runs/top.rst`).
+- `rst_n`'s test-mode input delay (400 ps), set for the test modes' hold
+  repair at global route, stays in the stage's constraints when the
+  mission constraints are read again, since OpenSTA's unset_input_delay
+  leaves a delay with a reference pin. The flow's reports then read
+  `rst_n` at -270.2 ps against its 889 ps bound (`top-22`); the ECO stage
+  drops those lines, and the global-route stage still writes them.
 - The pair's timing, parasitics, clocks, electrical, power and IR checks
   cannot run, because the sign-off command extracts no wire from a pair
   whose nets join by abutment; they stand on `tool:` rows in
@@ -145,8 +161,10 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   0.0 ps on views written from `top-18`'s database in a scratch folder;
   the check and the generator time the ports the same way, so it shows a
   stale or wrong view, not the timing method. The tile's views still leave
-  out both, so the tile's port comparison fails. No build has written the
-  new views through `make top` yet, and `views/mti` holds only its README.
+  out both, so the tile's port comparison fails. `views/mti` now holds the
+  views of `top-22` (4a2383e), and `make handoff` on that build passes its
+  22 checks (`handoff-top-22`); the views' comparison with the macro's own
+  timing needs the sign-off run's netlist and parasitics of that build.
 
 Known weaknesses:
 
