@@ -815,6 +815,15 @@ the fix.
        and netlist pins, fill pins abut); its first run, on the ECO's first
        form, failed the LEF pins check with five connected output ports
        without metal, which found the 1,977 unwired nets
+   * - ``ci-14``
+     - 91e3a67
+     - clean-clone CI (``.ci/run``), beside the top's sign-off run
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,702 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -83,29 +83,20 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's setup: on `top-18` (`top-signoff-7`) -577.2 ps at SS from
-  `fill_in_data[33]` to `fill_path.fill_out_data[33]`, 182 endpoints, on
-  the fill bus, where the ECO's slew repair builds a net for a straight
-  100 um and the ECO's incremental global route gives it 538 um of wire;
-  output setup -21.1 ps at `res_data[146]`; hold -10.0 ps at FF in the
-  dispatcher. On `top-19` (partial run) setup misses by 31.6 ps on 36
-  endpoints in the result collector's skid register, the fill bus and the
-  result port meet, and hold misses by 13.5 ps at FF on scan inputs of
-  the dispatcher's upper registers.
-- The top's slew: 101 pins over the limit at SS on `top-18` (worst
-  1.96 ns on result nets into the result collector), 39 on `top-19`
-  (worst 0.62 ns).
-- The top's clocks: on `top-18`, `clk` slew 84.2 ps at TT at one register
-  and port skew 76.9 ps at another, both behind the dispatcher's
-  `upper_clock` gate; on `top-19` 90.0 ps at two pins and 162.3 ps. In the
-  flat timing across the tiles (`top-18`), insertion 712.5 ps at SS and
-  skew 170.2, 158.3 and 155.9 ps at SS, TT and FF. The SRAMs' clock,
-  which set the late end before, sits within 40 ps on `top-19` since the
-  trunk is split; the late end is now the `upper_clock` branch, whose
-  second-level net joins 11 buffers over 150 um with 520 um of global
-  route. Routing clock nets on M5 to M7, which the tree's wire estimate
-  takes, leaves M6 as the only horizontal clock layer and raised its
-  overflow from 16 to 296 on `top-19`.
+- The top's setup and hold (`top-signoff-8` on `top-22`): setup -65.0 ps
+  at SS from `res_ready` into the result collector's output register (157
+  endpoints), output setup -67.4 ps at `res_data[132]`, hold -9.3 ps at SS
+  and -12.7 ps at FF (31 endpoints) on scan inputs of the result collector
+  and the dispatcher. The ECO on the routed database can only swap
+  threshold voltages. `top-18` missed setup by 577.2 ps on the fill bus
+  after the old full re-route ECO (`top-signoff-7`).
+- The top's slew: 40 pins over the 320 ps limit at SS on `top-22`, the
+  worst 381.2 ps on result nets of the result collector's tile 3 entries
+  (`top-18`: 101 pins, worst 1.96 ns).
+- The top's clocks on `top-22`: port skew 54.5 ps at SS against 44.45 ps
+  (66 of 624 port registers, the dispatcher's upper registers at the late
+  end) and `clk` slew 85.3 ps at TT against 60 ps at 4 pins of the result
+  collector's output register.
 - The pair's verdict is PARTIAL by design of its run (lock, DRC and LVS
   alone, since the pair has no RTL, bench or modes of its own), and it is
   `top-18`'s pair; `top-19`'s pair has not been built or checked. The
