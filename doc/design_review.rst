@@ -312,11 +312,18 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
        595 ps and 100 ps. ``top-21`` read 645.8 ps and 211.3 ps.
      - ``top-21``, ``top-22``
    * - C4
-     - Not run. ``top-21`` has had no sign-off run.
-     - none yet
+     - Open. Port skew is 54.5 ps at SS on ``top-22`` against 44.45 ps
+       (66 of 624 port registers), down from 76.9 ps on ``top-18``; the late
+       end is still the dispatcher's upper registers.
+     - ``top-signoff-8``
    * - C5
-     - Open. Not run in one piece.
-     - none yet
+     - Open. Not run in one piece. The top's stages from the tree on now
+       take 12 min (tree), 1 h 14 min (global route with its repair), 42 min
+       (detailed route), 5 min (ECO) and 19 min (final with views), and
+       its sign-off run 45 minutes; the pair's DRC and LVS still read both
+       macros in full, since the sign-off command's ASAP7 decks take only a
+       macro without a GDS as a black box.
+     - ``top-22``, ``top-signoff-8``, ``pair-bb-probe-1``
    * - C6
      - Partly shown: the pair's bench passes with fills across the seam
        (``test=seam``). The sign-off command cannot time the pair, whose

@@ -824,6 +824,31 @@ the fix.
      -
      -
      - 11 of 11 passed in 1,702 s
+   * - ``flat-timing-top-22``
+     - 0fd9103
+     - ``scripts/flat_timing --jobs 2`` on ``top-signoff-8``'s netlist and
+       parasitics with ``tile-signoff-7``'s
+     - -72.5
+     -
+     - -13.7 (FF)
+     -
+     -
+     - 8 passed, 7 failed: ``clk`` 655.1 ps and 134.3 ps at SS, 508.7 ps
+       and 104.2 ps at TT, 426.1 ps and 90.0 ps at FF (skew passes at FF
+       alone); hold -9.3 ps at SS and -8.5 ps at TT
+   * - ``top-signoff-8``
+     - 4a2383e
+     - ``signoff run -j 13 signoff/mti.toml --record`` on ``top-22`` (45
+       minutes)
+     - -65.0
+     - 
+     - -12.7 (FF)
+     - 0
+     - pass (3 of 3, 2,677 s)
+     - SIGNOFF FAIL: 27 pass (LVS, DRC, routing, rebuilt, levels, goals,
+       power 216.66 mW); ir fails (VSS 2.04% against 2.0%); slack, clocks
+       (port skew 54.5 ps, clk slew 85.3 ps at TT) and electrical (40
+       slew pins at SS) open
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -16,11 +16,12 @@ is built to GDS with its clock tree within its share, passes its whole
 sign-off run (SIGNOFF PASS, `tile-signoff-7`), and its Liberty views match
 its own timing within 10 ps at every corner; the views are committed in
 `views/mti_tile`, so the top builds beside the tile. The macro's recorded
-verdict is SIGNOFF OPEN (`top-signoff-7` on `top-18`: 27 checks pass, LVS,
-DRC, routing and IR among them; slack, electrical and clocks open on their
-pending rows); the whole run of `top-22`, `top-signoff-8`, had not ended
-when this text was written. The pair's last run is SIGNOFF PARTIAL with its lock, DRC
-and LVS passing (`pair-signoff-1` on `top-18`'s pair); the pair now has a
+verdict is SIGNOFF FAIL (`top-signoff-8` on `top-22`: 27 checks pass, LVS,
+DRC, routing and the committed views among them; the VSS drop fails at
+2.04% against 2.0%, and slack, electrical and clocks are open on their
+pending rows, which now hold the drop too). The pair's last run is
+SIGNOFF PARTIAL with its lock, DRC and LVS passing (`pair-signoff-1` on
+`top-18`'s pair, not yet rebuilt from `top-22`); the pair now has a
 bench, modes and views of its own for a whole run, whose timing checks the
 sign-off command cannot serve (below).
 
@@ -34,10 +35,10 @@ global route ended without overflow; its clock met 529.2 ps and 61.4 ps of
 skew at SS at the tree but read 645.8 ps and 211.3 ps once routed. `top-22`,
 built from `top-21`'s placement with the new global-route stage, meets the
 skew target at global route (97.4 ps at SS, 67.1 ps at FF) with 650.8 ps
-of insertion at SS. Routed, with no router violation in 41 minutes, and extracted, it reads
-614.8 ps and 123.3 ps of skew at SS (400.3 ps and 80.4 ps at FF), setup
+of insertion at SS. Routed, with no router violation in 41 minutes, and
+extracted, it reads 614.8 ps and 123.3 ps of skew at SS (400.3 ps and 80.4 ps at FF), setup
 -140.1 ps and hold -20.4 ps; after the ECO's 880 threshold swaps the flow
-estimates -89.8 ps. The figures come from the runs named in
+estimates -89.8 ps, and sign-off reads -65.0 ps (`top-signoff-8`). The figures come from the runs named in
 the table, at the commits given in `runs/index.rst`; this text describes
 main at the commit that records it.
 
@@ -52,15 +53,15 @@ main at the commit that records it.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18`; `top-21` (planned tree): 529.2 ps and 61.4 ps at SS at the tree, 645.8 ps and 211.3 ps at SS and 442.8 ps and 174.3 ps at FF routed and extracted; `top-22` (balanced again at global route): 650.8 ps and 97.4 ps at SS, 428.8 ps and 67.1 ps at FF at global route; routed and extracted 614.8 ps and 123.3 ps at SS, 400.3 ps and 80.4 ps at FF | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-21` (012dd86), `top-22` (dac6442) |
-| Top setup and hold, routed | met | `top-22`: -140.1 ps at SS (the result collector's skid register) and -20.4 ps of hold before the ECO, -89.8 ps in the flow's estimate after it; `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF; `top-19`: -31.6 ps at SS in the result collector and -13.5 ps at FF | `top-22` (4a2383e), `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18`; `top-21` (planned tree): 529.2 ps and 61.4 ps at SS at the tree, 645.8 ps and 211.3 ps at SS and 442.8 ps and 174.3 ps at FF routed and extracted; `top-22` (balanced again at global route): 650.8 ps and 97.4 ps at SS, 428.8 ps and 67.1 ps at FF at global route; routed and extracted 614.8 ps and 123.3 ps at SS, 400.3 ps and 80.4 ps at FF in the flow's report, and in the flat timing across the tiles 655.1 ps and 134.3 ps at SS, 508.7 ps and 104.2 ps at TT, 426.1 ps and 90.0 ps at FF | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-21` (012dd86), `top-22` (dac6442 to 4a2383e), `flat-timing-top-22` |
+| Top setup and hold, routed | met | `top-22` at sign-off: setup -65.0 ps at SS (157 endpoints, `res_ready` into the result collector), output setup -67.4 ps (`res_data[132]`), hold -9.3 ps at SS and -12.7 ps at FF; `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF | `top-signoff-8` (4a2383e), `top-signoff-7` (6152901) |
 | Top global route | no overflow | 0 on `top-22` in every route of the stage (the first, the clock's balancing, the repairs); 0 after 16 rounds on `top-21`; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-22` (dac6442), `top-21` (012dd86), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-18`: 27 checks pass (LVS, DRC 3 of 3, routing, IR within 2.0%, rtl, mutants, levels); slack, electrical (101 pins) and clocks (2 registers) open on their pending rows. `top-19`, partial: parasitics, routing and LVS pass; slack, electrical (39 pins) and clocks open | `top-signoff-7` (6152901), `top-19-signoff-partial` (e2c90f2) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-22`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 216.66 mW); ir fails (VSS 2.04% against 2.0%); slack (setup -65.0 ps at SS, hold -12.7 ps at FF), electrical (40 slew pins at SS) and clocks (port skew 54.5 ps, clock slew 85.3 ps at TT) open. `top-18`: SIGNOFF OPEN, setup -577.2 ps, 101 slew pins | `top-signoff-8` (4a2383e), `top-signoff-7` (6152901) |
 | Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s; the pair's own bench passes (12 of 12, with fills across the seam), and a whole run reaches every check, but the timing, parasitics, power and IR checks stop because the abutted pair has no wire to extract (`tool:` rows); the seam timed in OpenSTA through `top-18`'s views misses setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-1` (6152901), `pair_dev_all1`, `pair_dev_function3` (7b3b291), `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
