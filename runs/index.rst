@@ -849,6 +849,18 @@ the fix.
        power 216.66 mW); ir fails (VSS 2.04% against 2.0%); slack, clocks
        (port skew 54.5 ps, clk slew 85.3 ps at TT) and electrical (40
        slew pins at SS) open
+   * - ``views-top-22``
+     - 1f08cb9
+     - ``scripts/check_views top`` on ``views/mti`` (``top-22``) against
+       ``top-signoff-8``'s netlist and parasitics
+     -
+     -
+     -
+     -
+     -
+     - 12 passed: 11,636 values a corner (960 setup, 960 hold, 4,858
+       clock-to-output, 4,858 output slew), 0 over 10 ps, worst 0.0 ps;
+       the check and the views' generator time the ports the same way
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -155,8 +155,10 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   stale or wrong view, not the timing method. The tile's views still leave
   out both, so the tile's port comparison fails. `views/mti` now holds the
   views of `top-22` (4a2383e), and `make handoff` on that build passes its
-  22 checks (`handoff-top-22`); the views' comparison with the macro's own
-  timing needs the sign-off run's netlist and parasitics of that build.
+  22 checks (`handoff-top-22`); `scripts/check_views top` finds none of
+  11,636 values a corner over 10 ps against `top-signoff-8`'s netlist and
+  parasitics (`views-top-22`). Release 1.0 is not named, since the macro is
+  not signed off.
 
 Known weaknesses:
 
