@@ -861,6 +861,27 @@ the fix.
      - 12 passed: 11,636 values a corner (960 setup, 960 hold, 4,858
        clock-to-output, 4,858 output slew), 0 over 10 ps, worst 0.0 ps;
        the check and the views' generator time the ports the same way
+   * - ``pair-seam-4``
+     - 9bf193e
+     - ``make pair`` then ``make pair-seam`` on ``top-22``'s GDS and
+       abstract (4 threads, 25 minutes)
+     -
+     -
+     -
+     -
+     - seam PASS (7,695 markers in the abutted band and in the band
+       pulled apart, none added by abutment)
+     - 142 of 142 fill pins meet on the seam, 13 VDD and 13 VSS straps
+       joined; the pair's sign-off run was not made
+   * - ``ci-15``
+     - 9bf193e
+     - clean-clone CI (``.ci/run``)
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,544 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
