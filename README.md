@@ -22,10 +22,9 @@ DRC, routing and the committed views among them; the VSS drop fails at
 pending rows, which now hold the drop too). The pair's last run is
 SIGNOFF PARTIAL with its lock, DRC and LVS passing (`pair-signoff-1` on
 `top-18`'s pair). The pair built from `top-22` joins all 142 fill pins and
-26 straps and passes the project's seam check (`pair-seam-4`); its sign-off
-run has not been made; the pair now has a
-bench, modes and views of its own for a whole run, whose timing checks the
-sign-off command cannot serve (below).
+26 straps and passes the project's seam check (`pair-seam-4`), but has had no sign-off
+run. The pair has a bench, modes and views of its own for a whole run,
+whose timing checks the sign-off command cannot serve (below).
 
 The flow has changed since `top-18`: a planned clock distribution, a
 global route that stops the flow on any overflow, fixes to the causes of
