@@ -1,8 +1,8 @@
 # Threshold-voltage plan
 
-# Match the flavour in a cell name. Flops, clock buffers, taps and ties are
-# LVT, synthesis maps logic to LVT and RVT, and repair brings in SLVT where a
-# path needs it, up to a cap.
+# Match the flavour in a cell name. Flops, taps and ties are LVT, synthesis
+# maps logic to LVT and RVT, and repair brings in SLVT where a path needs it,
+# up to a cap. The tile's clock buffers are LVT, the top's SLVT.
 namespace eval ::vt {
     variable flavour {_ASAP7_75t_(SL|L|R)$}
 }
@@ -25,7 +25,9 @@ proc ::vt::share {counts} {
     return [expr {$total ? 100.0 * [dict get $counts SL] / $total : 0.0}]
 }
 
-# Swap SLVT cells with the most setup slack for their LVT twins until SLVT is within the cap
+# Swap SLVT cells with the most setup slack for their LVT twins until SLVT is
+# within the cap. Cells of the clock tree keep the flavour of its plan: a
+# clock pin has no setup slack of its own, so they would go first.
 proc ::vt::limit {cap_pct min_slack} {
     set counts [vt::census]
     set total [tcl::mathop::+ {*}[dict values $counts]]
@@ -35,6 +37,7 @@ proc ::vt::limit {cap_pct min_slack} {
     foreach inst [[ord::get_db_block] getInsts] {
         set name [[$inst getMaster] getName]
         if {![string match *_ASAP7_75t_SL $name]} continue
+        if {[vt::drives_clock $inst]} continue
         set slack [vt::slack $inst]
         if {$slack > $min_slack} { lappend candidates [list $inst $slack] }
     }
@@ -48,6 +51,16 @@ proc ::vt::limit {cap_pct min_slack} {
         if {[$inst swapMaster $twin]} { incr swapped }
     }
     return $swapped
+}
+
+# Whether an instance drives a clock net
+proc ::vt::drives_clock {inst} {
+    foreach pin [$inst getITerms] {
+        if {![$pin isOutputSignal]} continue
+        set net [$pin getNet]
+        if {$net ne "NULL" && [$net getSigType] eq "CLOCK"} { return 1 }
+    }
+    return 0
 }
 
 # Worst setup slack through an instance's outputs

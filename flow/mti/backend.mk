@@ -15,7 +15,7 @@ export MTI_HOLD_MARGIN  = 5
 
 # Clock tree. pre_cts.tcl builds the planned distribution and the tree
 # builder grows the trees below its row taps and the clock gates, with no
-# routing rule. It counts the clock gates as macro sinks, and clusters them
+# routing rule, from SLVT buffers like the planned ones (pre_cts.tcl). It counts the clock gates as macro sinks, and clusters them
 # ten at a time within 60 um. At 20 a cluster, it stopped on an assertion
 # in its sink clustering on a row tap with 18 gates (top-21); at four, skew
 # after the balancing rose from 59.3 to 92.7 ps at SS (trials on top-21's
@@ -24,7 +24,7 @@ export PRE_CTS_TCL            = $(MTI_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(MTI_FLOW_DIR)/post_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets -apply_ndr none \
-                                -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx12_ASAP7_75t_L \
+                                -buf_list BUFx12_ASAP7_75t_SL -root_buf BUFx12_ASAP7_75t_SL \
                                 -macro_clustering_size 10 -macro_clustering_max_diameter 60
 
 # Routing, in a file of its own so that a change there does not build the

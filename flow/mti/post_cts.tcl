@@ -38,7 +38,7 @@ dict for {band pins} $sram_pins {
   estimate_parasitics -placement
   set location [list [ord::dbu_to_microns [expr {$sum_x / [llength $pins]}]] \
     [ord::dbu_to_microns [expr {$sum_y / [llength $pins]}]]]
-  insert_buffer -buffer_cell BUFx12_ASAP7_75t_L -load_pins $loads -location $location \
+  insert_buffer -buffer_cell BUFx12_ASAP7_75t_SL -load_pins $loads -location $location \
     -buffer_name sram_clock_branch -net_name sram_clock_branch_net
   [[lindex $pins 0] getNet] setSigType CLOCK
   foreach pin $pins {

@@ -12,8 +12,13 @@ set_wire_rc -clock -layer M5
 
 # Upsize the clock gates, which the RTL instantiates at x1. At x1 a gate
 # took 95 ps and gave 125 ps of slew to the root of its branch at the slow
-# corner, and the tree builder balanced the 121 gates 160 ps apart.
-set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_L]
+# corner, and the tree builder balanced the 121 gates 160 ps apart. The
+# tree is built in the super-low threshold (SLVT), whose cells are about 15%
+# faster than LVT's at the slow corner (BUFx12 at 48 fF: 160 against 187 ps
+# in the kit's tables): with LVT, insertion at global route had a floor of
+# 675.9 ps from the latest group without delay buffers (top-22), against
+# the specification's 595 ps. Delay buffers of the balancing stay in LVT.
+set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
 set gates 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
@@ -148,7 +153,7 @@ foreach inst [$block getInsts] {
   }
 }
 set strip_x [dict create w [expr {($west_edge + $sram_west) / 2}] e [expr {($sram_east + $east_edge) / 2}]]
-proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_L}} {
+proc clock_buffer {name x y input {master BUFx12_ASAP7_75t_SL}} {
   set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
   [$inst findITerm A] connect $input
   set output [odb::dbNet_create [ord::get_db_block] ${name}_net]
@@ -168,9 +173,9 @@ set upper_y [expr {([lindex $::row_centres 2] + [lindex $::row_centres 3]) / 2}]
 # row taps and four tile taps: at BUFx12 the row taps' output came 20 ps
 # later once the tile taps hung on the halves (a trial on top-20's
 # placement, 263.5 against 243.8 ps at SS)
-set trunk [clock_buffer clock_trunk $west_x $clk_y $clk_net BUFx24_ASAP7_75t_L]
-set halves [list [clock_buffer clock_lower $west_x $lower_y $trunk BUFx24_ASAP7_75t_L] \
-  [clock_buffer clock_upper $west_x $upper_y $trunk BUFx24_ASAP7_75t_L]]
+set trunk [clock_buffer clock_trunk $west_x $clk_y $clk_net BUFx24_ASAP7_75t_SL]
+set halves [list [clock_buffer clock_lower $west_x $lower_y $trunk BUFx24_ASAP7_75t_SL] \
+  [clock_buffer clock_upper $west_x $upper_y $trunk BUFx24_ASAP7_75t_SL]]
 set taps {}
 set tile_taps {}
 foreach centre $::row_centres band {0 1 2 3} {
