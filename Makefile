@@ -130,7 +130,7 @@ TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.t
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
-TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_vt.tcl flow/mti/eco_apply.tcl flow/common/vt_plan.tcl
+TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_vt.tcl flow/mti/eco_swaps.tcl flow/mti/eco_apply.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
 	flow/mti/views.tcl flow/mti/timing_view.py flow/mti/abstract_lef.py constraints/mti_views.sdc \
 	$(TILE_VIEWS_COMMITTED)/mti_tile_typical.lib \

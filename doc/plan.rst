@@ -460,6 +460,14 @@ more than one band, or on both sides of the SRAM columns, is copied, and
 each copy sits at the middle of the registers that it keeps. No gated branch
 then spans more than one band and one side.
 
+Every buffer and clock gate of the tree is SLVT, the kit's fastest
+threshold voltage: the trunk and the halves are BUFx24, the taps and the
+tree builder's buffers BUFx12, the gates ICGx4. In LVT the tree's latest
+group reached 675.9 ps at global route without a single delay buffer
+(``top-22``), over the 595 ps budget; the SLVT buffers are about 15% faster
+at SS. The delay buffers of the balancing, which are there for their delay,
+stay LVT. The tile's own tree is LVT.
+
 The trunk and the two halves are routed at double spacing. Every clock net is routed on M4 to M7, so that it has two
 horizontal layers and leaves M6 over the SRAM columns to the signals that
 cross them.

@@ -34,10 +34,23 @@ set_dont_use $::env(DONT_USE_CELLS)
 repair_timing -setup -sequence vt_swap -setup_margin 0 -repair_tns 100 -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down -skip_last_gasp -verbose
 
-# Hold is repaired at global route, with hold cells. Slowing the cells of
-# the paths that still missed hold by one threshold step, where each cell
-# kept 30 ps of setup, took a trial on top-21's route from -83.2 ps to
+# Slew and capacitance: the routed nets of the result collector's entries
+# ran longer than the repair at global route estimated, and top-22 went to
+# sign-off with 40 pins over the slew limit at SS. Their drivers take a
+# faster flavour.
+source $::env(MTI_FLOW_DIR)/eco_swaps.tcl
+set slew_swaps [mti_eco::repair_slew]
+
+# Hold is repaired at global route, with hold cells; the routed clock
+# spreads wider than its global routes (top-22: 97.4 ps of skew at global
+# route, 123.3 ps routed), and 31 endpoints missed hold by up to 12.7 ps at
+# FF at sign-off. Slowing every cell of a failing path that kept 30 ps of
+# setup on its own took a trial on top-21's route from -83.2 ps to
 # -1,129.0 ps of setup, since many cells of one path were slowed at once.
+# Here one cell a path is slowed a round, each timed after the swaps before
+# it, and taken back unless 20 ps of setup slack is left through it.
+set hold_swaps [mti_eco::repair_hold 3.0 20.0 4]
+puts "eco_vt: $slew_swaps swaps for slew, $hold_swaps for hold"
 set after [vt::census]
 puts "eco_vt: cells by flavour before [dict get $before SL]/[dict get $before L]/[dict get $before R], after [dict get $after SL]/[dict get $after L]/[dict get $after R] (SLVT/LVT/RVT), SLVT [format %.1f [vt::share $after]]%"
 check_placement
