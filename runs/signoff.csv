@@ -1,19 +1,19 @@
 name,figure,value
 mti,bench_latency_cycles,71
 mti,bench_tests_per_kcycle,333.3
-mti,cell_area_um2,6638.07
+mti,cell_area_um2,6508.6
 mti,core_area_um2,116498
 mti,die_area_um2,117600
 mti,excepted_endpoints,2042
 mti,exceptions,14
-mti,hold_slack_ns,-0.012749
+mti,hold_slack_ns,-0.015575
 mti,max_delays_ns,0.889
 mti,period_ns,0.889
-mti,power_mw,216.66
-mti,setup_slack_ns,-0.067423
+mti,power_mw,215.539
+mti,setup_slack_ns,-0.103459
 mti,synth_cells,24824
 mti,timed_endpoints,62838
-mti,wire_length_um,1.00362e+06
+mti,wire_length_um,1.00146e+06
 mti_tile,bench_latency_cycles,71
 mti_tile,bench_tests_per_kcycle,333.3
 mti_tile,cell_area_um2,5293.6

@@ -111,11 +111,12 @@ proc ::mti_eco::setup_slack {inst} {
 # no register, macro, latch or clock cell, has a slower flavour, and keeps at
 # least -setup ps of setup slack on each of its pins after the swap (a swap
 # that leaves less, or does not raise the endpoint's hold slack, is taken
-# back: at FF the kit's RVT tables are of a later release than its LVT
-# ones, and some RVT cells there are not slower). A register is not slowed: in a trial on
-# the tree of fe70968, with registers allowed, the worst setup slack fell
-# from -33.3 to -46.8 ps at a register made RVT, whose own setup time the
-# slack through its outputs does not show. One cell an endpoint a
+# back). A register is not slowed, since a slower register's own setup
+# time at its data pin is not in the slack through its outputs. The swaps
+# keep the routed parasitics that eco_vt.tcl read (a swapped port buffer
+# on top-23's route kept its net's extracted delay); with parasitics
+# estimated by placement, as in a trial on the tree's database, a swapped
+# cell's nets lose their estimate and the figures mislead. One cell an endpoint a
 # round, each swap timed after the ones before it, for up to -rounds rounds;
 # a round that leaves the worst setup slack of a loaded corner lower is
 # taken back whole. Returns the number of swaps.
