@@ -306,24 +306,28 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
        hold rests on the repair at global route.
      - ``top-22``
    * - C3
-     - Open. Balanced again at global route, ``top-22`` meets skew there
-       (97.4 ps at SS, 67.1 ps at FF), but routed and extracted it reads
-       614.8 ps and 123.3 ps at SS and 400.3 ps and 80.4 ps at FF, against
-       595 ps and 100 ps. ``top-21`` read 645.8 ps and 211.3 ps.
-     - ``top-21``, ``top-22``
+     - Shown on ``top-23``: with every buffer and gate of the planned tree
+       in SLVT, the flat timing across the tiles reads 554.9 ps and
+       77.9 ps at SS, 442.6 ps and 66.6 ps at TT and 391.5 ps and 76.1 ps
+       at FF, against 595 ps and 100 ps. ``top-22`` (LVT tree) read
+       655.1 ps and 134.3 ps at SS, ``top-18`` 712.5 ps and 170.2 ps.
+     - ``flat-timing-top-23``, ``flat-timing-top-22``
    * - C4
-     - Open. Port skew is 54.5 ps at SS on ``top-22`` against 44.45 ps
-       (66 of 624 port registers), down from 76.9 ps on ``top-18``; the late
-       end is still the dispatcher's upper registers.
-     - ``top-signoff-8``
+     - Shown on ``top-23``: port skew passes at every corner in the
+       sign-off run (54.5 ps on ``top-22``, 76.9 ps on ``top-18``, against
+       44.45 ps). An input port's hold still misses where its register is
+       clocked late within the bound (``req_data[60]``, -15.6 ps at SS).
+     - ``top-signoff-9``, ``top-signoff-8``
    * - C5
-     - Open. Not run in one piece. The top's stages from the tree on now
-       take 12 min (tree), 1 h 14 min (global route with its repair), 42 min
-       (detailed route), 5 min (ECO) and 19 min (final with views), and
-       its sign-off run 45 minutes; the pair's DRC and LVS still read both
-       macros in full, since the sign-off command's ASAP7 decks take only a
-       macro without a GDS as a black box.
-     - ``top-22``, ``top-signoff-8``, ``pair-bb-probe-1``
+     - Open. Not run in one piece. On the present machine, from an empty
+       build folder, the tile took 1 h 19 min (4 threads) beside the top's
+       1 h 57 min to its views (8 threads: tree 4 min, global route 47 min,
+       detailed route 22 min, ECO 3 min, final 16 min), the tile's and the
+       top's sign-off runs about 25 minutes each; the pair's DRC and LVS
+       still read both macros in full, since the sign-off command's ASAP7
+       decks take only a macro without a GDS as a black box.
+     - ``top-23``, ``top-signoff-9``, ``tile-signoff-8``,
+       ``pair-bb-probe-1``
    * - C6
      - Partly shown: the pair's bench passes with fills across the seam
        (``test=seam``). The sign-off command cannot time the pair, whose

@@ -882,6 +882,127 @@ the fix.
      -
      -
      - 11 of 11 passed in 1,544 s
+   * - ``ci-16``
+     - fe70968
+     - clean-clone CI (``.ci/run``), beside the top's global route
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,026 s
+   * - ``tile-signoff-8``
+     - ca58e79
+     - whole ``signoff run -j 4 --record`` of the tile rebuilt by
+       ``make tile`` from an empty build folder on another new machine
+       (1 h 19 min, 4 threads)
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 passed; the five views byte-equal to
+       ``views/mti_tile``; the 14 figures in ``runs/signoff.csv``
+       unchanged
+   * - ``top-23``
+     - fe70968
+     - clock tree (4 min) on the rebuilt placement (``top-21``'s, sha1
+       b8b7553a), every tree buffer and clock gate SLVT
+     - +8.5
+     -
+     - +1.3
+     -
+     - not run
+     - flat ``clk`` 462.4 ps and 49.2 ps at SS, 321.8 ps and 52.3 ps at FF
+   * - ``top-23``
+     - fe70968
+     - global route with the clock's balancing and repair (47 min)
+     - -191.0 (``rst_n``, a constraint left by the test modes' repair),
+       -119.5 (``res_ready`` into ``result_collector.output_q[109]``)
+     -
+     - -3.7
+     - 0
+     - not run
+     - the latest group's floor 590.9 ps (675.9 ps on ``top-22``); flat
+       ``clk`` 553.9 ps and 54.5 ps at SS, 402.2 ps and 74.4 ps at FF
+   * - ``top-23``
+     - fe70968
+     - detailed route (22 min), extracted before the ECO
+     - -97.3
+     - -11,301.1
+     - -45.7
+     - 0
+     - 0 router violations
+     - flat ``clk`` 520.5 ps and 70.3 ps at SS, 368.0 ps and 70.2 ps at
+       FF; 1,001,459 um of wire
+   * - ``top-23``
+     - ca58e79
+     - ECO stage (3 min: 408 swaps for setup, 9 for slew, 70 for hold; no
+       wire changed) and final stage (16 min)
+     - -79.2 (the flow's estimate)
+     - -6,901.3
+     - -34.3
+     - 0
+     - in ``top-signoff-9``
+     - 39,455 of 39,455 wired nets kept; 11 slew pins left
+   * - ``top-signoff-9``
+     - c35d79e
+     - ``signoff run -j 13 signoff/mti.toml --record`` on ``top-23`` (23
+       minutes)
+     - -103.5
+     -
+     - -15.6 (SS)
+     - 0
+     - pass (3 of 3, 1,253 s)
+     - SIGNOFF OPEN: 27 pass (LVS, DRC, routing, rebuilt, levels, goals,
+       power 215.54 mW); port skew passes; open: slack (output setup
+       passes at +5.5 ps), electrical (11 slew pins at SS), clocks (clk
+       slew 85.2 ps at TT, 3 pins), ir (VSS 2.03%)
+   * - ``pair-seam-5``
+     - ca58e79
+     - ``make pair`` then ``make pair-seam`` on ``top-23``'s GDS and
+       abstract (4 threads)
+     -
+     -
+     -
+     -
+     - seam PASS (7,689 markers in the abutted band and in the band
+       pulled apart, none added by abutment)
+     - 142 of 142 fill pins meet on the seam, 13 VDD and 13 VSS straps
+       joined
+   * - ``flat-timing-top-23``
+     - c35d79e
+     - ``scripts/flat_timing --jobs 2`` on ``top-signoff-9``'s netlist and
+       parasitics with ``tile-signoff-8``'s
+     - -98.6
+     -
+     - -35.2 (FF)
+     -
+     -
+     - 11 passed, 4 failed: ``clk`` 554.9 ps and 77.9 ps at SS, 442.6 ps
+       and 66.6 ps at TT, 391.5 ps and 76.1 ps at FF, all within 595 ps
+       and 100 ps; setup passes at TT and FF; hold -28.4 ps at SS and
+       -31.6 ps at TT, all on ``req_data[60]``
+   * - ``views-top-23``
+     - c35d79e
+     - ``scripts/check_views top`` on ``views/mti`` (``top-23``) against
+       ``top-signoff-9``'s netlist and parasitics
+     -
+     -
+     -
+     -
+     -
+     - 12 passed: 11,636 values a corner, 0 over 10 ps, worst 0.0 ps; the
+       check and the views' generator time the ports the same way
+   * - ``handoff-top-23``
+     - c35d79e
+     - ``make handoff HANDOFF_RUN=top-23`` on ``top-23``'s final build
+     -
+     -
+     -
+     -
+     -
+     - 22 of 22 checks passed
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -9,39 +9,39 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-22), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-22), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-18)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-23), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-23), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-18)">
 
 The design is **not signed off**. The RTL is frozen (see below). The tile
 is built to GDS with its clock tree within its share, passes its whole
-sign-off run (SIGNOFF PASS, `tile-signoff-7`), and its Liberty views match
-its own timing within 10 ps at every corner; the views are committed in
+sign-off run (SIGNOFF PASS, `tile-signoff-8`, on a third machine with
+views byte-equal to the committed ones), and its Liberty views match its
+own timing within 10 ps at every corner; they are committed in
 `views/mti_tile`, so the top builds beside the tile. The macro's recorded
-verdict is SIGNOFF FAIL (`top-signoff-8` on `top-22`: 27 checks pass, LVS,
-DRC, routing and the committed views among them; the VSS drop fails at
-2.04% against 2.0%, and slack, electrical and clocks are open on their
-pending rows, which now hold the drop too). The pair's last run is
-SIGNOFF PARTIAL with its lock, DRC and LVS passing (`pair-signoff-1` on
-`top-18`'s pair). The pair built from `top-22` joins all 142 fill pins and
-26 straps and passes the project's seam check (`pair-seam-4`), but has had no sign-off
-run. The pair has a bench, modes and views of its own for a whole run,
-whose timing checks the sign-off command cannot serve (below).
+verdict is SIGNOFF OPEN (`top-signoff-9` on `top-23`): 27 checks pass,
+LVS, DRC, routing, power and the committed views among them, and port
+skew now passes; slack, electrical, clocks and the VSS drop are open on
+their pending rows. The macro's `clk` now meets the specification's
+insertion and skew at every corner in the flat timing across the tiles
+(554.9 ps and 77.9 ps at SS, `flat-timing-top-23`). The pair built from
+`top-23` joins all 142 fill pins and 26 straps and passes the project's
+seam check (`pair-seam-5`); its last recorded sign-off run is
+`pair-signoff-1` on `top-18`'s pair (SIGNOFF PARTIAL, lock, DRC and LVS).
 
-The flow has changed since `top-18`: a planned clock distribution, a
-global route that stops the flow on any overflow, fixes to the causes of
-`top-18`'s and `top-19`'s overflow (012dd86, 37b5f79), and from cc5f9c1 to
-dac6442 a second balancing of the clock on the global routes' parasitics,
-hold repair at global route, and an ECO stage that swaps threshold voltages
-only, so that no wire is routed again. `top-21` was the first build whose
-global route ended without overflow; its clock met 529.2 ps and 61.4 ps of
-skew at SS at the tree but read 645.8 ps and 211.3 ps once routed. `top-22`,
-built from `top-21`'s placement with the new global-route stage, meets the
-skew target at global route (97.4 ps at SS, 67.1 ps at FF) with 650.8 ps
-of insertion at SS. Routed, with no router violation in 41 minutes, and
-extracted, it reads 614.8 ps and 123.3 ps of skew at SS (400.3 ps and 80.4 ps at FF), setup
--140.1 ps and hold -20.4 ps; after the ECO's 880 threshold swaps the flow
-estimates -89.8 ps, and sign-off reads -65.0 ps (`top-signoff-8`). The figures come from the runs named in
-the table, at the commits given in `runs/index.rst`; this text describes
-main at the commit that records it.
+`top-23` (fe70968 and ca58e79) was built from an empty build folder on
+the present machine: the tile in 1 h 19 min on 4 threads beside the top's
+1 h 57 min on 8. It repeats `top-21`'s placement exactly and builds the
+planned clock tree from SLVT buffers and gates: with LVT, the latest group
+of `top-22` arrived 675.9 ps after the pin at global route without a delay
+buffer left. Routed and extracted, the flow reads 520.5 ps of insertion
+and 70.3 ps of skew at SS (368.0 ps and 70.2 ps at FF; `top-22`: 614.8 ps
+and 123.3 ps). The ECO stage now also swaps thresholds for slew and for
+hold (487 swaps, no wire changed). Sign-off reads setup -103.5 ps at SS
+from `res_ready` into the result collector's output registers, whose
+output paths to `res_data` pass by 5.5 ps: the two paths together miss by
+about 100 ps, from the distance between the west ports and the registers
+in the spine. The figures come from the runs named in the table, at the
+commits given in `runs/index.rst`; this text describes main at the commit
+that records it.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -54,15 +54,15 @@ main at the commit that records it.
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 250 ps share | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles: 712.5 ps and 170.2 ps at SS, 483.4 ps and 155.9 ps at FF, on `top-18`; `top-21` (planned tree): 529.2 ps and 61.4 ps at SS at the tree, 645.8 ps and 211.3 ps at SS and 442.8 ps and 174.3 ps at FF routed and extracted; `top-22` (balanced again at global route): 650.8 ps and 97.4 ps at SS, 428.8 ps and 67.1 ps at FF at global route; routed and extracted 614.8 ps and 123.3 ps at SS, 400.3 ps and 80.4 ps at FF in the flow's report, and in the flat timing across the tiles 655.1 ps and 134.3 ps at SS, 508.7 ps and 104.2 ps at TT, 426.1 ps and 90.0 ps at FF | `top-signoff-7` with `scripts/flat_timing` (6152901), `top-21` (012dd86), `top-22` (dac6442 to 4a2383e), `flat-timing-top-22` |
-| Top setup and hold, routed | met | `top-22` at sign-off: setup -65.0 ps at SS (157 endpoints, `res_ready` into the result collector), output setup -67.4 ps (`res_data[132]`), hold -9.3 ps at SS and -12.7 ps at FF; `top-18`: -577.2 ps at SS on the fill bus and -10.0 ps at FF | `top-signoff-8` (4a2383e), `top-signoff-7` (6152901) |
-| Top global route | no overflow | 0 on `top-22` in every route of the stage (the first, the clock's balancing, the repairs); 0 after 16 rounds on `top-21`; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-22` (dac6442), `top-21` (012dd86), `top-18`, `top-19` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-23` (SLVT tree): 554.9 ps and 77.9 ps at SS, 442.6 ps and 66.6 ps at TT, 391.5 ps and 76.1 ps at FF, met at every corner; the flow's routed report 520.5 ps and 70.3 ps at SS. Earlier: `top-22` (LVT tree, balanced again at global route) 655.1 ps and 134.3 ps at SS flat; `top-18` 712.5 ps and 170.2 ps | `flat-timing-top-23` (c35d79e), `top-23` (fe70968), `flat-timing-top-22`, `top-signoff-7` (6152901) |
+| Top setup and hold, routed | met | `top-23` at sign-off: setup -103.5 ps at SS (169 endpoints, `res_ready` into the result collector's output registers), -9.6 ps at TT, met at FF; output setup met (+5.5 ps at `res_data[156]`); hold -15.6 ps at SS, -14.2 ps at TT, -15.2 ps at FF (10 endpoints, `req_data[60]` into `dispatcher.request_q[60]`). `top-22`: setup -65.0 ps and output setup -67.4 ps at SS, hold -12.7 ps at FF | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
+| Top global route | no overflow | 0 on `top-23` and `top-22` in every route of the stage (the first, the clock's balancing, the repairs); 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-23` (fe70968), `top-22` (dac6442), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
-| SLVT share | 28% or less | 7.1% at the top after its tree | `top-14` |
+| SLVT share | 28% or less | 10.6% at the top after the ECO, the clock tree's buffers and gates included | `top-23` (ca58e79) |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-7` (5d94b67, the tile rebuilt on another new machine, same figures), `tile-signoff-6` (94f5a62), `tile-signoff-5` (dbb0144) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-22`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 216.66 mW); ir fails (VSS 2.04% against 2.0%); slack (setup -65.0 ps at SS, hold -12.7 ps at FF), electrical (40 slew pins at SS) and clocks (port skew 54.5 ps, clock slew 85.3 ps at TT) open. `top-18`: SIGNOFF OPEN, setup -577.2 ps, 101 slew pins | `top-signoff-8` (4a2383e), `top-signoff-7` (6152901) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-8` (ca58e79, the tile rebuilt from an empty build folder on a third machine, same figures), `tile-signoff-7` (5d94b67) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-23`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
 | Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s; the pair's own bench passes (12 of 12, with fills across the seam), and a whole run reaches every check, but the timing, parasitics, power and IR checks stop because the abutted pair has no wire to extract (`tool:` rows); the seam timed in OpenSTA through `top-18`'s views misses setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-1` (6152901), `pair_dev_all1`, `pair_dev_function3` (7b3b291), `make pair` (436351f), `runs/pair-1.rst` |
 
 ## What is closed and what is open
@@ -85,61 +85,56 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's setup and hold (`top-signoff-8` on `top-22`): setup -65.0 ps
-  at SS from `res_ready` into the result collector's output register (157
-  endpoints), output setup -67.4 ps at `res_data[132]`, hold -9.3 ps at SS
-  and -12.7 ps at FF (31 endpoints) on scan inputs of the result collector
-  and the dispatcher. The ECO on the routed database can only swap
-  threshold voltages. `top-18` missed setup by 577.2 ps on the fill bus
-  after the old full re-route ECO (`top-signoff-7`).
-- The top's slew: 40 pins over the 320 ps limit at SS on `top-22`, the
-  worst 381.2 ps on result nets of the result collector's tile 3 entries
-  (`top-18`: 101 pins, worst 1.96 ns).
-- The top's clocks on `top-22`: port skew 54.5 ps at SS against 44.45 ps
-  (66 of 624 port registers, the dispatcher's upper registers at the late
-  end) and `clk` slew 85.3 ps at TT against 60 ps at 4 pins of the result
-  collector's output register.
-- The pair's verdict is PARTIAL by design of its run (lock, DRC and LVS
-  alone, since the pair has no RTL, bench or modes of its own), and it is
-  `top-18`'s pair; `top-19`'s pair has not been built or checked. The
-  project's seam check (`make pair-seam`, the flow's deck over the whole
-  seam) passes on it (`pair-seam-3`), after a fix to the check, which had
-  dropped markers without area and so failed on 26 of the macro's own
-  (`pair-seam-2`, `runs/pair-1.rst`).
+- The top's setup on `top-23` (`top-signoff-9`): -103.5 ps at SS from
+  `res_ready` into the result collector's output registers (169
+  endpoints), whose paths out to `res_data` pass by 5.5 ps. The ports sit
+  on the west edge and the registers in the spine, 92 to 117 um east
+  beyond the tile column; `res_ready` reaches about 160 registers through
+  two channel buffers of about 90 ps each and a four-level fan-out tree.
+  The registers' clock only moves slack from one path to the other
+  (`top-22`: -65.0 ps in, -67.4 ps out), so the pair of paths needs about
+  100 ps from placement or the RTL. Attempts so far: repair at global
+  route on its parasitics (`top-22`), threshold swaps on the routed
+  database (`top-22`, `top-23`), the faster tree (`top-23`).
+- The top's hold: -15.6 ps at SS, -14.2 ps at TT and -15.2 ps at FF (10
+  endpoints at SS) on `req_data[60]` into `dispatcher.request_q[60]`,
+  whose register is clocked after four delay buffers of the balancing,
+  within the port-skew bound, with only the port buffer on the data path;
+  the flat timing reads the same path at -35.2 ps at FF against a tile
+  register.
+- The top's slew: 11 pins over the 320 ps limit at SS on `top-23`, the
+  worst 414.5 ps at `fill_path.fill_out_data[116]` and 401.9 ps on
+  `result_q[20]` of tile 3's collector entries, whose drivers have no
+  faster threshold left for the ECO (`top-22`: 40 pins).
+- The top's `clk` slew: 85.2 ps at TT against 60 ps at 3 clock pins of the
+  result collector's output register (`top-22`: 4 pins).
+- The VSS drop: 2.03% against the macro's 2.0% share, at the row 2 tap's
+  clock buffer between feed points (`top-22`: 2.04%). Not yet addressed.
+- The pair: rebuilt from `top-23` with its seam check passing
+  (`pair-seam-5`); its whole sign-off run from `top-23` was started in
+  this build's session and is recorded in `runs/` once it has ended. The
+  last recorded run is `pair-signoff-1` on `top-18`'s pair.
 - `make signoff` from a clean checkout has not been run in one piece: the
-  levels' stages and sign-off runs ran one by one. On the present build
-  machine the tile takes 2 h 50 min, the top about 4 h 23 min (the two
-  side by side with `make -j 2 tile top`), the top's sign-off 84 minutes
-  and the pair's DRC and LVS 3 h 24 min, so the chain is longer than a
-  working session here. The pair's DRC and LVS read both macros in full
-  (tool: the command's ASAP7 decks take only a macro without a GDS as a
-  black box and read no earlier passing run of it; a probe without the
-  macro's GDS took 12 minutes but drops `levels`, `runs/pair-1.rst`).
+  levels' stages and sign-off runs ran one by one. On the present machine
+  the tile took 1 h 19 min beside the top's 1 h 57 min, and the tile's and
+  the top's sign-off runs about 25 minutes each; the pair's DRC and LVS
+  took 3 h 24 min on an earlier machine. The pair's DRC and LVS read both
+  macros in full (tool: the command's ASAP7 decks take only a macro without
+  a GDS as a black box and read no earlier passing run of it; a probe
+  without the macro's GDS took 12 minutes but drops `levels`,
+  `runs/pair-1.rst`).
 - The tile's latest register sees `clk` 268.5 ps after its pin at the slow
-  corner, above the 250 ps share, although the mean is 234.0 ps.
-- The macro's `clk` insertion: balanced again at global route, `top-22`
-  meets the skew target (97.4 ps at SS, 67.1 ps at FF) but its flat
-  insertion is 650.8 ps at SS against 595 ps. The balancing can only delay
-  groups, and the latest group arrives at 675.9 ps with all its delay
-  buffers taken out, so the tree itself must get faster: its wires were
-  estimated at M5's resistance at the tree and came out about 100 ps slower
-  at the first global route. Not yet attempted.
-- `top-21`'s detailed route ended with 33 Rect Only faults on the clock
-  trunk's double-width wires; the rule is double spacing alone since
-  37b5f79, first built in `top-22`.
-- The ECO stage no longer routes the whole top again: every cell is added
-  by the end of global route, and the ECO on the routed database swaps
-  threshold voltages only (91 cells on `top-21`'s route in a trial, none of
-  them moved, its setup unchanged at -83.2 ps). It cannot add hold cells,
-  and slowing cells for hold took that trial's setup to -1,129.0 ps, so
-  hold rests on the repair at global route. Incremental routing of touched
-  nets was tried and not landed (`runs/top.rst`).
+  corner, above the 250 ps share, although the mean is 234.0 ps; the
+  macro's flat figures, which include it, meet their targets.
+- The ECO on the routed database swaps threshold voltages only and cannot
+  add cells, so hold rests on the repair at global route. Its slew swaps
+  do not check the hold of the paths through a driver they make faster.
 - `rst_n`'s test-mode input delay (400 ps), set for the test modes' hold
   repair at global route, stays in the stage's constraints when the
   mission constraints are read again, since OpenSTA's unset_input_delay
   leaves a delay with a reference pin. The flow's reports then read
-  `rst_n` at -270.2 ps against its 889 ps bound (`top-22`); the ECO stage
-  drops those lines, and the global-route stage still writes them.
+  `rst_n` at -191.0 ps (`top-23`); the ECO stage drops those lines, and the
+  global-route stage still writes them.
 - The pair's timing, parasitics, clocks, electrical, power and IR checks
   cannot run, because the sign-off command extracts no wire from a pair
   whose nets join by abutment; they stand on `tool:` rows in
@@ -147,19 +142,15 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   budgets, counted from the clock pins since the pair has no registers of
   its own, miss by construction in that OpenSTA run. The pair's mutants
   check catches 23 of 30 (26 needed). `runs/signoff.csv` has no pair row.
-- The sign-off suite of `make signoff` now runs the pair whole after the
-  top's run, with 12 threads; it has not run.
-- The macro's Liberty views now carry the derates and the output wires
-  (`flow/mti/timing_view.py`), and `scripts/check_views top` passed within
-  0.0 ps on views written from `top-18`'s database in a scratch folder;
-  the check and the generator time the ports the same way, so it shows a
-  stale or wrong view, not the timing method. The tile's views still leave
-  out both, so the tile's port comparison fails. `views/mti` now holds the
-  views of `top-22` (4a2383e), and `make handoff` on that build passes its
-  22 checks (`handoff-top-22`); `scripts/check_views top` finds none of
-  11,636 values a corner over 10 ps against `top-signoff-8`'s netlist and
-  parasitics (`views-top-22`). Release 1.0 is not named, since the macro is
-  not signed off.
+- The macro's Liberty views carry the derates and the output wires
+  (`flow/mti/timing_view.py`); `scripts/check_views top` finds none of
+  11,636 values a corner over 10 ps against `top-signoff-9`'s netlist and
+  parasitics (`views-top-23`), but the check and the generator time the
+  ports the same way, so it shows a stale or wrong view, not the timing
+  method. The tile's views still leave out both, so the tile's port
+  comparison fails. `views/mti` holds the views of `top-23`, and `make
+  handoff` on that build passes its 22 checks (`handoff-top-23`). Release
+  1.0 is not named, since the macro is not signed off.
 
 Known weaknesses:
 
