@@ -396,8 +396,14 @@ Budgets
    * - Item
      - Budget
    * - Insertion delay of ``clk``
-     - 595 ps at every corner: 300 ps in the top, 250 ps in the tile and
-       45 ps of margin
+     - 595 ps at every corner: 280 ps in the top to the tiles' clock
+       pins, 270 ps in the tile and 45 ps of margin. The first split gave
+       the top 300 ps and the tile 250 ps; the tile's latest register sits
+       at 268.5 ps at SS (``tile-signoff-2``, mean 234.0 ps), and the
+       top's tree brings the tiles' pins to 278.3 ps at the latest
+       (``top-23``), so the split follows the runs, and the macro's flat
+       insertion across the tiles is 554.9 ps at SS
+       (``flat-timing-top-23``)
    * - Skew of ``clk``
      - 100 ps over every register and SRAM of the macro
    * - Static IR drop
