@@ -1003,6 +1003,42 @@ the fix.
      -
      -
      - 22 of 22 checks passed
+   * - ``top-24``
+     - 9f2cff0 with the taps held (not kept)
+     - clock tree, then global route stopped at the clock's balancing;
+       ``top-23``'s placement, the trunk, halves and taps FIRM at their
+       planned places
+     - +5.5 (tree)
+     -
+     - +2.8 (tree)
+     -
+     - not run
+     - tree 454.6 ps and 64.0 ps at SS; first global route: gated mean
+       584.5 ps (521.7 ps on ``top-23``), floor 662.2 ps (590.9 ps), so
+       the flat insertion would miss 595 ps; stopped
+   * - ``scan-shift-top-23``
+     - 9f2cff0
+     - ``scripts/scan_shift top`` and ``scripts/scan_shift tile`` on
+       ``top-23``'s and ``tile-signoff-8``'s netlists
+     -
+     -
+     -
+     -
+     -
+     - top 19 of 19 (2,310 s), tile 9 of 9: every chain shifts its length
+       with 0 unknown after the flush
+   * - ``floorplan-top-23``
+     - 9f2cff0
+     - ``scripts/check_floorplan top`` on ``top-23``'s final database with
+       the tile's
+     -
+     -
+     -
+     -
+     -
+     - 7 passed, 1 failed: placed cells in all 367,360 against 240,000
+       planned (1.53 times, at most 1.5; 8 x 41,203 in the tiles and
+       37,736 in the top)
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -149,6 +149,12 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   handoff` on that build passes its 22 checks (`handoff-top-23`). Release
   1.0 is not named, since the macro is not signed off.
 
+- The macro's placed cells: 367,360 in all on `top-23` (8 tiles of
+  41,203 and 37,736 in the top), 1.53 times the specification's 240,000,
+  over the 1.5 times that `scripts/check_floorplan` allows
+  (`floorplan-top-23`); the tiles' repair, tree and hold buffers make most
+  of the growth from the 34,414 cells that a tile synthesizes to.
+
 Known weaknesses:
 
 - Throughput sits exactly at the floor (333.3 against 333), so one missed
