@@ -152,8 +152,8 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - The macro's placed cells: 367,360 in all on `top-23` (8 tiles of
   41,203 and 37,736 in the top), 1.53 times the specification's 240,000,
   over the 1.5 times that `scripts/check_floorplan` allows
-  (`floorplan-top-23`); the tiles' repair, tree and hold buffers make most
-  of the growth from the 34,414 cells that a tile synthesizes to.
+  (`floorplan-top-23`). Synthesis already gives 300,136 (8 x 34,414 and
+  24,824); repair, the clock trees and the hold buffers add 67,224.
 
 Known weaknesses:
 
