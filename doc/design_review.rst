@@ -329,11 +329,12 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
      - ``top-23``, ``top-signoff-9``, ``tile-signoff-8``,
        ``pair-bb-probe-1``
    * - C6
-     - Partly shown: the pair's bench passes with fills across the seam
-       (``test=seam``). The sign-off command cannot time the pair, whose
-       nets join by abutment and carry no wire, so those checks stand on
-       ``tool:`` rows.
-     - ``pair_dev_function3`` (7b3b291)
+     - Partly shown: the pair's whole run (``pair-signoff-2``, on
+       ``top-23``'s pair) passes lock, LVS, DRC and its bench with fills
+       across the seam (``test=seam``), and fails mutants (23 of 30). The
+       sign-off command cannot time the pair, whose nets join by abutment
+       and carry no wire, so those checks stand on ``tool:`` rows.
+     - ``pair-signoff-2``, ``pair_dev_function3`` (7b3b291)
    * - C7
      - Closed in the documents: the integration notes' Power section gives
        the feed points on the M9 straps (43.2 um apart in x and y), the

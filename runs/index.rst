@@ -1039,6 +1039,20 @@ the fix.
      - 7 passed, 1 failed: placed cells in all 367,360 against 240,000
        planned (1.53 times, at most 1.5; 8 x 41,203 in the tiles and
        37,736 in the top)
+   * - ``pair-signoff-2``
+     - 7f6903a
+     - ``signoff run -j 12 signoff/mti_pair.toml --record`` on the pair of
+       ``top-23`` (73 minutes; a first start stopped when its mutants
+       step's Yosys ran out of memory beside the flat timing)
+     -
+     -
+     -
+     -
+     - pass (3 of 3, 4,212 s); LVS 7 of 7 (2,744 s)
+     - SIGNOFF FAIL: 13 pass (lock, LVS, DRC, bench 12 of 12, gatesim,
+       coverage, equiv, crossings, macros); mutants fails (23 of 30
+       against 85%, no row then; now listed); levels open with the macro;
+       timing, parasitics, power, IR, size and placement on ``tool:`` rows
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

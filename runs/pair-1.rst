@@ -239,3 +239,33 @@ and the GDS signed off would no longer be the one handed off. The pair's
 drc and lvs therefore read both macros in full, and the time stays. The
 item is open with a reason that starts with ``tool:`` in the README: the
 command's ASAP7 decks do not take a macro's passing run as its check.
+
+pair-signoff-2: the pair of top-23, the whole run
+-------------------------------------------------
+
+``signoff run -j 12 signoff/mti_pair.toml --record`` ran on the pair built
+from ``top-23`` (``pair-seam-5``) after the macro's own run
+(``top-signoff-9``), in 73 minutes, and ended with SIGNOFF FAIL: 13 checks
+passed, among them lock, LVS (7 of 7, 2,744 s), DRC (3 of 3, 4,212 s),
+bench (12 of 12, fills across the seam), gatesim, coverage, equiv,
+crossings and macros. On this machine the drc and lvs took 1 h 10 min
+against ``pair-signoff-1``'s 3 h 24 min; both still read the two macros in
+full.
+
+::
+
+   FAIL  mutants      1 of 2 items passed, 2821 s
+           fail all: 76.667 % (at least 85), 23 of 30 caught (0 others proved equivalent)
+   OPEN  levels       0 of 1 items passed, 0 s
+           fail mti: build/signoff/mti/report.json says OPEN [open: listed at the block's level]
+
+``mutants`` fails because no row listed it: the pair's bench, written for
+the seam and the stack, leaves six survivors inside one tile's datapath or
+clock-gate enable of one instance and one in the ray buffer's read enable.
+It now has a pending row, and the bench needs the macro bench's datapath
+cases through every tile of both instances. ``levels`` is open because the
+macro's run is. The timing, parasitics, power and IR checks stop as before
+(``tool:`` rows: the abutted pair has no wire to extract), and so do size
+and placement. A first start of this run was stopped at 10 minutes after
+the out-of-memory killer ended its mutants step's Yosys (25 GB), which ran
+beside the flat timing's three sessions; the run was started again alone.

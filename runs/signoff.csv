@@ -14,6 +14,11 @@ mti,setup_slack_ns,-0.103459
 mti,synth_cells,24824
 mti,timed_endpoints,62838
 mti,wire_length_um,1.00146e+06
+mti_pair,bench_tests_per_kcycle,333.3
+mti_pair,cell_area_um2,0
+mti_pair,core_area_um2,0
+mti_pair,die_area_um2,235200
+mti_pair,wire_length_um,0
 mti_tile,bench_latency_cycles,71
 mti_tile,bench_tests_per_kcycle,333.3
 mti_tile,cell_area_um2,5293.6

@@ -24,8 +24,9 @@ their pending rows. The macro's `clk` now meets the specification's
 insertion and skew at every corner in the flat timing across the tiles
 (554.9 ps and 77.9 ps at SS, `flat-timing-top-23`). The pair built from
 `top-23` joins all 142 fill pins and 26 straps and passes the project's
-seam check (`pair-seam-5`); its last recorded sign-off run is
-`pair-signoff-1` on `top-18`'s pair (SIGNOFF PARTIAL, lock, DRC and LVS).
+seam check (`pair-seam-5`); its whole sign-off run
+(`pair-signoff-2`) passes lock, LVS, DRC and its bench but fails mutants
+(23 of 30), and its timing checks stand on `tool:` rows.
 
 `top-23` (fe70968 and ca58e79) was built from an empty build folder on
 the present machine: the tile in 1 h 19 min on 4 threads beside the top's
@@ -63,7 +64,7 @@ that records it.
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-8` (ca58e79, the tile rebuilt from an empty build folder on a third machine, same figures), `tile-signoff-7` (5d94b67) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-23`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF PARTIAL on `top-18`'s pair, the layout checks alone: lock, LVS 7 of 7 (1,560 ports, 0 shorts, 0 opens) and DRC 3 of 3 (0 judged violations in 471 of 2,352 windows) pass, 3 h 24 min at 26 GB; the project's seam check passes (`pair-seam-3`). `make pair`: 142 of 142 fill pins and 26 straps joined, 15 s; the pair's own bench passes (12 of 12, with fills across the seam), and a whole run reaches every check, but the timing, parasitics, power and IR checks stop because the abutted pair has no wire to extract (`tool:` rows); the seam timed in OpenSTA through `top-18`'s views misses setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-1` (6152901), `pair_dev_all1`, `pair_dev_function3` (7b3b291), `make pair` (436351f), `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
@@ -110,15 +111,18 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   result collector's output register (`top-22`: 4 pins).
 - The VSS drop: 2.03% against the macro's 2.0% share, at the row 2 tap's
   clock buffer between feed points (`top-22`: 2.04%). Not yet addressed.
-- The pair: rebuilt from `top-23` with its seam check passing
-  (`pair-seam-5`); its whole sign-off run from `top-23` was started in
-  this build's session and is recorded in `runs/` once it has ended. The
-  last recorded run is `pair-signoff-1` on `top-18`'s pair.
+- The pair's whole run on `top-23`'s pair (`pair-signoff-2`, 73 minutes):
+  SIGNOFF FAIL, 13 checks pass with LVS, DRC and the bench (fills across
+  the seam); mutants fail, 23 of 30 caught against 85%, since the pair's
+  bench, written for the seam and the stack, does not carry cases inside
+  a tile of one instance to an output (now a pending row); `levels` is
+  open with the macro's run.
 - `make signoff` from a clean checkout has not been run in one piece: the
   levels' stages and sign-off runs ran one by one. On the present machine
   the tile took 1 h 19 min beside the top's 1 h 57 min, and the tile's and
   the top's sign-off runs about 25 minutes each; the pair's DRC and LVS
-  took 3 h 24 min on an earlier machine. The pair's DRC and LVS read both
+  took 1 h 10 min of the pair's 73-minute run (3 h 24 min on an earlier
+  machine). The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
   without the macro's GDS took 12 minutes but drops `levels`,
@@ -137,8 +141,7 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   whose nets join by abutment; they stand on `tool:` rows in
   `signoff/pending`, with the seam's figures from OpenSTA. The pair's port
   budgets, counted from the clock pins since the pair has no registers of
-  its own, miss by construction in that OpenSTA run. The pair's mutants
-  check catches 23 of 30 (26 needed). `runs/signoff.csv` has no pair row.
+  its own, miss by construction in that OpenSTA run.
 - The macro's Liberty views carry the derates and the output wires
   (`flow/mti/timing_view.py`); `scripts/check_views top` finds none of
   11,636 values a corner over 10 ps against `top-signoff-9`'s netlist and
