@@ -122,7 +122,12 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   the tile took 1 h 19 min beside the top's 1 h 57 min, and the tile's and
   the top's sign-off runs about 25 minutes each; the pair's DRC and LVS
   took 1 h 10 min of the pair's 73-minute run (3 h 24 min on an earlier
-  machine). The pair's DRC and LVS read both
+  machine), and the top's scan shift 39 minutes. Added up as `make
+  signoff` orders them (builds, then the tile's and the top's sign-off
+  beside the scan shifts, then the pair beside the flat timing and the
+  hand-off), these parts come to about 3 h 55 min, within the 6 hours
+  asked for, but that is a sum of separate runs, not a run of the whole.
+  The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
   without the macro's GDS took 12 minutes but drops `levels`,
