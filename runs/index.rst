@@ -1053,6 +1053,16 @@ the fix.
        coverage, equiv, crossings, macros); mutants fails (23 of 30
        against 85%, no row then; now listed); levels open with the macro;
        timing, parasitics, power, IR, size and placement on ``tool:`` rows
+   * - ``ci-17``
+     - 7f6903a
+     - clean-clone CI (``.ci/run``), beside the pair's drc; a first start
+       beside the pair's mutants step was stopped for memory
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,075 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
