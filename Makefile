@@ -237,8 +237,12 @@ $(PAIR_WORK)/stamps/pair.stamp: $(TOP_STAMPS)/final.done
 test:
 	$(PYTHON) scripts/run_tests ci
 
-# Every level to GDS, then sign-off of each and the project's own scripts
-signoff: tile top pair
+# Every level to GDS, then sign-off of each and the project's own scripts.
+# The tile and the top build side by side (4 and 8 threads), whatever -j
+# make was given, since only the top's final stage waits for the tile
+signoff:
+	$(MAKE) --no-print-directory -j 2 tile top
+	$(MAKE) --no-print-directory pair
 	$(PYTHON) scripts/run_tests signoff
 
 # Model, vectors and testbenches
