@@ -315,6 +315,7 @@ module mti_pair_tb;
       "ahb": run_ahb();
       "corner": run_corner();
       "random": run_random();
+      "datapath": run_datapath();
       default: fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

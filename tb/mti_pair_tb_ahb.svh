@@ -23,6 +23,9 @@
   logic [31:0] ctrl_value [INSTANCES];
   int fabric_resets = 0;
 
+  // Cycles of the last data phase of each bus with hreadyout low; an ERROR at once has one, its first cycle
+  int ahb_last_waits [INSTANCES];
+
   for (genvar p = 0; p < INSTANCES; p++) begin : bus
     assign ahb_hready[p] = slave_owns[p] ? ahb_hreadyout[p] : other_ready[p];
   end
@@ -105,6 +108,7 @@
       end
     end
     if (response != AHB_ABORTED) response = error ? AHB_ERROR : AHB_OKAY;
+    ahb_last_waits[p] = waits;
     #(HCLK_DRIVE);
     slave_owns[p] = 1'b0;
     ahb_hwdata[p] = random_word();

@@ -324,9 +324,15 @@
       request_abort[p] = 1'b1;
       clk_cycles(40);
       check_status(p);
+      // In core reset a counter access does not cross into the core domain, so it ends with the two-cycle ERROR
+      // at once, without the handshake's wait states (as the macro's bench holds it)
       ahb_read(p, ADDR_COUNTERS + 12'(4 * CNT_REQUESTS), response, value);
-      if (response != AHB_ERROR) fail($sformatf("instance %0d: counter read in core reset ends with response %0d", p, response));
+      if (response != AHB_ERROR || ahb_last_waits[p] != 1)
+        fail($sformatf("instance %0d: counter read in core reset ends with response %0d after %0d cycles with hreadyout low, expected an ERROR at once",
+                       p, response, ahb_last_waits[p]));
       expect_write(p, ADDR_CNT_CLEAR, 32'd0, AHB_ERROR, "CNT_CLEAR in core reset");
+      if (ahb_last_waits[p] != 1)
+        fail($sformatf("instance %0d: CNT_CLEAR in core reset ends after %0d cycles with hreadyout low, expected an ERROR at once", p, ahb_last_waits[p]));
       core_reset_release(p);
       wait_edge(core_up_edge[p]);
       wait_quiet(3000);
@@ -470,6 +476,45 @@
       wait_quiet(300);
       if (index % 100 == 99 || index == all.size() - 1) progress($sformatf("corner: %0d tests on every tile of both instances", index + 1));
     end
+  endtask
+
+  // Every random and alt test on each instance, so that each tile of both sees a few hundred different operand
+  // sets. The sets go half by half, in another order on each instance; while one half's tests run, the other half
+  // is rewritten, its ray records back to back beside the dispatch reads, and a half is rewritten only once the
+  // last test that reads it has returned.
+  localparam int DATAPATH_PASSES = 4;
+  localparam int DATAPATH_LABEL [DATAPATH_PASSES] = '{LABEL_RANDOM, LABEL_RANDOM, LABEL_ALT, LABEL_ALT};
+  localparam int DATAPATH_HALF [DATAPATH_PASSES] = '{0, 1, 0, 1};
+
+  task automatic run_datapath();
+    index_list_t lists [DATAPATH_PASSES];
+    int order [INSTANCES][DATAPATH_PASSES] = '{'{0, 1, 2, 3}, '{2, 1, 0, 3}};
+    int last_tag [INSTANCES][DATAPATH_PASSES];
+    int pass;
+    int total = 0;
+    for (int k = 0; k < DATAPATH_PASSES; k++) begin
+      lists[k] = select_tests(DATAPATH_LABEL[k], DATAPATH_HALF[k], 128);
+      total += lists[k].size();
+    end
+    watchdog_limit = 6000 + 4 * total;
+    load_both(DATAPATH_LABEL[order[0][0]], lists[order[0][0]], DATAPATH_LABEL[order[1][0]], lists[order[1][0]]);
+    for (int step = 0; step < DATAPATH_PASSES; step++) begin
+      for (int p = 0; p < INSTANCES; p++) begin
+        pass = order[p][step];
+        foreach (lists[pass][index]) last_tag[p][step] = queue_test(p, DATAPATH_LABEL[pass], lists[pass][index], random_chance(10) ? 1 : 0);
+        progress($sformatf("datapath: instance %0d, %0d %s tests on the %s half", p, lists[pass].size(),
+                           label_name(DATAPATH_LABEL[pass]), DATAPATH_HALF[pass] == 0 ? "lower" : "upper"));
+      end
+      if (step + 1 < DATAPATH_PASSES) begin
+        for (int p = 0; p < INSTANCES; p++) begin
+          if (step > 0) wait_result(last_tag[p][step - 1], 4 * total);
+          pass = order[p][step + 1];
+          load_for_tests(p, DATAPATH_LABEL[pass], lists[pass]);
+        end
+      end
+    end
+    wait_quiet(4 * total);
+    progress($sformatf("datapath: %0d and %0d tests accepted", accepted_total[0], accepted_total[1]));
   endtask
 
   // Random sets, gaps, ready, garbage beats and records, passing beats and short core resets

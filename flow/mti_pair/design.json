@@ -51,7 +51,8 @@
       "+test=ahb",
       "+test=corner",
       "+test=random +seed=1",
-      "+test=random +seed=2"
+      "+test=random +seed=2",
+      "+test=datapath"
     ]
   },
   "spec": "doc/interface.rst",
