@@ -119,3 +119,52 @@ foreach sram $vertex_srams {
   }
   puts "macro_place: [$sram getName] $orient at ([ord::dbu_to_microns $x], [ord::dbu_to_microns $y])"
 }
+
+# Keep standard cells out of the SRAM columns' span, from the lowest SRAM
+# to the highest, so that no cell stands in the pockets between staggered
+# SRAMs and the keep-out, whose rails reach the grid only at their west
+# ends: the row 2 clock tap and the SRAM clock branch and delay buffers
+# beside it, placed there by the tree's legalization, had the macro's
+# largest VSS drop (top-signoff-9: 2.03% at (137.4, 259.7) um, against
+# 2.0%). The rows are cut around the span here, before the tap cells, as
+# the floorplan cut them around the keep-out; the blockage then keeps the
+# global placer off it.
+set span ""
+foreach inst [concat $vertex_srams [list $ray_sram]] {
+  set box [$inst getBBox]
+  if {$span eq ""} {
+    set span [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $span x_low y_low x_high y_high
+    set span [list [expr {min($x_low, [$box xMin])}] [expr {min($y_low, [$box yMin])}] \
+      [expr {max($x_high, [$box xMax])}] [expr {max($y_high, [$box yMax])}]]
+  }
+}
+create_blockage -region [lmap value $span {ord::dbu_to_microns $value}]
+lassign $span span_x_low span_y_low span_x_high span_y_high
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $span_y_low || [$box yMin] >= $span_y_high || [$box xMax] <= $span_x_low || [$box xMin] >= $span_x_high} {
+    continue
+  }
+  set site [$row getSite]
+  set pitch [$row getSpacing]
+  lassign [$row getOrigin] origin_x origin_y
+  set orient [$row getOrient]
+  set direction [$row getDirection]
+  set name [$row getName]
+  set row_end [$box xMax]
+  odb::dbRow_destroy $row
+  set west_sites [expr {($span_x_low - $origin_x) / $pitch}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $block ${name}_w $site $origin_x $origin_y $orient $direction $west_sites $pitch
+  }
+  set east_x [expr {$origin_x + (($span_x_high - $origin_x + $pitch - 1) / $pitch) * $pitch}]
+  set east_sites [expr {($row_end - $east_x) / $pitch}]
+  if {$east_sites > 0} {
+    odb::dbRow_create $block ${name}_e $site $east_x $origin_y $orient $direction $east_sites $pitch
+  }
+  incr cut
+}
+puts "macro_place: $cut rows cut, standard cells kept out of the SRAM columns' span ([join [lmap value $span {ord::dbu_to_microns $value}] {, }]) um"
