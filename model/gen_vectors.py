@@ -826,6 +826,17 @@ def corner_set(seed):
         tri_slot = rng.choice(scene_triangles)
         ray_slot = rng.choice(special_rays)
         tests.append((tri_slot, ray_slot, rng.choice([POS_INF, special_word(rng)])))
+
+    # A tiny normal time, 2^-100, on the last ray, and vertex A of the last
+    # triangle moving 2^101 in x between the keyframes, so that A lands on
+    # the front triangle only while the clamped time keeps every exponent
+    # bit. They replace the last special ray and triangle after every draw,
+    # so the rest of the set stays as it was; the tests that named those
+    # slots now read the new ones.
+    rays[63] = Ray((0, 0, 0), (0, 0, ONE), from_float(2.0 ** -100), (0, 1, 2), 63)
+    triangles[255] = small_words([(-3, -1, 5), (1, -1, 5), (0, 1, 5)]) + small_words([(2.0 ** 101, -1, 5), (1, -1, 5), (0, 1, 5)])
+    tests.append((255, 63, POS_INF))
+
     return triangles, rays, tests
 
 
