@@ -269,3 +269,52 @@ macro's run is. The timing, parasitics, power and IR checks stop as before
 and placement. A first start of this run was stopped at 10 minutes after
 the out-of-memory killer ended its mutants step's Yosys (25 GB), which ran
 beside the flat timing's three sessions; the run was started again alone.
+
+pair-mutants-probe-1: the survivors against a better bench
+-----------------------------------------------------------
+
+``pair-signoff-2``'s mutants step left 7 of its 30 whole-draw mutants and
+one of its 20 control mutants alive. Its mutated netlist
+(``mutants/mutated.v``) was built again with Verilator, as the step's own
+``bench0/build.log.cmd`` builds it, but around the pair bench of 95e636d,
+and each survivor ran with ``+signoff_mutant=N`` in the runs named below;
+the same build without a mutant passes every run. The sign-off command's
+own mutants step has not run on this bench yet.
+
+- 19 (``mti_ray_buffer.sv:31``, ``ray_ready`` during a dispatch read) is
+  caught by the new ``datapath`` run, which rewrites one half's ray
+  records back to back while the other half's tests read the SRAM: 20
+  result mismatches on instance 1.
+- 95 (``mti_ahb_slave.sv:141``, the immediate ERROR of a counter access in
+  core reset, control draw) is caught by ``core_reset``, which now holds
+  that ERROR to its two cycles at once, as the macro's bench does: the
+  mutant answers one wait state later.
+- 28 (``mti_tile_datapath.sv:54``, bit 28 of the clamped time stuck at 1)
+  is caught by ``corner`` once the corner set has a ray at the tiny normal
+  time 2^-100 and a triangle whose vertex A moves 2^101 in x (f318bec): the
+  mutant multiplies the time by 2^32 and misses where the model hits.
+- 3 (``mti_tile_datapath.sv:114``, the operand-buffer view of ``EDGE_W``)
+  changes no output: with two units only ``R_TMAX`` has a second copy
+  (``two_copies`` in the tile package), and ``EDGE_W`` reads ``R_X`` and
+  ``R_Y``, whose two views are the same register.
+- 7 (``mti_dot_unit.sv:242``, bit 0 of the shift inverted in one
+  comparator of ``lost``) changes no output: the mutated net feeds
+  ``s1_shift > 39`` (``mutated.v``), and for an odd bound a value and its
+  bit-0 twin (38 and 39, 40 and 41) fall on the same side.
+- 12 (``mti_fp_round.sv:44``, bit 4 of ``exponent`` inverted in
+  ``exponent < 0``) changes no output: the 10-bit signed compare against 0
+  reads the sign bit, which bit 4 does not move.
+- 9 (``mti_tile.sv:75``, the tile's datapath clock-gate enable stuck at 1)
+  keeps the datapath clock running; no run tells it apart, and it is read
+  here as the power-saving enable that the command's proof would replace.
+- 6 (``mti_fp_adder.sv:41``, a group propagate of the FMA's low adder with
+  carry-in stuck at 1, in one tile of instance 1) is reached: on a scratch
+  corner set of 256 deep cancellations on unit B, each run on every tile
+  of both instances, one result of the 2,304 on instance 1 was wrong.
+  Eighteen such cancellations in the committed corner set did not catch
+  it, so none was kept.
+
+Caught now: 25 of the 30 whole-draw mutants (83.3%, against 85%) and 20 of
+the 20 control mutants; 3, 7 and 12 are equivalent as read above, but the
+command's proof did not decide them on the pair within its time (``0
+others proved equivalent``), so they count as survivors.
