@@ -25,7 +25,7 @@ TILE_STAMPS := $(TILE_WORK)/stamps
 TILE_VIEWS := $(TILE_WORK)/views
 TILE_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4*
 TILE_SYNTH_DONT_USE := $(TILE_DONT_USE) *_ASAP7_75t_SL
-TILE_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TILE_ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/mti_tile/config.mk \
 	WORK_HOME=$(ROOT)/$(TILE_WORK) \
 	NUM_CORES=$(NUM_CORES) \
@@ -107,7 +107,7 @@ tile tile-views: $(TILE_STAMPS)/final.done
 TOP_WORK := build/mti
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_VIEWS := $(TOP_WORK)/views
-TOP_ORFS := $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+TOP_ORFS := $(MAKE) --no-print-directory -j 1 -C $(FLOW_HOME) \
 	DESIGN_CONFIG=$(ROOT)/flow/mti/config.mk \
 	WORK_HOME=$(ROOT)/$(TOP_WORK) \
 	NUM_CORES=$(TOP_CORES) \
@@ -239,7 +239,9 @@ test:
 
 # Every level to GDS, then sign-off of each and the project's own scripts.
 # The tile and the top build side by side (4 and 8 threads), whatever -j
-# make was given, since only the top's final stage waits for the tile
+# make was given, since only the top's final stage waits for the tile. The
+# flow's own make runs each stage's steps one at a time (-j 1 above): given
+# two jobs, it merged the top's GDS before the DEF that it reads was written
 signoff:
 	$(MAKE) --no-print-directory -j 2 tile top
 	$(MAKE) --no-print-directory pair

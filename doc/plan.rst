@@ -368,21 +368,6 @@ Floorplan
    * - Keep-out
      - 14 x 14 um centred at (112, 252) um, 40% of the width and 60% of the
        height, with no cells and M1 to M4 blocked
-   * - SRAM columns
-     - No standard cell over the columns' span (x = 122.7 to 156.7 um,
-       from the lowest SRAM to the highest): the pockets between
-       staggered SRAMs and the keep-out reach the grid only at their
-       west ends, and the row 2 clock tap with the buffers beside it had
-       the macro's largest drop there (2.03% VSS, ``top-signoff-9``)
-   * - Result port register
-     - The result collector's output register, its valid flag and the
-       counters' result-event registers at the west end of the channel
-       between tile rows 0 and 1, beside the ``res_*`` pins (x = 3 to
-       29 um). In the spine, 100 um from the pins, the path from
-       ``res_ready`` into the register and the path out of it to
-       ``res_data`` missed two cycles by about 100 ps together at SS
-       (``top-signoff-9``: -103.5 ps in, +5.5 ps out); the path into it
-       from the skid register has the whole cycle
 
 The outline follows from the tile. Four rows of 95.040 um tiles with
 channels of at most 12 um need 415.872 um of height, so 420 um leaves a
@@ -391,9 +376,7 @@ a spine wide enough for two back-to-back SRAM columns beside the keep-out.
 
 Every port but the fill bus is on the west edge, and its pins sit in the
 mouths of the horizontal channels, because the west tile column blocks M1
-to M6 everywhere else. The channels carry the port routes and their
-buffers, and the one beside the result port also holds that port's output
-register. The fill bus enters on the south edge over the
+to M6 everywhere else. The fill bus enters on the south edge over the
 spine and leaves on the north edge at the same x offsets, layers and
 widths. ``clk`` enters on the west edge between the second and third tile
 rows.
