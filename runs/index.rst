@@ -1063,6 +1063,76 @@ the fix.
      -
      -
      - 11 of 11 passed in 1,075 s
+   * - ``signoff-1a``
+     - 7d61f92
+     - ``make signoff`` from a clean clone and an empty build folder,
+       stopped at the top's final stage after 1 h 43 min
+     -
+     -
+     -
+     -
+     - not run
+     - the tile built in 1 h 31 min beside the top's stages to the ECO
+       (1 h 36 min); under the recipe's ``-j 2`` the flow's own make merged
+       the top's GDS before writing the DEF that it reads, so the run
+       failed there (fixed in b8c1a5c by ``-j 1`` on the flow's make)
+   * - ``pair-tool-rows-2``
+     - 559c185
+     - ``signoff run signoff/mti_pair.toml --only
+       size,placement,routing,parasitics,power,ir`` on ``top-23``'s pair,
+       the ``tool:`` rows tried again
+     -
+     -
+     -
+     -
+     -
+     - the same stops as before: no routed net to extract, no standard
+       cell to size, ZeroDivisionError in the utilization figure
+   * - ``pair-mutants-probe-1``
+     - 95e636d, f318bec
+     - ``pair-signoff-2``'s mutated netlist built again around the new pair
+       bench and corner set, each survivor run by hand
+     -
+     -
+     -
+     -
+     -
+     - 19, 95 and 28 caught (25 of 30 and 20 of 20 by this count); 3, 7
+       and 12 change no output by reading; 9 keeps a clock gate open; 6
+       showed once in 2,304 deep cancellations (``runs/pair-1.rst``)
+   * - ``top-25p``
+     - 3d62a7f (3 threads, not kept)
+     - placement, timed with ideal clocks on placement parasitics
+     - +1.8
+     - 0.0
+     -
+     -
+     - not run
+     - ``res_ready`` into the output register +58.4 ps and ``res_data``
+       +175.2 ps (``top-23``'s placement read the same way: +6.1 ps and
+       +4.6 ps); no cell in the SRAM span (2,956)
+   * - ``top-25``
+     - 3d62a7f
+     - global route, stopped in the repair after the clock's balancing
+     - -467.5
+     -
+     -
+     -
+     - not run
+     - tree 462.7 ps and 59.1 ps at SS; first global route gated mean
+       551.7 ps, latest 684.5 ps, floor 674.4 ps (``top-23``: 590.9 ps);
+       balanced 684.5 ps and 163.0 ps
+   * - ``gr-diag-top-25``
+     - 3d62a7f
+     - a plain global route of ``top-25``'s tree database, 3 threads
+     - -327.6
+     -
+     -
+     -
+     - not run
+     - latest: SRAM banks 0, 4, 1, 5 at 787 to 800 ps, whose row 1 branch
+       buffer the SRAM span's blockage put in the east strip; the result
+       port's gates not among the 15 latest
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
