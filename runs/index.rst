@@ -1133,6 +1133,28 @@ the fix.
      - latest: SRAM banks 0, 4, 1, 5 at 787 to 800 ps, whose row 1 branch
        buffer the SRAM span's blockage put in the east strip; the result
        port's gates not among the 15 latest
+   * - ``top-26``
+     - b8c1a5c with the result port's placement (3 threads, not kept)
+     - global route, stopped after the clock's balancing
+     - -311.7
+     -
+     -
+     -
+     - not run
+     - with the port on its own tap: tree 469.9 ps and 60.6 ps at SS;
+       first global route floor 593.5 ps, median 564.8 ps; balanced
+       672.3 ps and 149.4 ps. On the row's tap: floor 623.0 ps, median
+       484.7 ps
+   * - ``gr-diag-top-26``
+     - as ``top-26``
+     - a plain global route of ``top-26``'s tree database, 3 threads
+     - -330.2
+     -
+     -
+     -
+     - not run
+     - latest clock pins 611.2 ps, spine registers only; the stage's
+       672.3 ps group not found
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

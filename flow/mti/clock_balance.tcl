@@ -36,11 +36,11 @@ proc mti_gate_above {net} {
   }
 }
 
-# Return the row tree root (clock_row_<k>_net_regs) above a clock net, or an
-# empty string
+# Return the row tree root (clock_row_<k>_net_regs, or the result port's
+# clock_port_net_regs) above a clock net, or an empty string
 proc mti_row_root_above {net} {
   while {1} {
-    if {[regexp {^clock_row_\d+_net_regs$} [$net getName]]} {
+    if {[regexp {^clock_(row_\d+|port)_net_regs$} [$net getName]]} {
       return $net
     }
     set driver [mti_driver_of $net]

@@ -79,6 +79,14 @@ export PRE_DETAIL_PLACE_TCL   = $(MTI_FLOW_DIR)/pre_detail_place.tcl
 export PLACE_DENSITY          = 0.55
 export GPL_ROUTABILITY_DRIVEN = 0
 
+# The result port's output register beside the res_* pins, at the west end
+# of their channel, on a clock tap of its own (place.tcl, strays.tcl,
+# pre_cts.tcl). Off: at placement, with ideal clocks, it read res_ready into
+# the register at +58.4 ps and res_data at +175.2 ps (top-23's placement:
+# +6.1 and +4.6 ps), but after the global route's balancing the clock's
+# latest sinks stayed at 672.3 ps, against 595 ps (top-26, runs/top.rst)
+export MTI_PORT_REGISTER = 0
+
 # Stitch scan after global placement, buffering scan_out[8], which is tied
 # low until then, as buffer_ports does the other ports
 export MTI_PORT_BUFFER = BUFx2_ASAP7_75t_L

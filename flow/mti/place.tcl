@@ -2,6 +2,8 @@
 
 set block [ord::get_db_block]
 set die [$block getDieArea]
+source $::env(MTI_FLOW_DIR)/strays.tcl
+lassign [mti_port_region] port_x_low port_y_low port_x_high port_y_high
 
 # Find the tile columns
 set columns [dict create R0 {} MY {}]
@@ -13,14 +15,18 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the global placer out of the channels between tiles, which carry the
-# west ports and the tile links. Repair and legalization can still put
-# buffers there, since the blockages are soft.
+# west ports and the tile links, but for the west end of the result port's
+# channel (strays.tcl). Repair and legalization can still put buffers
+# there, since the blockages are soft.
 set count 0
 dict for {orient boxes} $columns {
   set boxes [lsort -integer -index 1 $boxes]
   for {set row 1} {$row < [llength $boxes]} {incr row} {
     lassign [lindex $boxes [expr {$row - 1}]] x_low - x_high y_low
     set y_high [lindex $boxes $row 1]
+    if {[mti_port_register_on] && $orient eq "R0" && $y_low == $port_y_low} {
+      set x_low $port_x_high
+    }
     set channel [lmap value [list $x_low $y_low $x_high $y_high] {ord::dbu_to_microns $value}]
     create_blockage -soft -region $channel
     incr count
@@ -101,7 +107,7 @@ proc hold_in_strip {insts strip_low strip_high target_y label} {
 proc insts_matching {pattern} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [string map {\\ {}} [$inst getName]]]} {
       lappend found $inst
     }
   }
@@ -137,3 +143,28 @@ if {$rst_pin eq "NULL"} {
 }
 set rst_box [$rst_pin getBBox]
 hold_in_strip $reset_sync $strip_low $strip_high [expr {([$rst_box yMin] + [$rst_box yMax]) / 2}] "reset synchronizer"
+
+# With MTI_PORT_REGISTER, pre-place the result port's output register, its
+# valid flag and the counters' registers of the result events (results,
+# hits and stalls), which res_ready reaches, at the west end of their
+# channel beside the res_* pins (strays.tcl). The path into the register
+# from the skid register in the spine has the whole cycle.
+if {[mti_port_register_on]} {
+set result_port {}
+foreach pattern {result_collector.output_q* result_collector.output_valid_q* counters.events_q?1?* counters.events_q?2?* counters.events_q?5?*} {
+  set found [insts_matching $pattern]
+  if {[llength $found] == 0} {
+    error "place: no cell matches $pattern"
+  }
+  set result_port [concat $result_port $found]
+}
+set clearance [ord::microns_to_dbu 3.0]
+hold_in_strip $result_port [expr {$port_x_low + $clearance}] [expr {$port_x_high - [ord::microns_to_dbu 1.0]}] \
+  [expr {($port_y_low + $port_y_high) / 2}] "result port register"
+foreach inst $result_port {
+  set box [$inst getBBox]
+  if {[$box yMin] < $port_y_low || [$box yMax] > $port_y_high} {
+    error "place: [$inst getName] left the result port's channel"
+  }
+}
+}

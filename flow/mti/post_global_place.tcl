@@ -3,10 +3,15 @@
 set block [ord::get_db_block]
 
 # Release the fill register and the reset synchronizer, which place.tcl held
-# in the west strip, for repair and legalization
+# in the west strip, and the result port register, which it holds beside the
+# res_* pins with MTI_PORT_REGISTER, for repair and legalization
 set count 0
 foreach inst [$block getInsts] {
-  if {[string match fill_path.fill_out_* [$inst getName]] || [string match reset_sync.* [$inst getName]]} {
+  set name [string map {\\ {}} [$inst getName]]
+  if {[string match fill_path.fill_out_* $name] || [string match reset_sync.* $name]
+      || ([info exists ::env(MTI_PORT_REGISTER)] && $::env(MTI_PORT_REGISTER)
+          && ([string match result_collector.output_q* $name] || [string match result_collector.output_valid_q* $name]
+              || [string match {counters.events_q\[[125]\]*} $name]))} {
     $inst setPlacementStatus PLACED
     incr count
   }

@@ -186,17 +186,43 @@ foreach centre $::row_centres band {0 1 2 3} {
   }
 }
 
+# Give the result port's registers and their clock gates, held beside the
+# res_* pins at the west end of their channel (strays.tcl), a tap of their
+# own on the half that serves that channel. On their row's tap the clock
+# crossed the channel behind the tree builder's buffers, and the first
+# global route put that group's floor at 623.0 ps at SS, against a median
+# of 484.7 ps (top-26, 3 threads); from the half it arrives early, which the
+# balancing's delay buffers can take up.
+set port_taps {}
+if {[mti_port_register_on]} {
+  lassign [mti_port_region] port_x_low port_y_low port_x_high port_y_high
+  set port_y [expr {($port_y_low + $port_y_high) / 2}]
+  set port_tap [clock_buffer clock_port [expr {($port_x_low + $port_x_high) / 2}] $port_y \
+    [lindex $halves [expr {[row_band $port_y] / 2}]]]
+  set port_taps [list $port_tap]
+}
+
 # Give each tile a tap of its own beside its row's tap. The tile's own tree
 # takes about 200 ps at SS, so its pin must be clocked that much before the
 # spine's registers: as macro sinks on the row's tree the tiles came 94 ps
 # after them in a trial on top-19's placement.
+set port_sinks 0
 foreach pin $sinks {
   lassign [$pin getAvgXY] found x y
   $pin disconnect
   if {[[[$pin getInst] getMaster] getName] eq "mti_tile"} {
     $pin connect [dict get $tile_taps [cluster_of $x $y]]
+  } elseif {[llength $port_taps] && $x >= $port_x_low && $x <= $port_x_high && $y >= $port_y_low && $y <= $port_y_high} {
+    $pin connect $port_tap
+    incr port_sinks
   } else {
     $pin connect [dict get $taps [row_band $y]]
+  }
+}
+if {[llength $port_taps]} {
+  puts "pre_cts: clock_port drives $port_sinks sinks"
+  if {$port_sinks == 0} {
+    error "pre_cts: no clock pin in the result port's region"
   }
 }
 dict for {key tap} $taps {
@@ -205,7 +231,7 @@ dict for {key tap} $taps {
 
 # Grow trees below the taps and the gates only, so that the tree builder
 # keeps the planned distribution as it is
-set clock_nets [lmap tap [dict values $taps] {$tap getName}]
+set clock_nets [lmap tap [concat [dict values $taps] $port_taps] {$tap getName}]
 lappend clock_nets hclk
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]]} {

@@ -1,5 +1,42 @@
 # Cells outside the spine
 
+# The west end of the channel that holds the res_* pins, where place.tcl
+# puts the result port's output register beside its pins when
+# MTI_PORT_REGISTER is 1 (config.mk): cells there are then not strays. The
+# ports sit on the west edge and the collector in the spine, and with the
+# register in the spine the path from res_ready into it and the path from
+# it out to res_data cross the channel once each, about 100 ps more than
+# two cycles allow at SS (top-signoff-9: -103.5 ps in and +5.5 ps out).
+# Returns the region in database units.
+set ::mti_port_region_width 30.0
+proc mti_port_register_on {} {
+  return [expr {[info exists ::env(MTI_PORT_REGISTER)] && $::env(MTI_PORT_REGISTER)}]
+}
+proc mti_port_region {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set rows {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "mti_tile" && [$inst getOrient] eq "R0"} {
+      lappend rows [list [[$inst getBBox] yMin] [[$inst getBBox] yMax]]
+    }
+  }
+  set rows [lsort -integer -index 0 $rows]
+  set pin [$block findBTerm res_valid]
+  if {$pin eq "NULL"} {
+    error "strays: no res_valid pin"
+  }
+  set pin_box [$pin getBBox]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  foreach lower [lrange $rows 0 end-1] upper [lrange $rows 1 end] {
+    if {$pin_y > [lindex $lower 1] && $pin_y < [lindex $upper 0]} {
+      return [list [$die xMin] [lindex $lower 1] \
+        [expr {[$die xMin] + [ord::microns_to_dbu $::mti_port_region_width]}] [lindex $upper 0]]
+    }
+  }
+  error "strays: res_valid is not in a channel between the west tiles"
+}
+
 # Move every movable cell that lies over a tile column or in a channel to
 # the spine's edge at its own height, unless it is on a port's net. Repair
 # places its buffers without seeing the tiles, and legalization then drops a
@@ -27,6 +64,7 @@ proc mti_pull_strays {} {
     error "strays: no tile columns"
   }
   set margin [ord::microns_to_dbu 1.0]
+  lassign [mti_port_region] region_x_low region_y_low region_x_high region_y_high
   set moved 0
   foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -34,6 +72,10 @@ proc mti_pull_strays {} {
       continue
     }
     set box [$inst getBBox]
+    if {[mti_port_register_on] && [$box xMin] >= $region_x_low && [$box xMax] <= $region_x_high
+        && [$box yMin] >= $region_y_low && [$box yMax] <= $region_y_high} {
+      continue
+    }
     if {[$box xMin] < $west_edge} {
       set x [expr {$west_edge + $margin}]
     } elseif {[$box xMax] > $east_edge} {
