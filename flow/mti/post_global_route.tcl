@@ -48,19 +48,6 @@ unset_case_analysis [get_ports scan_en]
 unset_case_analysis [get_ports test_mode]
 read_sdc $::env(MTI_FLOW_SDC)
 set_propagated_clock [all_clocks]
-
-# Repair hold on the clk domain's data inputs as if they came 20 ps sooner.
-# The routed layout read req_data[60] into the dispatcher's request register
-# at -15.6 ps at SS and -15.2 ps at FF (top-signoff-9), where the global
-# route's repair had left every clk endpoint at -3.7 ps or better
-# and req_data[60] not among the five worst (top-23), so the port paths lost
-# at least 17 ps to the detailed route. The sign-off constraints are read
-# again below.
-set clk_data_inputs [get_ports {req_valid req_data[*] ray_valid ray_data[*] res_ready fill_in_*}]
-set_input_delay {*}[at_mean_arrival clk] -min -20 $clk_data_inputs
-repair_timing -hold -hold_margin 5 -max_buffer_percent 1 -verbose
-read_sdc $::env(MTI_FLOW_SDC)
-set_propagated_clock [all_clocks]
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_test_repair.rpt
