@@ -319,22 +319,26 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
        clocked late within the bound (``req_data[60]``, -15.6 ps at SS).
      - ``top-signoff-9``, ``top-signoff-8``
    * - C5
-     - Open. Not run in one piece. On the present machine, from an empty
-       build folder, the tile took 1 h 19 min (4 threads) beside the top's
-       1 h 57 min to its views (8 threads: tree 4 min, global route 47 min,
-       detailed route 22 min, ECO 3 min, final 16 min), the tile's and the
-       top's sign-off runs about 25 minutes each; the pair's DRC and LVS
-       still read both macros in full, since the sign-off command's ASAP7
-       decks take only a macro without a GDS as a black box.
-     - ``top-23``, ``top-signoff-9``, ``tile-signoff-8``,
-       ``pair-bb-probe-1``
+     - Partly shown: ``make signoff`` ran in one piece from a clean clone
+       and an empty build folder in 4 h 08 min (``signoff-1``, b8c1a5c): builds
+       1 h 57 min side by side, then the sign-off runs and the project's
+       scripts. It showed three faults of the project's own, each fixed
+       after it (the flow's make under two jobs, the top's sign-off before
+       the tile's report, a hold margin that moved a clock), and no level
+       but the tile signed off. The present commit has not run in one
+       piece.
+     - ``signoff-1``, ``signoff-1a``
    * - C6
      - Partly shown: the pair's whole run (``pair-signoff-2``, on
        ``top-23``'s pair) passes lock, LVS, DRC and its bench with fills
-       across the seam (``test=seam``), and fails mutants (23 of 30). The
+       across the seam (``test=seam``), and fails mutants (23 of 30; 25 of
+       30 by hand on the same draw with the datapath run, the ERROR at once
+       and the tiny-time corner case, ``pair-mutants-probe-1``;
+       25 of 30 by the command's own step in ``signoff-1``). The
        sign-off command cannot time the pair, whose nets join by abutment
        and carry no wire, so those checks stand on ``tool:`` rows.
-     - ``pair-signoff-2``, ``pair_dev_function3`` (7b3b291)
+     - ``signoff-1``, ``pair-mutants-probe-1``, ``pair-signoff-2``,
+       ``pair_dev_function3`` (7b3b291)
    * - C7
      - Closed in the documents: the integration notes' Power section gives
        the feed points on the M9 straps (43.2 um apart in x and y), the

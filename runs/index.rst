@@ -1155,6 +1155,49 @@ the fix.
      - not run
      - latest clock pins 611.2 ps, spine registers only; the stage's
        672.3 ps group not found
+   * - ``ci-18``
+     - 5f56aaa
+     - clean-clone CI (``.ci/run``), beside ``signoff-1``'s builds and a
+       3-thread top trial
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,192 s
+   * - ``top-27``
+     - b8c1a5c
+     - the top built by ``signoff-1``: routed, ECO, final (8 threads)
+     - -102.8
+     - -11,180
+     - -23.2 (FF)
+     - 0
+     - 3 of 3
+     - ``top-23``'s flow with a 20 ps hold margin on the clk inputs at
+       global route (backed out in 68f1c87): global route balanced
+       582.3 ps and 81.2 ps at SS, identical to ``top-23`` until the
+       margin's repair (1 hold buffer); 258 ECO swaps; 37,800 cells in
+       the top
+   * - ``signoff-1``
+     - b8c1a5c
+     - ``make signoff`` in one piece from a clean clone and an empty
+       build folder (``runs/top.rst``)
+     - -102.8
+     -
+     - -23.2 (FF)
+     - 0
+     - pass
+     - tile SIGNOFF PASS; top SIGNOFF FAIL (levels, power and IR found no
+       tile report, ``rebuilt`` differs from ``top-23``'s views); pair SIGNOFF FAIL on levels (the top's report says FAIL), mutants open at 25 of 30, LVS and DRC pass; 4 h 08 min in all
+   * - ``ci-19``
+     - 68f1c87
+     - clean-clone CI (``.ci/run``), beside the pair's DRC in ``signoff-1``
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,234 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -44,12 +44,28 @@ in the spine. The figures come from the runs named in the table, at the
 commits given in `runs/index.rst`; this text describes main at the commit
 that records it.
 
+`make signoff` has run in one piece (`signoff-1`, a clean clone of b8c1a5c
+with an empty build folder, 4 h 08 min on this machine): the tile and the top
+built side by side in 1 h 57 min, the tile signed off (SIGNOFF PASS, the
+figures of `tile-signoff-8`), and the top's sign-off failed where the
+suite ran it beside the tile's and it found no tile report (levels, power
+and IR, now ordered after it) and where its build, which carried a hold
+margin since backed out, differs from the committed `top-23` views;
+the pair's sign-off failed only on `levels`, which holds it to the macro's failing run, with mutants open at 25 of 30 against 85%. A first start (`signoff-1a`) stopped when the flow's make,
+given two jobs, merged the top's GDS before its DEF existed; it now runs
+one step at a time. The present commit's suite order has not run in one
+piece. The result port's output register, placed beside its pins at the
+west end of their channel (`top-25`, `top-26`), read +58.4 ps into the
+register and +175.2 ps out at placement, but after the global route's
+balancing the clock's latest sinks stayed at 672.3 ps with 149.4 ps of
+skew, so that placement stays in the flow behind `MTI_PORT_REGISTER`, off.
+
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-3` (dbb0144), `bench-2` (1a11a8d) |
 | Latency, no contention | 90 cycles or less | 71 (70 before the collector change of dbb0144) | `bench-3` (dbb0144), `bench-2` |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20 | sign-off `mutants` (824f348) |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20; pair 25 of 30 and 20 of 20 in `signoff-1` (23 of 30 and 19 of 20 in `pair-signoff-2`) | sign-off `mutants` (824f348), `signoff-1` (b8c1a5c), `pair-mutants-probe-1`, `pair-signoff-2` |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
 | Top cells of its own | about 16,000 | 24,842 synthesized (21,885 before the collector change) | `top-16` (a9081bc), `top-7` |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
@@ -63,8 +79,8 @@ that records it.
 | SLVT share | 28% or less | 10.6% at the top after the ECO, the clock tree's buffers and gates included | `top-23` (ca58e79) |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-8` (ca58e79, the tile rebuilt from an empty build folder on a third machine, same figures), `tile-signoff-7` (5d94b67) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-23`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps at SS, on the macro's own fill path | `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
+| Top sign-off | SIGNOFF PASS | In `signoff-1` (`top-27`, b8c1a5c): SIGNOFF FAIL, 24 checks pass (LVS, DRC); levels, power and IR stopped for want of the tile's report, which the suite had not yet written; rebuilt differs from `top-23`'s views; setup -102.8 ps at SS, hold -23.2 ps at FF at the fill register's bit 81, port skew 46.2 ps. SIGNOFF OPEN on `top-23`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `signoff-1`, `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
+| Pair sign-off | SIGNOFF PASS | In `signoff-1`: SIGNOFF FAIL in 78 minutes, 14 checks pass with LVS and DRC; levels fails with the macro's run; mutants open at 25 of 30 (83.3%) and 20 of 20. SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps at SS, on the macro's own fill path | `signoff-1`, `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
 
 ## What is closed and what is open
 
@@ -96,13 +112,22 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   (`top-22`: -65.0 ps in, -67.4 ps out), so the pair of paths needs about
   100 ps from placement or the RTL. Attempts so far: repair at global
   route on its parasitics (`top-22`), threshold swaps on the routed
-  database (`top-22`, `top-23`), the faster tree (`top-23`).
+  database (`top-22`, `top-23`), the faster tree (`top-23`), and the
+  register beside the pins (`top-25`, `top-26`, off behind
+  `MTI_PORT_REGISTER`): +58.4 ps in and +175.2 ps out at placement, but
+  the clock's latest sinks at 672.3 ps after the global route's
+  balancing, a group that a plain global route of the same tree does not
+  reproduce.
 - The top's hold: -15.6 ps at SS, -14.2 ps at TT and -15.2 ps at FF (10
   endpoints at SS) on `req_data[60]` into `dispatcher.request_q[60]`,
   whose register is clocked after four delay buffers of the balancing,
   within the port-skew bound, with only the port buffer on the data path;
   the flat timing reads the same path at -35.2 ps at FF against a tile
-  register.
+  register. A 20 ps hold margin on the clk inputs at global route
+  (`top-27`) cleared it with one hold buffer, but the fill register's
+  bit 81 then stood 46.2 ps after the port registers' mean (port skew
+  against 44.45 ps), with hold -23.2 ps at FF on its scan input and the
+  flat skew at 101.6 ps at FF, so it was backed out.
 - The top's slew: 11 pins over the 320 ps limit at SS on `top-23`, the
   worst 414.5 ps at `fill_path.fill_out_data[116]` and 401.9 ps on
   `result_q[20]` of tile 3's collector entries, whose drivers have no
@@ -110,23 +135,26 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - The top's `clk` slew: 85.2 ps at TT against 60 ps at 3 clock pins of the
   result collector's output register (`top-22`: 4 pins).
 - The VSS drop: 2.03% against the macro's 2.0% share, at the row 2 tap's
-  clock buffer between feed points (`top-22`: 2.04%). Not yet addressed.
+  clock buffer in the pocket between staggered SRAMs and the keep-out
+  (`top-22`: 2.04%). Attempt 1 held the taps in the strip (`top-24`);
+  attempt 2 kept every cell off the SRAM columns' span (`top-25`), which
+  pushed row 1's SRAM clock branch across the columns and put the clock's
+  latest group at 674.4 ps at global route. Both were backed out.
 - The pair's whole run on `top-23`'s pair (`pair-signoff-2`, 73 minutes):
   SIGNOFF FAIL, 13 checks pass with LVS, DRC and the bench (fills across
-  the seam); mutants fail, 23 of 30 caught against 85%, since the pair's
-  bench, written for the seam and the stack, does not carry cases inside
-  a tile of one instance to an output (now a pending row); `levels` is
-  open with the macro's run.
-- `make signoff` from a clean checkout has not been run in one piece: the
-  levels' stages and sign-off runs ran one by one. On the present machine
-  the tile took 1 h 19 min beside the top's 1 h 57 min, and the tile's and
-  the top's sign-off runs about 25 minutes each; the pair's DRC and LVS
-  took 1 h 10 min of the pair's 73-minute run (3 h 24 min on an earlier
-  machine), and the top's scan shift 39 minutes. Added up as `make
-  signoff` orders them (builds, then the tile's and the top's sign-off
-  beside the scan shifts, then the pair beside the flat timing and the
-  hand-off), these parts come to about 3 h 55 min, within the 6 hours
-  asked for, but that is a sum of separate runs, not a run of the whole.
+  the seam); mutants fail, 23 of 30 caught against 85%. The bench now has
+  a datapath run through every tile of both instances, holds a counter
+  access in core reset to an ERROR at once, and the corner set has a
+  tiny-time case: by hand on the same draw they catch three more (25 of
+  30, `pair-mutants-probe-1`); three of the five left change no output by
+  reading, one keeps a clock gate open, one showed once in 2,304 deep
+  cancellations. The command's own step in `signoff-1` agrees: 25 of 30. `levels` is open with the macro's run.
+- `make signoff` ran in one piece (`signoff-1`, 4 h 08 min) at b8c1a5c, not at
+  the present commit, whose suite starts the top's sign-off after the
+  tile's and whose flow no longer carries the hold margin; no level signed
+  off there but the tile. Its parts: builds 1 h 57 min side by side, the
+  tile's sign-off 23 min, the top's 38 min beside it, the top's scan shift
+  43 min, flat timing and hand-off 4 min, the pair's sign-off 78 min.
   The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
