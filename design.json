@@ -47,6 +47,7 @@
       "+test=latency",
       "+test=corner",
       "+test=backpressure",
+      "+test=stall_release",
       "+test=fill_traffic",
       "+test=core_reset",
       "+test=fabric_reset",

@@ -16,6 +16,7 @@
   int outstanding [INSTANCES];
   int accepted_total [INSTANCES];
   int results_total [INSTANCES];
+  int last_result_edge [INSTANCES];
   int discarded [INSTANCES];
 
   // Slot contents of each instance as far as the bench knows them
@@ -98,6 +99,7 @@
       outstanding[p] = 0;
       accepted_total[p] = 0;
       results_total[p] = 0;
+      last_result_edge[p] = 0;
       discarded[p] = 0;
       request_holding[p] = 1'b0;
       request_taken[p] = 1'b0;
@@ -371,7 +373,10 @@
   function automatic void deliver_result(input int p, input int c);
     logic [191:0] result = res_data[p];
     int tag = int'(result[143:128]);
+    if (results_total[p] > 0 && last_result_edge[p] == c - 1)
+      fail($sformatf("instance %0d: results transferred at consecutive edges %0d and %0d, against one every second cycle", p, c - 1, c));
     results_total[p]++;
+    last_result_edge[p] = c;
     if (!expected_result.exists(tag) || expected_instance[tag] != p) begin
       fail($sformatf("instance %0d: result with an unknown, repeated or foreign tag: %s", p, result_fields(result)));
       return;

@@ -167,6 +167,7 @@ module mti_tb;
       "latency": run_latency();
       "corner": run_corner();
       "backpressure": run_backpressure();
+      "stall_release": run_stall_release();
       "fill_traffic": run_fill_traffic();
       "core_reset": run_core_reset();
       "fabric_reset": run_fabric_reset();

@@ -375,6 +375,8 @@
   function automatic void deliver_result(input int c);
     logic [191:0] result = res_data;
     int tag = int'(result[143:128]);
+    if (results_total > 0 && last_result_edge == c - 1)
+      fail($sformatf("results transferred at consecutive edges %0d and %0d, against one every second cycle", c - 1, c));
     results_total++;
     last_result_edge = c;
     if (!expected_result.exists(tag)) begin

@@ -432,6 +432,40 @@
     wait_quiet(2000);
   endtask
 
+  // Results piled up behind a stall of res_ready: six requests on six consecutive cycles with res_ready low, so
+  // that the output and skid registers both hold a result, then res_ready high from one edge on. The monitor
+  // fails any two transfers on consecutive edges; this run also lists the transfer edges after each release.
+  task automatic run_stall_release();
+    index_list_t picked = select_tests(LABEL_RANDOM, 0, 16);
+    int accepted_before;
+    int results_before;
+    int release_edge;
+    string edges;
+    watchdog_limit = 6000;
+    load_for_tests(LABEL_RANDOM, picked);
+    for (int round = 0; round < 6; round++) begin
+      ready_percent = 0;
+      clk_cycles(1);
+      accepted_before = accepted_total;
+      for (int member = 0; member < 6; member++) void'(queue_test(LABEL_RANDOM, picked[(6 * round + member) % picked.size()]));
+      wait_accepted(accepted_before, 6, 100);
+      clk_cycles(100 + 20 * round);
+      if (res_valid !== 1'b1) fail($sformatf("stall_release: no result waiting after the stall of round %0d", round));
+      if (outstanding != 6) fail($sformatf("stall_release: %0d of 6 tests outstanding before the release", outstanding));
+      results_before = results_total;
+      release_edge = edge_now + 1;
+      ready_percent = 100;
+      edges = "";
+      while (results_total < results_before + 6 && edge_now - release_edge < 200) begin
+        clk_cycles(1);
+        if (results_total > results_before && last_result_edge == edge_now && edges.len() < 200)
+          edges = {edges, $sformatf(" %0d", last_result_edge - release_edge)};
+      end
+      progress($sformatf("stall_release: round %0d, transfers at release edge plus%s", round, edges));
+      wait_quiet(300);
+    end
+  endtask
+
   // Request one cycle after the last beat of its triangle
   task automatic fill_then_request(input int label, input int index);
     logic [255:0] line = test_vectors[label][index];
