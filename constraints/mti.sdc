@@ -16,3 +16,14 @@ source [file join [file dirname $::env(SDC_FILE)] mti_common.sdc]
 # synchronizer, and drop its hold check
 set_max_delay 889 -ignore_clock_latency -from [get_ports rst_n] -to [get_pins {*reset_sync_stage1_q*/D}]
 set_false_path -hold -from [get_ports rst_n]
+
+# Bound the crossings from hclk to clk (dispatch_enable, the counter request
+# and its held index and clear) to one clk period, and drop their hold checks,
+# because in mission mode the two clocks are asynchronous
+set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
+set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
+
+# Bound the crossings from clk to hclk (the acknowledge, its held snapshot and
+# the core's ready flag) the same way
+set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
+set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]

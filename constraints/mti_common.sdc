@@ -62,17 +62,6 @@ set_input_delay {*}$fabric -min 0 [get_ports {scan_in[8]}]
 set_output_delay {*}$fabric -max 1000 [get_ports {scan_out[8]}]
 set_output_delay {*}$fabric -min 0 [get_ports {scan_out[8]}]
 
-# Bound the crossings from hclk to clk (dispatch_enable, the counter request
-# and its held index and clear) to one clk period, and drop their hold checks,
-# because the two clocks are asynchronous
-set_max_delay 889 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk]
-set_false_path -hold -from [get_clocks hclk] -to [get_clocks clk]
-
-# Bound the crossings from clk to hclk (the acknowledge, its held snapshot and
-# the core's ready flag) the same way
-set_max_delay 889 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks hclk]
-set_false_path -hold -from [get_clocks clk] -to [get_clocks hclk]
-
 # Bound strap_inst, which is static while rst_n is high, and drop its hold check
 set_max_delay 889 -ignore_clock_latency -from [get_ports {strap_inst[*]}]
 set_false_path -hold -from [get_ports {strap_inst[*]}]

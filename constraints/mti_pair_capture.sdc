@@ -1,8 +1,9 @@
 # Pair constraints, scan capture
 
-# Create the tester clocks on both instances' clock ports
+# Create the tester clocks on both instances' clock ports. The tester
+# raises hclk 5 ns after clk in every cycle, as for a single macro
 create_clock -name clk -period 10000 [get_ports {clk[0] clk[1]}]
-create_clock -name hclk -period 10000 [get_ports {hclk[0] hclk[1]}]
+create_clock -name hclk -period 10000 -waveform {5000 10000} [get_ports {hclk[0] hclk[1]}]
 
 # Hold test_mode of both instances high and scan_en low for capture
 set_case_analysis 1 [get_ports {test_mode[0] test_mode[1]}]

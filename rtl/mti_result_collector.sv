@@ -213,14 +213,16 @@ module mti_result_collector
     entry_result[selected_tile][release_pointer_q[selected_tile]][127:0]
   };
 
-  // Pop into the skid register, then move it to the output register. The
-  // selection thus ends at the skid register, and res_ready reaches neither
-  // clock gate's enable nor the pop, since it arrives late in the cycle and a
-  // gate's enable is checked at the root of its branch. A pop waits for the
-  // skid register to empty, so results leave at most every second cycle.
+  // Pop into the skid register, then move it to the output register once
+  // that is empty. The selection thus ends at the skid register, and
+  // res_ready reaches neither clock gate's enable, nor the pop, nor the
+  // output register's load, since it arrives late in the cycle and a gate's
+  // enable is checked at the root of its branch. The output register empties
+  // at a transfer and loads again at the next edge at the earliest, so
+  // results leave at most every second cycle.
   assign delivered = res_valid && res_ready;
   assign skid_load = order_pop;
-  assign output_load = skid_valid_q && (!output_valid_q || res_ready);
+  assign output_load = skid_valid_q && !output_valid_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -249,7 +251,7 @@ module mti_result_collector
 
   mti_clock_gate output_gate (
     .clk         (clk),
-    .enable      (skid_valid_q),
+    .enable      (output_load),
     .test_enable (scan_en),
     .gated_clk   (output_clock)
   );
@@ -259,9 +261,7 @@ module mti_result_collector
   end
 
   always_ff @(posedge output_clock) begin
-    if (output_load) begin
-      output_q <= skid_q;
-    end
+    output_q <= skid_q;
   end
 
   // Drop res_valid as soon as the synchronized reset arrives
