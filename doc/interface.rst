@@ -208,7 +208,8 @@ coordinate ``c`` (0 = x, 1 = y, 2 = z) of vertex ``j`` (0 to 2) at keyframe
 Every beat is written on its own, so beats can come in any order, and a
 triangle takes five beats. The fill bus has no ready: the beat on ``fill_in``
 is registered once at each rising edge and driven on ``fill_out`` in the
-next cycle, unchanged, whatever the state of the core domain.
+next cycle, unchanged, whatever the state of the core domain. While
+``fill_out_valid`` is low, the other ``fill_out`` fields are free.
 
 Test function
 -------------
@@ -226,11 +227,13 @@ Test flow and order
 -------------------
 
 A request is accepted when ``req_valid`` and ``req_ready`` are high at a
-rising edge of ``clk``. ``req_ready`` is low while the eight-entry request
-queue is full and while the core domain is in reset. Requests are
-dispatched in the order in which they are accepted, and each goes to one of
-eight tiles. A tile with no test in flight is chosen first, so an isolated
-request returns within 90 cycles.
+rising edge of ``clk``. ``req_ready`` is low while eight accepted requests
+wait for dispatch, the request register included, and while the core domain
+is in reset. Requests are dispatched in the order in which they are
+accepted, and each goes to one of eight tiles. A tile with no test in
+flight is chosen first, so an isolated request returns within 90 cycles,
+counted from the edge that accepts it to the edge that transfers its
+result.
 
 Results leave in the order in which the tiles complete them. Results that
 complete in the same cycle leave in ascending tile order. Because you cannot
@@ -262,12 +265,16 @@ uses when a write and a test meet on one slot.
        same cycle
      - The test uses either the old or the new record, whole. Do not rely
        on either.
+   * - A ray record for a slot is accepted while a test that names the
+       slot is waiting in the request queue or has been accepted earlier
+     - The test uses the old or the new record, whole.
    * - The last beat of a triangle is on this instance's ``fill_in`` in
        cycle c, and a request for that slot is accepted in cycle c + 1 or
        later
      - The test uses the new triangle.
    * - A beat for a slot arrives while a test that names the slot is
-       waiting in the request queue or has been accepted earlier
+       waiting in the request queue or has been accepted in the same cycle
+       or earlier
      - The test may use old words, new words or a mix. This is not allowed:
        a slot must not be rewritten until every accepted request that names
        it has returned its result.
@@ -276,6 +283,8 @@ uses when a write and a test meet on one slot.
        The test's outcome is as in the rows above.
    * - A ray write and a dispatch read meet in one cycle
      - The dispatch read goes first, and ``ray_ready`` is low in that cycle.
+       ``ray_ready`` is low only in reset and in a cycle with a dispatch
+       read.
 
 In a stack, instance ``p`` (0 is the southmost) sees a beat on its
 ``fill_in`` ``p`` cycles after it entered instance 0. A request to
@@ -306,9 +315,10 @@ control register. Neither reset affects the other domain's state.
        them is ever returned. The counters clear. Fill beats are still
        forwarded to ``fill_out``, but none is written to this instance's
        vertex buffer. The vertex and ray buffers keep their contents, except
-       that a beat or a record in the two cycles after ``rst_n`` falls may
-       or may not be written. AHB-Lite accesses to the counters end with an
-       ERROR response, and other registers work as usual.
+       that a beat or a record taken at one of the first three rising edges
+       after ``rst_n`` falls may or may not be written. AHB-Lite accesses
+       to the counters end with an ERROR response, and other registers work
+       as usual.
    * - ``rst_n`` high again
      - Let E be the first rising edge of ``clk`` at which ``rst_n`` is
        sampled high. ``req_ready`` and ``ray_ready`` go high after edge
@@ -325,13 +335,17 @@ control register. Neither reset affects the other domain's state.
        An access to a counter waits, with ``ahb_hreadyout`` low, until the
        handshake left over from before the reset has settled.
 
+Either clock can stop between its edges while the other runs. The other
+domain keeps working, and a counter access waits until ``clk`` runs again.
+
 AHB-Lite registers
 ------------------
 
 The slave decodes ``ahb_haddr[11:0]`` and supports single 32-bit transfers
 (``ahb_hsize`` = 2). Any other size ends with an ERROR response and has no
 effect. ``ahb_hburst`` and ``ahb_hprot`` are ignored. An address that is not
-listed reads as 0 and ignores writes, with an OKAY response.
+listed reads as 0 and ignores writes, with an OKAY response. Register bits
+that are not listed read as 0.
 
 .. list-table::
    :header-rows: 1
@@ -396,16 +410,25 @@ wait state. The counters are 32 bits wide, wrap at 2^32 and live in the
 core domain. An access to a counter or to ``CNT_CLEAR`` crosses into the core
 domain over a request and acknowledge handshake. The core side captures the
 addressed counter as a snapshot and holds it until the acknowledge has been
-seen, so the value read is the counter at one instant. The access inserts
-wait states, about six ``hclk`` cycles. ``dispatch_enable`` reaches the core
-domain through a synchronizer, within three ``clk`` cycles.
+seen. A counter includes an
+event from the ``clk`` edge after it, and a read returns the value that the
+counter holds at one ``clk`` edge during the access. The access inserts five
+to seven wait states at the rated clocks, and up to 13 when the access
+begins within eight ``hclk`` cycles after ``hresetn`` rises or
+``STATUS.core_in_reset`` falls. ``dispatch_enable`` reaches the core domain
+through a synchronizer, within three ``clk`` cycles.
 
 While the core domain is in reset, as seen through a synchronizer in the
 ``hclk`` domain (``STATUS.core_in_reset``), an access to a counter or to
 ``CNT_CLEAR`` ends at once with a two-cycle ERROR response and has no
-effect. An access that is already waiting when the core domain enters
-reset ends the same way within a few ``hclk`` cycles. Writes to read-only
-registers are ignored with an OKAY response.
+effect. ``STATUS.core_in_reset`` is 1 within four ``clk`` cycles and three
+``hclk`` cycles after ``rst_n`` falls, and 0 within three ``hclk`` cycles
+after edge E + 9, with E as defined under Resets. An access that is
+already waiting when the core domain enters reset ends the same way within
+a few ``hclk`` cycles. Writes to read-only
+registers are ignored with an OKAY response. A read of ``CNT_CLEAR`` returns
+0 and clears nothing, with the wait states, and the ERROR in core reset, of
+a counter access.
 
 Test mode
 ---------

@@ -18,9 +18,9 @@ Units and data flow
    * - Unit
      - Contents
    * - Dispatcher
-     - Request register and an eight-entry queue, operand and result
-       credits for each tile, tile selection, the SRAM read, the operand
-       register and the shared operand bus
+     - Request register and queue for eight accepted requests in all,
+       operand and result credits for each tile, tile selection, the SRAM
+       read, the operand register and the shared operand bus
    * - Vertex buffer
      - Nine ``fakeram_256x64``, each holding a 64-bit slice of the 576-bit
        triangle entry, 256 slots
@@ -59,11 +59,13 @@ and a dispatch read has priority over a ray write. The operand bus can start
 one test every two cycles, and eight tiles at one test every 24 cycles need
 one every three, which leaves a third of the bus for fill stalls.
 
-A result credit is held from tile selection until the entry leaves on the
-result port, about 71 cycles for an uncontended test. Three tests overlap
-in a tile at full rate, so three entries would leave no margin and a
-five-cycle fill stall would cost the tile a whole start interval. Each tile
-therefore has four entries (six at three units).
+A result credit is held from tile selection until the entry moves into the
+collector's skid register, a few cycles less than the 71 cycles of an
+uncontended test. Three
+tests overlap in a tile at full rate, so three entries would leave no
+margin and a five-cycle fill stall would cost the tile a whole start
+interval. Each tile therefore has four entries (six at three units), and
+the skid and output registers hold two more results.
 
 Latency
 ~~~~~~~

@@ -69,18 +69,21 @@ skew, so that placement stays in the flow behind `MTI_PORT_REGISTER`, off.
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
 | Top cells of its own | about 16,000 | 24,842 synthesized (21,885 before the collector change) | `top-16` (a9081bc), `top-7` |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
-| Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps, scan stitched, routed tile views | `top-8` (1f6a450) |
+| Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps (estimate), scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 270 ps share (250 ps before the budget was split again from the runs, plan, Budgets) | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-23` (SLVT tree): 554.9 ps and 77.9 ps at SS, 442.6 ps and 66.6 ps at TT, 391.5 ps and 76.1 ps at FF, met at every corner; the flow's routed report 520.5 ps and 70.3 ps at SS. Earlier: `top-22` (LVT tree, balanced again at global route) 655.1 ps and 134.3 ps at SS flat; `top-18` 712.5 ps and 170.2 ps | `flat-timing-top-23` (c35d79e), `top-23` (fe70968), `flat-timing-top-22`, `top-signoff-7` (6152901) |
-| Top setup and hold, routed | met | `top-23` at sign-off: setup -103.5 ps at SS (169 endpoints, `res_ready` into the result collector's output registers), -9.6 ps at TT, met at FF; output setup met (+5.5 ps at `res_data[156]`); hold -15.6 ps at SS, -14.2 ps at TT, -15.2 ps at FF (10 endpoints, `req_data[60]` into `dispatcher.request_q[60]`). `top-22`: setup -65.0 ps and output setup -67.4 ps at SS, hold -12.7 ps at FF | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-23` (SLVT tree, estimate): 554.9 ps and 77.9 ps at SS, 442.6 ps and 66.6 ps at TT, 391.5 ps and 76.1 ps at FF, met at every corner; the flow's routed report 520.5 ps and 70.3 ps at SS (estimate). Earlier: `top-22` (LVT tree, balanced again at global route) 655.1 ps and 134.3 ps at SS flat; `top-18` 712.5 ps and 170.2 ps | `flat-timing-top-23` (c35d79e), `top-23` (fe70968), `flat-timing-top-22`, `top-signoff-7` (6152901) |
+| Top setup and hold, routed | met | `top-23` at sign-off (estimate): setup -103.5 ps at SS (169 endpoints, `res_ready` into the result collector's output registers), -9.6 ps at TT, met at FF; output setup met (+5.5 ps at `res_data[156]`); hold -15.6 ps at SS, -14.2 ps at TT, -15.2 ps at FF (10 endpoints, `req_data[60]` into `dispatcher.request_q[60]`). `top-22`: setup -65.0 ps and output setup -67.4 ps at SS, hold -12.7 ps at FF | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
 | Top global route | no overflow | 0 on `top-23` and `top-22` in every route of the stage (the first, the clock's balancing, the repairs); 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-23` (fe70968), `top-22` (dac6442), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
 | SLVT share | 28% or less | 10.6% at the top after the ECO, the clock tree's buffers and gates included | `top-23` (ca58e79) |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-8` (ca58e79, the tile rebuilt from an empty build folder on a third machine, same figures), `tile-signoff-7` (5d94b67) |
-| Top sign-off | SIGNOFF PASS | In `signoff-1` (`top-27`, b8c1a5c): SIGNOFF FAIL, 24 checks pass (LVS, DRC); levels, power and IR stopped for want of the tile's report, which the suite had not yet written; rebuilt differs from `top-23`'s views; setup -102.8 ps at SS, hold -23.2 ps at FF at the fill register's bit 81, port skew 46.2 ps. SIGNOFF OPEN on `top-23`: 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `signoff-1`, `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
-| Pair sign-off | SIGNOFF PASS | In `signoff-1`: SIGNOFF FAIL in 78 minutes, 14 checks pass with LVS and DRC; levels fails with the macro's run; mutants open at 25 of 30 (83.3%) and 20 of 20. SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps at SS, on the macro's own fill path | `signoff-1`, `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
+| Top sign-off | SIGNOFF PASS | In `signoff-1` (`top-27`, b8c1a5c): SIGNOFF FAIL, 24 checks pass (LVS, DRC); levels, power and IR stopped for want of the tile's report, which the suite had not yet written; rebuilt differs from `top-23`'s views; setup -102.8 ps at SS, hold -23.2 ps at FF (estimate) at the fill register's bit 81, port skew 46.2 ps. SIGNOFF OPEN on `top-23` (estimate): 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `signoff-1`, `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
+| Pair sign-off | SIGNOFF PASS | In `signoff-1`: SIGNOFF FAIL in 78 minutes, 14 checks pass with LVS and DRC; levels fails with the macro's run; mutants open at 25 of 30 (83.3%) and 20 of 20. SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `signoff-1`, `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
+
+A figure marked (estimate) rests on the SRAMs' typical-only timing views,
+which the integration notes describe under Known limitations.
 
 ## What is closed and what is open
 
