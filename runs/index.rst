@@ -1198,6 +1198,114 @@ the fix.
      -
      -
      - 11 of 11 passed in 1,234 s
+   * - ``bench-4``
+     - 0f9a82a, 7b77efe
+     - macro bench, 11 runs, with ``stall_release`` and the check against transfers on consecutive edges
+     -
+     -
+     -
+     -
+     -
+     - fails ``stall_release`` and ``backpressure`` on the RTL before 7b77efe; 11 of 11 after it, 333.3 tests per 1,000 cycles, 71 cycles; pair bench 9 of 9
+   * - ``ci-20``
+     - 592ff4c
+     - clean-clone CI (``.ci/run``), beside ``top-28``'s build
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,264 s
+   * - ``top-28``
+     - 592ff4c
+     - routed, ECO, GDS, views (tile 4 threads beside the top's 8, from an empty build folder)
+     - -375.9
+     - -3,982
+     - -45.4
+     - 0
+     - 2 (M6 short)
+     - 36,143 cells in the top, 72% of the core with the macros; clock 716.0 ps and 181.5 ps at SS after the ECO; 2 h 27 min
+   * - ``gr-diag-top-28``
+     - 592ff4c
+     - first global route of ``top-28``'s tree by hand, clock walked from the pin
+     -
+     -
+     -
+     - 0
+     -
+     - trunk 100.9 to 295.2 ps (placement: 159.0 ps); flat 721.4 ps; without the trunk's rule 909.2 ps (``gr-diag-top-28b``)
+   * - ``gr-diag-top-23``
+     - c310250
+     - ``top-23``'s flow and RTL rebuilt through the tree (8 threads), then the same first global route
+     -
+     -
+     -
+     - 0
+     -
+     - repeats ``top-23``'s 835 strays, 34 copies and taps; trunk 102.6 to 142.9 ps; flat 607.8 ps
+   * - ``t29``
+     - 592ff4c with the old output-gate structure
+     - placement and tree, first global route (not kept)
+     -
+     -
+     -
+     - 0
+     -
+     - 667 strays, 26 copies; flat 815.5 ps at the first route
+   * - ``tile-signoff-9``
+     - 592ff4c
+     - whole ``signoff run`` of the tile rebuilt byte-equal
+     - +21.3
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, 1,287 s
+   * - ``top-signoff-10``
+     - 3125b89
+     - whole ``signoff run`` of ``top-28``
+     - -375.9
+     -
+     - -45.4 (FF)
+     - 0
+     - 2
+     - SIGNOFF FAIL: 24 pass; routing, drc, lvs (one short), record fail; slack, electrical (170 slew pins), clocks (port skew 101.9 ps), ir (2.53%) open; 221.5 mW
+   * - ``test-clocks-top-28``
+     - 3125b89
+     - OpenSTA on ``top-signoff-10``'s netlist and parasitics, paths between ``hclk`` and ``clk`` in shift and capture
+     - +4,054.7
+     -
+     - +4,595.1
+     -
+     -
+     - with ``hclk`` raised with ``clk``: hold -404.9 ps at SS, -322.8 ps at FF
+   * - ``flat-timing-top-28``
+     - 3125b89
+     - ``scripts/flat_timing`` on ``top-signoff-10`` and ``tile-signoff-9``
+     - -375.9
+     -
+     - -47.1 (FF)
+     -
+     -
+     - 4 passed, 11 failed; 760.6 ps and 194.5 ps at SS
+   * - ``handoff-top-28``
+     - 3125b89
+     - ``make handoff`` and its four fault cases
+     -
+     -
+     -
+     -
+     -
+     - pass
+   * - ``views-top-28``
+     - 3125b89
+     - ``scripts/check_views top`` on ``top-signoff-10``'s netlist and parasitics
+     -
+     -
+     -
+     -
+     -
+     - 11,636 values a corner at SS, TT and FF, none over 10 ps
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -9,77 +9,68 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-23), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-23), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-23, pair-seam-5)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-28), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-28), drawn by the flow's final report"> <img src="doc/images/mti_congestion.png" width="200" alt="routing congestion of mti, red where the spine is full (run top-28), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-23, pair-seam-5)">
 
-The design is **not signed off**. The RTL is frozen (see below). The tile
-is built to GDS with its clock tree within its share, passes its whole
-sign-off run (SIGNOFF PASS, `tile-signoff-8`, on a third machine with
-views byte-equal to the committed ones), and its Liberty views match its
-own timing within 10 ps at every corner; they are committed in
-`views/mti_tile`, so the top builds beside the tile. The macro's recorded
-verdict is SIGNOFF OPEN (`top-signoff-9` on `top-23`): 27 checks pass,
-LVS, DRC, routing, power and the committed views among them, and port
-skew now passes; slack, electrical, clocks and the VSS drop are open on
-their pending rows. The macro's `clk` now meets the specification's
-insertion and skew at every corner in the flat timing across the tiles
-(554.9 ps and 77.9 ps at SS, `flat-timing-top-23`). The pair built from
-`top-23` joins all 142 fill pins and 26 straps and passes the project's
-seam check (`pair-seam-5`); its whole sign-off run
-(`pair-signoff-2`) passes lock, LVS, DRC and its bench but fails mutants
-(23 of 30), and its timing checks stand on `tool:` rows.
+The design is **not signed off**. The RTL changed after its freeze for
+one failing test (see RTL freeze): the result collector's output register
+loads only when it is empty, so results leave at most every second cycle
+after a stall of `res_ready`. The test modes now time every path between
+`clk` and `hclk`, with `hclk` raised 5 ns after `clk` in each tester cycle
+(integration notes, Test).
 
-`top-23` (fe70968 and ca58e79) was built from an empty build folder on
-the present machine: the tile in 1 h 19 min on 4 threads beside the top's
-1 h 57 min on 8. It repeats `top-21`'s placement exactly and builds the
-planned clock tree from SLVT buffers and gates: with LVT, the latest group
-of `top-22` arrived 675.9 ps after the pin at global route without a delay
-buffer left. Routed and extracted, the flow reads 520.5 ps of insertion
-and 70.3 ps of skew at SS (368.0 ps and 70.2 ps at FF; `top-22`: 614.8 ps
-and 123.3 ps). The ECO stage now also swaps thresholds for slew and for
-hold (487 swaps, no wire changed). Sign-off reads setup -103.5 ps at SS
-from `res_ready` into the result collector's output registers, whose
-output paths to `res_data` pass by 5.5 ps: the two paths together miss by
-about 100 ps, from the distance between the west ports and the registers
-in the spine. The figures come from the runs named in the table, at the
-commits given in `runs/index.rst`; this text describes main at the commit
-that records it.
+The tile is built to GDS with its clock tree within its share, passes its
+whole sign-off run (SIGNOFF PASS, `tile-signoff-9`, rebuilt on this
+machine with views byte-equal to the committed ones), and its Liberty
+views match its own timing within 10 ps at every corner; they are
+committed in `views/mti_tile`, so the top builds beside the tile.
 
-`make signoff` has run in one piece (`signoff-1`, a clean clone of b8c1a5c
-with an empty build folder, 4 h 08 min on this machine): the tile and the top
-built side by side in 1 h 57 min, the tile signed off (SIGNOFF PASS, the
-figures of `tile-signoff-8`), and the top's sign-off failed where the
-suite ran it beside the tile's and it found no tile report (levels, power
-and IR, now ordered after it) and where its build, which carried a hold
-margin since backed out, differs from the committed `top-23` views;
-the pair's sign-off failed only on `levels`, which holds it to the macro's failing run, with mutants open at 25 of 30 against 85%. A first start (`signoff-1a`) stopped when the flow's make,
-given two jobs, merged the top's GDS before its DEF existed; it now runs
-one step at a time. The present commit's suite order has not run in one
-piece. The result port's output register, placed beside its pins at the
-west end of their channel (`top-25`, `top-26`), read +58.4 ps into the
-register and +175.2 ps out at placement, but after the global route's
-balancing the clock's latest sinks stayed at 672.3 ps with 149.4 ps of
-skew, so that placement stays in the flow behind `MTI_PORT_REGISTER`, off.
+The macro built from the present RTL, `top-28` (592ff4c, views committed
+in 3125b89), is worse than the earlier `top-23`. Its sign-off run
+(`top-signoff-10`) ends SIGNOFF FAIL with 24 checks passing (LVS and DRC
+apart from one short, `rebuilt`, `levels`, `equiv`, the bench,
+`crossings`, mutants, power at 221.5 mW): setup misses by 375.9 ps at SS
+on the collector's selection into its skid register, hold by 45.4 ps at
+FF, 170 pins break the slew limit, port skew reads 101.9 ps against
+44.45 ps, the drop 2.53%, and the detailed route left one M6 short to VDD.
+The new netlist moved the placement enough that the clock trunk's global
+route detours about 300 um through the congested spine, so the clock
+comes about 110 ps later than on `top-23` (`gr-diag-top-28`, against
+`gr-diag-top-23`, which rebuilt `top-23`'s placement exactly here).
+Holding the trunk's route is the next layout's first change. In shift and
+capture the paths between the clocks pass with over 4.5 ns of setup and
+hold; raised together, the clocks would miss that hold by 404.9 ps at SS
+(`test-clocks-top-28`).
+
+The figures come from the runs named in the table, at the commits given in
+`runs/index.rst`; this text describes main at the commit that records it.
+
+`make signoff` has run in one piece once (`signoff-1`, a clean clone of
+b8c1a5c with an empty build folder, 4 h 08 min on an earlier machine); the
+present commit has not. Its parts ran here one after another on the
+working tree's build (`top-28`, `tile-signoff-9`, `top-signoff-10`,
+`flat-timing-top-28`, `handoff-top-28`, `pair-signoff-3`), with the same
+commands as the suite.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-3` (dbb0144), `bench-2` (1a11a8d) |
-| Latency, no contention | 90 cycles or less | 71 (70 before the collector change of dbb0144) | `bench-3` (dbb0144), `bench-2` |
+| Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
+| Latency, no contention | 90 cycles or less | 71 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 19 of 20, tile 30 of 30 and 20 of 20; pair 25 of 30 and 20 of 20 in `signoff-1` (23 of 30 and 19 of 20 in `pair-signoff-2`) | sign-off `mutants` (824f348), `signoff-1` (b8c1a5c), `pair-mutants-probe-1`, `pair-signoff-2` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-10`), tile 30 of 30 and 20 of 20 (`tile-signoff-9`); pair: see its row | sign-off `mutants` (592ff4c), `pair-signoff-3` |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
-| Top cells of its own | about 16,000 | 24,842 synthesized (21,885 before the collector change) | `top-16` (a9081bc), `top-7` |
+| Top cells of its own | about 16,000 | 21,661 synthesized, 36,143 placed and routed | `top-28` (592ff4c) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps (estimate), scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 270 ps share (250 ps before the budget was split again from the runs, plan, Budgets) | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-23` (SLVT tree, estimate): 554.9 ps and 77.9 ps at SS, 442.6 ps and 66.6 ps at TT, 391.5 ps and 76.1 ps at FF, met at every corner; the flow's routed report 520.5 ps and 70.3 ps at SS (estimate). Earlier: `top-22` (LVT tree, balanced again at global route) 655.1 ps and 134.3 ps at SS flat; `top-18` 712.5 ps and 170.2 ps | `flat-timing-top-23` (c35d79e), `top-23` (fe70968), `flat-timing-top-22`, `top-signoff-7` (6152901) |
-| Top setup and hold, routed | met | `top-23` at sign-off (estimate): setup -103.5 ps at SS (169 endpoints, `res_ready` into the result collector's output registers), -9.6 ps at TT, met at FF; output setup met (+5.5 ps at `res_data[156]`); hold -15.6 ps at SS, -14.2 ps at TT, -15.2 ps at FF (10 endpoints, `req_data[60]` into `dispatcher.request_q[60]`). `top-22`: setup -65.0 ps and output setup -67.4 ps at SS, hold -12.7 ps at FF | `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
-| Top global route | no overflow | 0 on `top-23` and `top-22` in every route of the stage (the first, the clock's balancing, the repairs); 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-23` (fe70968), `top-22` (dac6442), `top-18`, `top-19` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-28` (estimate): 760.6 ps and 194.5 ps at SS, 616.5 ps and 145.5 ps at TT, 541.3 ps and 119.7 ps at FF, missed but for FF insertion; the clock trunk detours at global route (`gr-diag-top-28`). `top-23`, before the RTL change: 554.9 ps and 77.9 ps at SS, met at every corner | `flat-timing-top-28` (3125b89), `flat-timing-top-23` (c35d79e) |
+| Top setup and hold, routed | met | `top-28` at sign-off (estimate): setup -375.9 ps at SS (52 endpoints, the collector's selection into `skid_q`), -162.0 ps at TT, -48.1 ps at FF; hold -35.0, -41.8 and -45.4 ps on the collector entries' scan inputs. `top-23`: setup -103.5 ps at SS from `res_ready`, hold -15.6 ps | `top-signoff-10` (3125b89), `top-signoff-9` (c35d79e) |
+| Top global route | no overflow | 0 on `top-28`, `top-23` and `top-22` in every route of the stage; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-28` (592ff4c), `top-23` (fe70968), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
-| SLVT share | 28% or less | 10.6% at the top after the ECO, the clock tree's buffers and gates included | `top-23` (ca58e79) |
+| SLVT share | 28% or less | 14.2% at the top after the ECO, the clock tree's buffers and gates included | `top-28` (592ff4c) |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-8` (ca58e79, the tile rebuilt from an empty build folder on a third machine, same figures), `tile-signoff-7` (5d94b67) |
-| Top sign-off | SIGNOFF PASS | In `signoff-1` (`top-27`, b8c1a5c): SIGNOFF FAIL, 24 checks pass (LVS, DRC); levels, power and IR stopped for want of the tile's report, which the suite had not yet written; rebuilt differs from `top-23`'s views; setup -102.8 ps at SS, hold -23.2 ps at FF (estimate) at the fill register's bit 81, port skew 46.2 ps. SIGNOFF OPEN on `top-23` (estimate): 27 checks pass (LVS 7 of 7, DRC 3 of 3, routing, rebuilt, levels, goals, power 215.54 mW), port skew passes; open: slack (setup -103.5 ps at SS, hold -15.6 ps), electrical (11 slew pins at SS, worst 414.5 ps), clocks (`clk` slew 85.2 ps at TT at 3 pins), ir (VSS 2.03% against 2.0%). `top-22`: SIGNOFF FAIL, 40 slew pins, port skew 54.5 ps | `signoff-1`, `top-signoff-9` (c35d79e), `top-signoff-8` (4a2383e) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-9` (592ff4c, the tile rebuilt byte-equal on this machine), `tile-signoff-8` (ca58e79) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-28` (estimate): 24 checks pass (rebuilt, levels, equiv, bench, gatesim, crossings, mutants, power 221.5 mW, sdc); fail: routing, DRC and LVS (one M6 short to VDD beside tile 0), record (since recorded); open: slack (setup -375.9 ps at SS, hold -45.4 ps at FF), electrical (170 slew pins at SS, worst 951.2 ps), clocks (port skew 101.9 ps, clk slew 123.0 ps at TT), ir (VDD 2.53%). `top-23`: SIGNOFF OPEN, 27 checks pass | `top-signoff-10` (3125b89), `top-signoff-9` (c35d79e) |
 | Pair sign-off | SIGNOFF PASS | In `signoff-1`: SIGNOFF FAIL in 78 minutes, 14 checks pass with LVS and DRC; levels fails with the macro's run; mutants open at 25 of 30 (83.3%) and 20 of 20. SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `signoff-1`, `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
 
 A figure marked (estimate) rests on the SRAMs' typical-only timing views,
@@ -105,44 +96,37 @@ and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's setup on `top-23` (`top-signoff-9`): -103.5 ps at SS from
-  `res_ready` into the result collector's output registers (169
-  endpoints), whose paths out to `res_data` pass by 5.5 ps. The ports sit
-  on the west edge and the registers in the spine, 92 to 117 um east
-  beyond the tile column; `res_ready` reaches about 160 registers through
-  two channel buffers of about 90 ps each and a four-level fan-out tree.
-  The registers' clock only moves slack from one path to the other
-  (`top-22`: -65.0 ps in, -67.4 ps out), so the pair of paths needs about
-  100 ps from placement or the RTL. Attempts so far: repair at global
-  route on its parasitics (`top-22`), threshold swaps on the routed
-  database (`top-22`, `top-23`), the faster tree (`top-23`), and the
-  register beside the pins (`top-25`, `top-26`, off behind
-  `MTI_PORT_REGISTER`): +58.4 ps in and +175.2 ps out at placement, but
-  the clock's latest sinks at 672.3 ps after the global route's
-  balancing, a group that a plain global route of the same tree does not
-  reproduce.
-- The top's hold: -15.6 ps at SS, -14.2 ps at TT and -15.2 ps at FF (10
-  endpoints at SS) on `req_data[60]` into `dispatcher.request_q[60]`,
-  whose register is clocked after four delay buffers of the balancing,
-  within the port-skew bound, with only the port buffer on the data path;
-  the flat timing reads the same path at -35.2 ps at FF against a tile
-  register. A 20 ps hold margin on the clk inputs at global route
-  (`top-27`) cleared it with one hold buffer, but the fill register's
-  bit 81 then stood 46.2 ps after the port registers' mean (port skew
-  against 44.45 ps), with hold -23.2 ps at FF on its scan input and the
-  flat skew at 101.6 ps at FF, so it was backed out.
-- The top's slew: 11 pins over the 320 ps limit at SS on `top-23`, the
-  worst 414.5 ps at `fill_path.fill_out_data[116]` and 401.9 ps on
-  `result_q[20]` of tile 3's collector entries, whose drivers have no
-  faster threshold left for the ECO (`top-22`: 40 pins).
-- The top's `clk` slew: 85.2 ps at TT against 60 ps at 3 clock pins of the
-  result collector's output register (`top-22`: 4 pins).
-- The VSS drop: 2.03% against the macro's 2.0% share, at the row 2 tap's
-  clock buffer in the pocket between staggered SRAMs and the keep-out
-  (`top-22`: 2.04%). Attempt 1 held the taps in the strip (`top-24`);
-  attempt 2 kept every cell off the SRAM columns' span (`top-25`), which
-  pushed row 1's SRAM clock branch across the columns and put the clock's
-  latest group at 674.4 ps at global route. Both were backed out.
+- The top's clock on `top-28`: the first global route put the trunk's
+  net at 194 ps (40 ps on `top-23`'s placement), since its route leaves
+  the straight line of its pins at x = 107 um and detours about 300 um
+  through the spine, where the ray SRAM's read data, the operand bus and
+  the skid register overflow at first (`gr-diag-top-28`). The balancing
+  then lifted every group to about 690 ps, and the flat insertion reads
+  760.6 ps at SS against 595 ps. Without the trunk's spacing rule the
+  route was worse (909.2 ps), and a placement with the RTL at its old
+  gate structure read 815.5 ps (`t29`), so the next layout has to hold
+  the trunk's route itself.
+- The top's setup on `top-28` (`top-signoff-10`): -375.9 ps at SS, 52
+  endpoints, the collector's selection from `head_mask_q` through the
+  entry mux into `skid_q`; `res_ready` no longer reaches the output
+  register's load, and no path from it misses. `top-23` missed by
+  103.5 ps from `res_ready` (`top-signoff-9`). Attempts on the result
+  port before the RTL change: repair at global route, threshold swaps,
+  the SLVT tree, and the register beside the pins (`top-25`, `top-26`,
+  off behind `MTI_PORT_REGISTER`).
+- The top's hold on `top-28`: -35.0 ps at SS, -41.8 ps at TT and -45.4 ps
+  at FF on the collector entries' scan inputs, in every mode.
+- The top's slew on `top-28`: 170 pins over the 320 ps limit at SS (worst
+  951.2 ps), and the `clk` slew 123.0 ps at TT at 8 pins; port skew
+  101.9 ps at SS against 44.45 ps (`top-23`: 11 pins, 85.2 ps, port skew
+  met).
+- The static drop on `top-28`: 2.53% on VDD and 2.44% on VSS against the
+  macro's 2.0% share, at the balancing's delay buffers in the west strip
+  (`top-23`: 2.03% on VSS at the row 2 tap; attempts `top-24` and
+  `top-25` were backed out).
+- One short on M6 between `_03757_` and VDD beside tile 0, left by the
+  detailed route (2 violations), fails `routing`, DRC and LVS on
+  `top-28`; the flow has no stage that reroutes such a net.
 - The pair's whole run on `top-23`'s pair (`pair-signoff-2`, 73 minutes):
   SIGNOFF FAIL, 13 checks pass with LVS, DRC and the bench (fills across
   the seam); mutants fail, 23 of 30 caught against 85%. The bench now has
@@ -153,11 +137,10 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   reading, one keeps a clock gate open, one showed once in 2,304 deep
   cancellations. The command's own step in `signoff-1` agrees: 25 of 30. `levels` is open with the macro's run.
 - `make signoff` ran in one piece (`signoff-1`, 4 h 08 min) at b8c1a5c, not at
-  the present commit, whose suite starts the top's sign-off after the
-  tile's and whose flow no longer carries the hold margin; no level signed
-  off there but the tile. Its parts: builds 1 h 57 min side by side, the
-  tile's sign-off 23 min, the top's 38 min beside it, the top's scan shift
-  43 min, flat timing and hand-off 4 min, the pair's sign-off 78 min.
+  the present commit; no level signed off there but the tile. At the
+  present RTL its parts ran one after another on the working tree's build:
+  builds 2 h 27 min side by side, the tile's sign-off 21 min, the top's
+  31 min, flat timing and hand-off 9 min, the pair's sign-off after them.
   The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
@@ -180,19 +163,19 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   its own, miss by construction in that OpenSTA run.
 - The macro's Liberty views carry the derates and the output wires
   (`flow/mti/timing_view.py`); `scripts/check_views top` finds none of
-  11,636 values a corner over 10 ps against `top-signoff-9`'s netlist and
-  parasitics (`views-top-23`), but the check and the generator time the
+  11,636 values a corner over 10 ps against `top-signoff-10`'s netlist and
+  parasitics (`views-top-28`), but the check and the generator time the
   ports the same way, so it shows a stale or wrong view, not the timing
   method. The tile's views still leave out both, so the tile's port
-  comparison fails. `views/mti` holds the views of `top-23`, and `make
-  handoff` on that build passes its 22 checks (`handoff-top-23`). Release
+  comparison fails. `views/mti` holds the views of `top-28`, and `make
+  handoff` on that build passes its 22 checks (`handoff-top-28`). Release
   1.0 is not named, since the macro is not signed off.
 
-- The macro's placed cells: 367,360 in all on `top-23` (8 tiles of
-  41,203 and 37,736 in the top), 1.53 times the specification's 240,000,
-  over the 1.5 times that `scripts/check_floorplan` allows
-  (`floorplan-top-23`). Synthesis already gives 300,136 (8 x 34,414 and
-  24,824); repair, the clock trees and the hold buffers add 67,224.
+- The macro's placed cells: 365,767 in all on `top-28` (8 tiles of
+  41,203 and 36,143 in the top), 1.52 times the specification's 240,000,
+  over the 1.5 times that `scripts/check_floorplan` allows. Synthesis
+  already gives 296,973 (8 x 34,414 and 21,661); repair, the clock trees
+  and the hold buffers add 68,794.
 
 Known weaknesses:
 
@@ -238,6 +221,13 @@ cycle of latency (71 cycles); the throughput stays at 333.3 tests per
 output register, read -41.5 ps at placement and was replaced before its
 clock tree. From here on an RTL change needs a reason from a report, a
 review or a failing test, and its commit names it.
+
+After the freeze, one change: the output register loads only when it is
+empty (7b77efe), since `stall_release` failed on the frozen RTL, which
+moved the skid register's result into the output register at the same
+edge that delivered the held one, so results left on consecutive edges
+after a stall. The throughput (333.3) and the latency (71 cycles) are
+unchanged.
 
 The outline that the tile's 58% utilization and the channels give is
 280 x 420 um, 117,600 um2: tiles of 91.584 x 95.040 um in two columns of
