@@ -1306,6 +1306,15 @@ the fix.
      -
      -
      - 11,636 values a corner at SS, TT and FF, none over 10 ps
+   * - ``scan-shift-top-28``
+     - 3125b89
+     - ``scripts/scan_shift top`` on ``top-28``'s routed netlist
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 in 2,931 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

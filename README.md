@@ -91,7 +91,7 @@ written and each has been seen to fail on a bad input: `scripts/flat_timing`
 `scripts/check_views` (Liberty views against the block's own timing),
 `scripts/check_floorplan` (utilization, channels, keep-out, aspect, SLVT
 share, cells in all, scan chains), `scripts/scan_shift` (a shift through
-every chain on the netlist; 19 of 19 on the routed `top-14` and `top-14e`)
+every chain on the netlist; 19 of 19 on the routed `top-28`)
 and `scripts/xcheck` (the four-state reset check).
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
