@@ -1315,6 +1315,15 @@ the fix.
      -
      -
      - 19 of 19 in 2,931 s
+   * - ``gr-diag-top-28c``
+     - 630984a
+     - ``gr-diag-top-28`` with the trunk's nets at six times the spacing on M4 and M5
+     -
+     -
+     -
+     - 0
+     -
+     - trunk's net 25 ps; flat 486.2 ps and 108.3 ps at SS at the first route (721.4 ps without the rule)
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -24,7 +24,18 @@ puts "pre_global_route: clock nets on layers [$block getMinLayerForClock] to [$b
 # rule off one net at a time and starts its rounds again, and with all 15
 # planned nets ruled it restarted after 30 rounds on clock_tiles_1_net
 # (top-20).
-create_ndr -name clock_trunk -spacing {M4:M7 *2}
+#
+# With MTI_TRUNK_HIGH, widen the spacing on M4 and M5 to six times, so that
+# the three nets take M6 and M7 above the spine's signals. On top-28's
+# placement the trunk's first global route detoured about 300 um through
+# the congested spine on M4 and M5 (194 ps on its net, against 40 ps on
+# top-23's placement); with the rule the same route read 25 ps and the
+# flat clock 486.2 ps at SS, against 721.4 ps (gr-diag-top-28c).
+if {[info exists ::env(MTI_TRUNK_HIGH)] && $::env(MTI_TRUNK_HIGH)} {
+  create_ndr -name clock_trunk -spacing {M4:M5 *6 M6:M7 *2}
+} else {
+  create_ndr -name clock_trunk -spacing {M4:M7 *2}
+}
 set planned 0
 foreach net [$block getNets] {
   if {[regexp {^clock_(trunk|lower|upper)_net$} [$net getName]]} {
@@ -35,7 +46,7 @@ foreach net [$block getNets] {
 if {$planned != 3} {
   error "pre_global_route: $planned nets of the clock trunk found, not 3"
 }
-puts "pre_global_route: $planned clock trunk nets at double spacing"
+puts "pre_global_route: $planned clock trunk nets under the rule clock_trunk"
 
 # Clear the congestion reports of an earlier run, which post_global_route.tcl reads
 source $::env(MTI_FLOW_DIR)/overflow_check.tcl

@@ -36,7 +36,9 @@ The new netlist moved the placement enough that the clock trunk's global
 route detours about 300 um through the congested spine, so the clock
 comes about 110 ps later than on `top-23` (`gr-diag-top-28`, against
 `gr-diag-top-23`, which rebuilt `top-23`'s placement exactly here).
-Holding the trunk's route is the next layout's first change. In shift and
+Holding the trunk's route is the next layout's first change (a spacing
+rule that keeps the trunk on M6 and M7 read 486.2 ps at the first global
+route, `gr-diag-top-28c`; it stands behind `MTI_TRUNK_HIGH`, off). In shift and
 capture the paths between the clocks pass with over 4.5 ns of setup and
 hold; raised together, the clocks would miss that hold by 404.9 ps at SS
 (`test-clocks-top-28`).
@@ -104,8 +106,11 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   then lifted every group to about 690 ps, and the flat insertion reads
   760.6 ps at SS against 595 ps. Without the trunk's spacing rule the
   route was worse (909.2 ps), and a placement with the RTL at its old
-  gate structure read 815.5 ps (`t29`), so the next layout has to hold
-  the trunk's route itself.
+  gate structure read 815.5 ps (`t29`). Six times the spacing on M4 and
+  M5 for the trunk's three nets keeps them on M6 and M7: the same first
+  route then read 486.2 ps and 108.3 ps (`gr-diag-top-28c`). The rule is
+  in the flow behind `MTI_TRUNK_HIGH`, off, so that the flow still builds
+  `top-28`, until a layout has been routed and signed off with it.
 - The top's setup on `top-28` (`top-signoff-10`): -375.9 ps at SS, 52
   endpoints, the collector's selection from `head_mask_q` through the
   entry mux into `skid_q`; `res_ready` no longer reaches the output
