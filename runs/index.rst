@@ -1324,6 +1324,33 @@ the fix.
      - 0
      -
      - trunk's net 25 ps; flat 486.2 ps and 108.3 ps at SS at the first route (721.4 ps without the rule)
+   * - ``ci-21``
+     - 630984a
+     - clean-clone CI (``.ci/run``), beside the pair's sign-off
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,265 s
+   * - ``pair-signoff-3``
+     - 3125b89
+     - whole ``signoff run`` of the pair assembled from ``top-28``
+     -
+     -
+     -
+     -
+     - 0
+     - SIGNOFF FAIL on levels alone (the macro's report says FAIL); 14 pass, LVS and DRC among them; mutants 25 of 30 and 20 of 20; 4,889 s
+   * - ``top-29``
+     - 932e525 with ``MTI_TRUNK_HIGH=1``
+     - route stage on ``top-28``'s tree, global route reached (trial, not kept)
+     - -143.6
+     -
+     - -13.6
+     - 0
+     - not run
+     - clock 497.4 ps and 134.3 ps at SS at the end of the stage (``top-28``: 757.4 ps and 148.6 ps)
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

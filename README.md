@@ -73,7 +73,7 @@ commands as the suite.
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-9` (592ff4c, the tile rebuilt byte-equal on this machine), `tile-signoff-8` (ca58e79) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-28` (estimate): 24 checks pass (rebuilt, levels, equiv, bench, gatesim, crossings, mutants, power 221.5 mW, sdc); fail: routing, DRC and LVS (one M6 short to VDD beside tile 0), record (since recorded); open: slack (setup -375.9 ps at SS, hold -45.4 ps at FF), electrical (170 slew pins at SS, worst 951.2 ps), clocks (port skew 101.9 ps, clk slew 123.0 ps at TT), ir (VDD 2.53%). `top-23`: SIGNOFF OPEN, 27 checks pass | `top-signoff-10` (3125b89), `top-signoff-9` (c35d79e) |
-| Pair sign-off | SIGNOFF PASS | In `signoff-1`: SIGNOFF FAIL in 78 minutes, 14 checks pass with LVS and DRC; levels fails with the macro's run; mutants open at 25 of 30 (83.3%) and 20 of 20. SIGNOFF FAIL on `top-23`'s pair, the whole run in 73 minutes: 13 checks pass (lock, LVS 7 of 7, DRC 3 of 3, bench 12 of 12 with fills across the seam, gatesim, coverage, equiv, crossings, macros); mutants fail (23 of 30 against 85%); timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract; `levels` open with the macro. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam check passes (`pair-seam-5`); the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `signoff-1`, `pair-signoff-2` (7f6903a), `pair-seam-5`, `pair-signoff-1` (6152901), `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-28`'s pair in 81 minutes, on `levels` alone (the macro's report says FAIL): 14 checks pass, lock, LVS 7 of 7, DRC 3 of 3, bench 13 of 13 with fills across the seam, gatesim, coverage, equiv, crossings, macros among them; mutants open at 25 of 30 (83.3% against 85%) and 20 of 20; timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `pair-signoff-3` (3125b89), `signoff-1`, `pair-seam-5`, `runs/pair-1.rst` |
 
 A figure marked (estimate) rests on the SRAMs' typical-only timing views,
 which the integration notes describe under Known limitations.
@@ -132,15 +132,12 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
 - One short on M6 between `_03757_` and VDD beside tile 0, left by the
   detailed route (2 violations), fails `routing`, DRC and LVS on
   `top-28`; the flow has no stage that reroutes such a net.
-- The pair's whole run on `top-23`'s pair (`pair-signoff-2`, 73 minutes):
-  SIGNOFF FAIL, 13 checks pass with LVS, DRC and the bench (fills across
-  the seam); mutants fail, 23 of 30 caught against 85%. The bench now has
-  a datapath run through every tile of both instances, holds a counter
-  access in core reset to an ERROR at once, and the corner set has a
-  tiny-time case: by hand on the same draw they catch three more (25 of
-  30, `pair-mutants-probe-1`); three of the five left change no output by
-  reading, one keeps a clock gate open, one showed once in 2,304 deep
-  cancellations. The command's own step in `signoff-1` agrees: 25 of 30. `levels` is open with the macro's run.
+- The pair's whole run on `top-28`'s pair (`pair-signoff-3`, 81 minutes):
+  SIGNOFF FAIL on `levels`, with the macro's run; 14 checks pass with LVS,
+  DRC and the bench (fills across the seam); mutants stay open at 25 of 30
+  caught against 85%, as in `signoff-1` and `pair-mutants-probe-1`:
+  three of the five left change no output by reading, one keeps a clock
+  gate open, one showed once in 2,304 deep cancellations.
 - `make signoff` ran in one piece (`signoff-1`, 4 h 08 min) at b8c1a5c, not at
   the present commit; no level signed off there but the tile. At the
   present RTL its parts ran one after another on the working tree's build:
