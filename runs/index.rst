@@ -1344,13 +1344,22 @@ the fix.
      - SIGNOFF FAIL on levels alone (the macro's report says FAIL); 14 pass, LVS and DRC among them; mutants 25 of 30 and 20 of 20; 4,889 s
    * - ``top-29``
      - 932e525 with ``MTI_TRUNK_HIGH=1``
-     - route stage on ``top-28``'s tree, global route reached (trial, not kept)
+     - route stage on ``top-28``'s tree, global route and three rounds of the detailed route (trial, stopped, not kept)
      - -143.6
      -
      - -13.6
      - 0
      - not run
      - clock 497.4 ps and 134.3 ps at SS at the end of the stage (``top-28``: 757.4 ps and 148.6 ps)
+   * - ``ci-22``
+     - 989a7fc
+     - clean-clone CI (``.ci/run``), beside ``top-29``'s detailed route
+     -
+     -
+     -
+     -
+     -
+     - 11 of 11 passed in 1,235 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
