@@ -412,7 +412,7 @@ domain over a request and acknowledge handshake. The core side captures the
 addressed counter as a snapshot and holds it until the acknowledge has been
 seen. A counter includes an
 event from the ``clk`` edge after it, and a read returns the value that the
-counter holds at one ``clk`` edge during the access. The access inserts five
+counter holds at one ``clk`` edge during the access. The access inserts four
 to seven wait states at the rated clocks, and up to 13 when the access
 begins within eight ``hclk`` cycles after ``hresetn`` rises or
 ``STATUS.core_in_reset`` falls. ``dispatch_enable`` reaches the core domain
