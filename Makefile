@@ -72,8 +72,10 @@ $(TILE_STAMPS)/cts.done: $(TILE_STAMPS)/place.done $(TILE_STAMPS)/cts.stamp
 	$(TILE_ORFS) do-cts
 	touch $@
 
+# Stop unless the detailed route leaves no violation
 $(TILE_STAMPS)/route.done: $(TILE_STAMPS)/cts.done $(TILE_STAMPS)/route.stamp
 	$(TILE_ORFS) do-route
+	$(PYTHON) flow/common/route_clean.py $(TILE_WORK)/reports/asap7/mti_tile/base/5_route_drc.rpt
 	touch $@
 
 # Write the views one corner to a session, since a session with several
@@ -155,8 +157,18 @@ $(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/place.done $(TOP_STAMPS)/cts.stamp
 	$(TOP_ORFS) do-cts
 	touch $@
 
-$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
-	$(TOP_ORFS) do-route
+# Stop after the global route unless the clock, balanced and repaired on
+# its parasitics, is within its budget at each corner (post_global_route.tcl
+# has stopped it already on any overflow), and after the detailed route
+# unless the router leaves no violation
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/cts.done $(TOP_STAMPS)/route.stamp
+	$(TOP_ORFS) do-grt
+	$(PYTHON) flow/mti/clock_budget.py $(TOP_WORK)/logs/asap7/mti/base/5_1_grt.log
+	touch $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(TOP_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PYTHON) flow/common/route_clean.py $(TOP_WORK)/reports/asap7/mti/base/5_route_drc.rpt
 	touch $@
 
 # Extract the routed database, then repair its last timing misses by
@@ -182,9 +194,10 @@ $(TOP_STAMPS)/final.done: $(TILE_STAMPS)/final.done $(TOP_STAMPS)/eco.done $(TOP
 # The final stage's inputs include the tile's GDS
 $(TOP_STAMPS)/final.stamp: $(TILE_STAMPS)/final.done
 
-.PHONY: top-cts top-route top-eco top-views
+.PHONY: top-cts top-grt top-route top-eco top-views
 top-place: $(TOP_STAMPS)/place.done
 top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-eco: $(TOP_STAMPS)/eco.done
 top top-views: $(TOP_STAMPS)/final.done

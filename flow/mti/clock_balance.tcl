@@ -157,35 +157,36 @@ proc mti_buffer_clock_pin {inst pin_name name} {
   [$pin getNet] setSigType CLOCK
 }
 
-# Take a buffer out of a clock net: its loads move to its input net
+# Take a buffer out of a clock net: its loads move to its input net. The
+# resizer's remove_buffers keeps the parasitics' state; loads moved and the
+# buffer destroyed by hand stopped a later round with EST-0104
+# (inconsistent parasitics state). remove_buffers with no name takes out
+# every buffer, the clock tree's too, so the name is checked first and the
+# count after.
 proc mti_remove_clock_buffer {inst} {
-  foreach pin [$inst getITerms] {
-    if {[$pin isInputSignal]} {
-      set input [$pin getNet]
-    }
+  set block [ord::get_db_block]
+  set name [$inst getName]
+  if {$name eq "" || [$block findInst $name] eq "NULL"} {
+    error "clock_balance: no buffer named '$name' to take out"
   }
-  set output [[$inst findITerm Y] getNet]
-  foreach pin [$output getITerms] {
-    if {[$pin getInst] ne $inst} {
-      $pin disconnect
-      $pin connect $input
-    }
+  set count [llength [$block getInsts]]
+  remove_buffers $name
+  if {[llength [$block getInsts]] != $count - 1 || [$block findInst $name] ne "NULL"} {
+    error "clock_balance: remove_buffers $name left [llength [$block getInsts]] cells of $count"
   }
-  odb::dbInst_destroy $inst
-  odb::dbNet_destroy $output
 }
 
 # One round of balancing: delay each group that arrives more than half a
 # step ahead of the target by as many buffers as the gap holds, and, when
 # remove is set, take out the delay buffers ahead of a group that arrives
 # more than half a step after it. Returns the number of buffers added and
-# taken out.
+# taken out. The gap is rounded to the nearest step both ways.
 proc mti_balance_round {groups target step remove} {
   set added 0
   set removed 0
   foreach group $groups {
     lassign $group inst pin_name sinks latency
-    set buffers [expr {int(($target - [mti_mean_arrival $sinks $latency]) / $step + 0.5)}]
+    set buffers [expr {round(($target - [mti_mean_arrival $sinks $latency]) / $step)}]
     for {set index 0} {$index < $buffers} {incr index} {
       mti_buffer_clock_pin $inst $pin_name clock_delay
       incr added

@@ -87,12 +87,6 @@ export GPL_ROUTABILITY_DRIVEN = 0
 # latest sinks stayed at 672.3 ps, against 595 ps (top-26, runs/top.rst)
 export MTI_PORT_REGISTER = 0
 
-# The clock trunk's nets kept off M4 and M5 at global route
-# (pre_global_route.tcl). Off until a layout has been routed with it: its
-# first global route read the flat clock at 486.2 ps at SS on top-28's tree,
-# against 721.4 ps without it, but its detailed route is not yet known
-export MTI_TRUNK_HIGH ?= 0
-
 # Stitch scan after global placement, buffering scan_out[8], which is tied
 # low until then, as buffer_ports does the other ports
 export MTI_PORT_BUFFER = BUFx2_ASAP7_75t_L

@@ -2,9 +2,10 @@
 
 # The congestion reports of the stage: the flow's first route and its
 # repairs' routes, then the clock's routes (global_route_clock.tcl) and the
-# test modes' repair (post_global_route.tcl)
+# last balancing and repairs (post_global_route.tcl)
 set ::mti_congestion_reports {congestion congestion_post_repair_design congestion_post_repair_timing
-  congestion_post_recover_power congestion_clock_leaves congestion_clock_balance congestion_post_test_repair}
+  congestion_post_recover_power congestion_clock_leaves congestion_clock_balance congestion_clock_rebalance
+  congestion_post_test_repair congestion_post_hold_repair}
 
 # Count the overflow in the congestion reports of a global-route stage and
 # stop on any. The router writes a report only when it ends with overflow.

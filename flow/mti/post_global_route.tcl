@@ -3,6 +3,12 @@
 source $::env(MTI_FLOW_DIR)/clock_report.tcl
 set block [ord::get_db_block]
 
+# Balance the clock again after the flow's repairs (global_route_clock.tcl).
+# The clock's cells stay FIRM through the repairs below too: let free after
+# the first balancing, they moved in the test modes' and the hold repairs'
+# legalization, and the flat skew at SS went from 67.0 ps to 95.2 ps.
+mti_global_route_rebalance
+
 # Repairs of the test modes and of test_mode's own net, on the global
 # routes' parasitics, routed incrementally like the flow's repairs. Until
 # top-21 they ran in the ECO stage after the detailed route, which then had
@@ -53,9 +59,19 @@ detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_test_repair.rpt
 estimate_parasitics -global_routing
 
+# Repair mission hold once more, since the last balancing moved groups by
+# a delay buffer's step
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent 2 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_hold_repair.rpt
+estimate_parasitics -global_routing
+
 # Report the clock, the slack and the worst endpoints on global-route
-# parasitics, rst_n's bound among them
+# parasitics, rst_n's bound among them, and let the clock's cells move again
 mti_clock_report global_route
+mti_clock_late_groups [mti_clock_groups $block] global_route
+mti_clock_cells_hold PLACED
 report_checks -path_delay max -format end -group_path_count 5 -digits 1
 report_checks -path_delay min -format end -group_path_count 5 -digits 1
 report_checks -path_delay max -from [get_ports rst_n] -format end -digits 1

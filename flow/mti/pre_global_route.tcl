@@ -17,25 +17,18 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) -
 set block [ord::get_db_block]
 puts "pre_global_route: clock nets on layers [$block getMinLayerForClock] to [$block getMaxLayerForClock]"
 
-# Give the trunk and the halves of clk double spacing on the clock layers.
-# At double width too, the detailed router left 33 Rect Only faults on M4
-# and M5 where their wide wires met vias, all on these three nets (top-21).
-# The taps get no rule: a global route that ends with overflow takes the
-# rule off one net at a time and starts its rounds again, and with all 15
-# planned nets ruled it restarted after 30 rounds on clock_tiles_1_net
-# (top-20).
-#
-# With MTI_TRUNK_HIGH, widen the spacing on M4 and M5 to six times, so that
-# the three nets take M6 and M7 above the spine's signals. On top-28's
-# placement the trunk's first global route detoured about 300 um through
-# the congested spine on M4 and M5 (194 ps on its net, against 40 ps on
-# top-23's placement); with the rule the same route read 25 ps and the
-# flat clock 486.2 ps at SS, against 721.4 ps (gr-diag-top-28c).
-if {[info exists ::env(MTI_TRUNK_HIGH)] && $::env(MTI_TRUNK_HIGH)} {
-  create_ndr -name clock_trunk -spacing {M4:M5 *6 M6:M7 *2}
-} else {
-  create_ndr -name clock_trunk -spacing {M4:M7 *2}
-}
+# Give the trunk and the halves of clk double spacing on M6 and M7, and six
+# times the spacing on M4 and M5, so that the three nets run on M6 and M7
+# above the spine's signals and their route does not depend on where
+# placement leaves the spine's cells: with double spacing on M4 to M7 the
+# trunk's net took M4 and M5 and, on one placement, detoured about 300 um
+# through the congested spine (194 ps on its net at SS, against 25 ps with
+# this rule on the same tree). At double width too, the detailed router left
+# 33 Rect Only faults on M4 and M5 where the wide wires met vias. The taps
+# get no rule: a global route that ends with overflow takes the rule off one
+# net at a time and starts its rounds again, and with all 15 planned nets
+# ruled it restarted after 30 rounds on one of them.
+create_ndr -name clock_trunk -spacing {M4:M5 *6 M6:M7 *2}
 set planned 0
 foreach net [$block getNets] {
   if {[regexp {^clock_(trunk|lower|upper)_net$} [$net getName]]} {
