@@ -1360,6 +1360,182 @@ the fix.
      -
      -
      - 11 of 11 passed in 1,235 s
+   * - ``stops-top-28``
+     - 9a09c49
+     - ``flow/mti/clock_budget.py`` on ``top-28``'s global-route log and
+       ``flow/common/route_clean.py`` on its detailed router's report
+     -
+     -
+     -
+     -
+     - 2
+     - both stops fail: 757.4 ps and 148.6 ps at SS over 595 ps and 100 ps;
+       2 Short violations left
+   * - ``top-30``
+     - between 78bb706 and 9a09c49
+     - four starts of the route stage on ``top-28``'s tree, stopped at global
+       route (two by hand, two by EST-0104 in the last balancing)
+     -
+     -
+     -
+     -
+     - not run
+     - with the far register moved: balanced 450.7 ps and 67.0 ps at SS,
+       after the flow's repairs 499.1 ps and 142.4 ps (clock cells free)
+   * - ``top-30``
+     - between 78bb706 and 9a09c49
+     - route stage with the clock's cells FIRM through the flow's repairs
+       alone (GR 31 min, DR 29 min), ECO and final (not kept)
+     - +0.4 (the flow's estimate after the ECO)
+     -
+     - -5.6
+     - 0
+     - 0 router violations
+     - end of the global-route stage 450.7 ps and 95.2 ps at SS; extracted
+       417.8 ps and 95.0 ps at SS, 286.9 ps and 72.5 ps at FF
+   * - ``ci-23``
+     - 9a09c49
+     - clean-clone CI (``.ci/run``), beside ``top-31``'s detailed route
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 passed in 1,133 s, the flow's stops on their fault cases
+       among them
+   * - ``top-31``
+     - 9a09c49
+     - global route with the clock's balancing, the clock's cells FIRM from
+       the first balancing to the end of the stage (32 min)
+     - -101.1 (``rst_n``'s bound), -81.1 (``scan_out[5]``), -15.4
+       (``fill_out_data[6]``)
+     -
+     - +5.0
+     - 0
+     - not run
+     - first route 486.2 ps and 108.3 ps at SS; balanced, after the repairs
+       and at the end 450.7 ps and 67.0 ps at SS, 308.2 ps and 63.0 ps at
+       FF; ``clock_budget`` PASS
+   * - ``top-31``
+     - 9a09c49
+     - detailed route (25 min), extracted before the ECO
+     - -51.0 (``skid_q[86]``)
+     -
+     - -6.9
+     - 0
+     - 0 router violations; ``route_clean`` PASS
+     - flat ``clk`` 417.5 ps and 71.0 ps at SS, 285.8 ps and 66.2 ps at FF;
+       1,014,277 um of wire
+   * - ``top-31``
+     - 9a09c49
+     - ECO stage (3 min: 153 swaps, 6 for slew and 2 for hold; no wire
+       changed) and final stage (13 min)
+     - -3.3 (the flow's estimate)
+     -
+     - -6.0
+     - 0
+     - in ``top-signoff-11``
+     - 35,232 of 35,232 wired nets kept; 37 slew pins left in the flow's
+       count
+   * - ``tile-signoff-10``
+     - 9a09c49
+     - ``signoff run -j 4 signoff/mti_tile.toml`` on the tile (unchanged
+       since ``tile-2``; 1,191 s)
+     - +21.3
+     -
+     - +11.6
+     - 0
+     - pass (3 of 3)
+     - SIGNOFF PASS, 29 passed
+   * - ``top-signoff-11``
+     - 9a09c49
+     - ``signoff run -j 12 signoff/mti.toml`` on ``top-31`` (1,660 s)
+     - -11.1 (``res_data[110]``)
+     -
+     - -6.0 (FF)
+     - 0
+     - pass (the rules; 0 violations)
+     - SIGNOFF FAIL: 24 pass; routing, IR, DRC, LVS and clocks fail only on
+       their pending rows, which nothing failed under any more, and record
+       on the figures that moved; open: slack, electrical (21 slew pins at
+       SS, worst 348.2 ps)
+   * - ``top-signoff-12``
+     - 9a09c49
+     - ``signoff run -j 12 signoff/mti.toml`` on ``top-31`` again, with the
+       pending rows and ``runs/signoff.csv`` brought up to date (1,481 s)
+     - -11.1 (``res_data[110]``)
+     -
+     - -6.0 (FF)
+     - 0
+     - pass
+     - SIGNOFF OPEN: 30 pass (routing, DRC, LVS, IR 1.94%, clocks with port
+       skew 25.5 ps, power 212.4 mW, mutants 29 of 30 and 18 of 20,
+       record); open: slack (setup -0.04 ps inside, -11.1 ps at the outputs
+       at SS; hold -1.0 ps at SS, -6.0 ps at FF), electrical (21 slew pins
+       at SS, worst 348.2 ps)
+   * - ``flat-timing-top-31``
+     - 9a09c49
+     - ``scripts/flat_timing`` on ``top-signoff-11``'s netlist and parasitics
+       with ``tile-signoff-10``'s (6 minutes)
+     - -49.0 (``scan_in[1]`` into ``tiles[1].tile``)
+     -
+     - -11.58 (FF)
+     -
+     -
+     - 11 passed, 4 failed: ``clk`` 448.6 ps and 81.6 ps at SS, 352.4 ps and
+       73.0 ps at TT, 304.7 ps and 72.2 ps at FF, all within 595 ps and
+       100 ps; setup passes at TT and FF; hold -6.16, -1.23 and -11.58 ps
+   * - ``views-top-31``
+     - 9a09c49
+     - ``scripts/check_views top`` on ``views/mti`` (``top-31``) against
+       ``top-signoff-11``'s netlist and parasitics
+     -
+     -
+     -
+     -
+     -
+     - 12 passed: 11,636 values a corner at SS, TT and FF, none over 10 ps
+   * - ``test-clocks-top-31``
+     - 9a09c49
+     - OpenSTA on ``top-signoff-11``'s netlist and parasitics, paths between
+       ``hclk`` and ``clk`` in shift and capture
+     - +4,349.2
+     -
+     - +4,881.9
+     -
+     -
+     - with ``hclk`` raised with ``clk``: hold -118.1 ps at SS, -104.5 ps at
+       FF (``counters.snapshot[8]``)
+   * - ``handoff-top-31``
+     - 9a09c49
+     - ``make handoff HANDOFF_RUN=top-31`` and its four fault cases
+     -
+     -
+     -
+     -
+     -
+     - 22 of 22 pass and each fault case fails as it should; chains 0 to 3
+       5,718 or 5,719 stages, 4 to 7 4,926 or 4,927, 8 57
+   * - ``floorplan-top-31``
+     - 9a09c49
+     - ``scripts/check_floorplan top`` on ``top-31``'s placement and final
+       database
+     -
+     -
+     -
+     -
+     -
+     - placement 7 of 7 pass; final: placed cells in all fail (363,040
+       against 240,000 x 1.5), the rest pass; SLVT 10.2%
+   * - ``scan-shift-top-31``
+     - 9a09c49
+     - ``scripts/scan_shift top`` on ``top-31``'s routed netlist
+     -
+     -
+     -
+     -
+     -
+     - 19 of 19 in 2,778 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

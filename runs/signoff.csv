@@ -1,19 +1,19 @@
 name,figure,value
 mti,bench_latency_cycles,71
 mti,bench_tests_per_kcycle,333.3
-mti,cell_area_um2,6578.6
+mti,cell_area_um2,6135.61
 mti,core_area_um2,116498
 mti,die_area_um2,117600
 mti,excepted_endpoints,700
 mti,exceptions,14
-mti,hold_slack_ns,-0.045386
+mti,hold_slack_ns,-0.006008
 mti,max_delays_ns,0.889
 mti,period_ns,0.889
-mti,power_mw,221.499
-mti,setup_slack_ns,-0.375899
+mti,power_mw,212.422
+mti,setup_slack_ns,-0.011127
 mti,synth_cells,21661
 mti,timed_endpoints,62997
-mti,wire_length_um,1.04544e+06
+mti,wire_length_um,1.01428e+06
 mti_pair,bench_tests_per_kcycle,333.3
 mti_pair,cell_area_um2,0
 mti_pair,core_area_um2,0

@@ -9,7 +9,7 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-28), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-28), drawn by the flow's final report"> <img src="doc/images/mti_congestion.png" width="200" alt="routing congestion of mti, red where the spine is full (run top-28), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-23, pair-seam-5)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-31), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-31), drawn by the flow's final report"> <img src="doc/images/mti_congestion.png" width="200" alt="routing congestion of mti, red where the spine is full (run top-31), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-23, pair-seam-5)">
 
 The design is **not signed off**. The RTL changed after its freeze for
 one failing test (see RTL freeze): the result collector's output register
@@ -19,29 +19,28 @@ after a stall of `res_ready`. The test modes now time every path between
 (integration notes, Test).
 
 The tile is built to GDS with its clock tree within its share, passes its
-whole sign-off run (SIGNOFF PASS, `tile-signoff-9`, rebuilt on this
-machine with views byte-equal to the committed ones), and its Liberty
-views match its own timing within 10 ps at every corner; they are
+whole sign-off run (SIGNOFF PASS, `tile-signoff-10`, on the tile rebuilt
+on this machine with views byte-equal to the committed ones), and its
+Liberty views match its own timing within 10 ps at every corner; they are
 committed in `views/mti_tile`, so the top builds beside the tile.
 
-The macro built from the present RTL, `top-28` (592ff4c, views committed
-in 3125b89), is worse than the earlier `top-23`. Its sign-off run
-(`top-signoff-10`) ends SIGNOFF FAIL with 24 checks passing (LVS and DRC
-apart from one short, `rebuilt`, `levels`, `equiv`, the bench,
-`crossings`, mutants, power at 221.5 mW): setup misses by 375.9 ps at SS
-on the collector's selection into its skid register, hold by 45.4 ps at
-FF, 170 pins break the slew limit, port skew reads 101.9 ps against
-44.45 ps, the drop 2.53%, and the detailed route left one M6 short to VDD.
-The new netlist moved the placement enough that the clock trunk's global
-route detours about 300 um through the congested spine, so the clock
-comes about 110 ps later than on `top-23` (`gr-diag-top-28`, against
-`gr-diag-top-23`, which rebuilt `top-23`'s placement exactly here).
-Holding the trunk's route is the next layout's first change (a spacing
-rule that keeps the trunk on M6 and M7 read 486.2 ps at the first global
-route, `gr-diag-top-28c`; it stands behind `MTI_TRUNK_HIGH`, off). In shift and
-capture the paths between the clocks pass with over 4.5 ns of setup and
-hold; raised together, the clocks would miss that hold by 404.9 ps at SS
-(`test-clocks-top-28`).
+The macro built from the present RTL and flow, `top-31` (9a09c49, views
+committed with its records), meets the clock's budgets: across the tiles
+`clk` reads 448.6 ps of insertion and 81.6 ps of skew at SS, 352.4 ps and
+73.0 ps at TT, 304.7 ps and 72.2 ps at FF (`flat-timing-top-31`). Its
+detailed route ends with no violation, and its sign-off run
+(`top-signoff-12`) ends SIGNOFF OPEN: routing, DRC, LVS, IR drop (1.94%),
+clocks (port skew and clock slew) and the rest pass, and two checks stay
+open with their figures in `signoff/pending`: slack (setup -0.04 ps inside
+the macro and -11.1 ps at the result port at SS, hold -1.0 ps at SS and
+-6.0 ps at FF; TT passes) and electrical (21 pins over the slew limit at
+SS, the worst at 348.2 ps). The flow keeps the clock trunk on M6 and M7,
+holds the clock's cells in place through the repairs at global route, and
+stops after the global route unless the clock is within its budget, and
+after the detailed route unless it left no violation. In shift and capture
+the paths between the clocks pass with over 4.3 ns of setup and hold;
+raised together, the clocks would miss that hold by 118.1 ps at SS
+(`test-clocks-top-31`).
 
 The figures come from the runs named in the table, at the commits given in
 `runs/index.rst`; this text describes main at the commit that records it.
@@ -49,30 +48,33 @@ The figures come from the runs named in the table, at the commits given in
 `make signoff` has run in one piece once (`signoff-1`, a clean clone of
 b8c1a5c with an empty build folder, 4 h 08 min on an earlier machine); the
 present commit has not. Its parts ran here one after another on the
-working tree's build (`top-28`, `tile-signoff-9`, `top-signoff-10`,
-`flat-timing-top-28`, `handoff-top-28`, `pair-signoff-3`), with the same
-commands as the suite.
+working tree's build (`top-31`, `tile-signoff-10`, `top-signoff-12`,
+`flat-timing-top-31`, `handoff-top-31`, `scan-shift-top-31`), with the
+same commands as the suite, but for the pair's sign-off, which last ran on
+`top-28`'s pair. `top-31`'s route stage ran in a second checkout of the
+same files on a copy of the build folder's tree, and the build folder took
+it back with its stamps.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | Latency, no contention | 90 cycles or less | 71 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-10`), tile 30 of 30 and 20 of 20 (`tile-signoff-9`); pair: see its row | sign-off `mutants` (592ff4c), `pair-signoff-3` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-12`), tile 30 of 30 and 20 of 20 (`tile-signoff-10`); pair: see its row | sign-off `mutants` (9a09c49), `pair-signoff-3` |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
-| Top cells of its own | about 16,000 | 21,661 synthesized, 36,143 placed and routed | `top-28` (592ff4c) |
+| Top cells of its own | about 16,000 | 21,661 synthesized, 33,416 placed and routed | `top-31` (9a09c49) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps (estimate), scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 270 ps share (250 ps before the budget was split again from the runs, plan, Budgets) | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-28` (estimate): 760.6 ps and 194.5 ps at SS, 616.5 ps and 145.5 ps at TT, 541.3 ps and 119.7 ps at FF, missed but for FF insertion; the clock trunk detours at global route (`gr-diag-top-28`). `top-23`, before the RTL change: 554.9 ps and 77.9 ps at SS, met at every corner | `flat-timing-top-28` (3125b89), `flat-timing-top-23` (c35d79e) |
-| Top setup and hold, routed | met | `top-28` at sign-off (estimate): setup -375.9 ps at SS (52 endpoints, the collector's selection into `skid_q`), -162.0 ps at TT, -48.1 ps at FF; hold -35.0, -41.8 and -45.4 ps on the collector entries' scan inputs. `top-23`: setup -103.5 ps at SS from `res_ready`, hold -15.6 ps | `top-signoff-10` (3125b89), `top-signoff-9` (c35d79e) |
-| Top global route | no overflow | 0 on `top-28`, `top-23` and `top-22` in every route of the stage; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-28` (592ff4c), `top-23` (fe70968), `top-18`, `top-19` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-31` (estimate): 448.6 ps and 81.6 ps at SS, 352.4 ps and 73.0 ps at TT, 304.7 ps and 72.2 ps at FF, met at every corner; the flow's global-route stage ended at 450.7 ps and 67.0 ps at SS and stops over the budget (`clock_budget` fails on `top-28`'s 757.4 ps and 148.6 ps, `stops-top-28`) | `flat-timing-top-31` (9a09c49), `top-31` |
+| Top setup and hold, routed | met | `top-31` at sign-off (estimate): setup -0.04 ps at SS inside the macro (1 endpoint, into `skid_q[97]`) and -11.1 ps at `res_data[110]` (6 outputs), met at TT and FF; hold -1.0 ps at SS (`req_data[6]`), met at TT (+2.2 ps), -6.0 ps at FF (a scan input in `ray_buffer`). Flat across the tiles: setup -49.0 ps at SS from `scan_in[1]`, hold -6.16, -1.23 and -11.58 ps | `top-signoff-12` (9a09c49), `flat-timing-top-31` |
+| Top global route | no overflow | 0 on `top-31`, `top-28`, `top-23` and `top-22` in every route of the stage; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-31` (9a09c49), `top-23` (fe70968), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
-| SLVT share | 28% or less | 14.2% at the top after the ECO, the clock tree's buffers and gates included | `top-28` (592ff4c) |
+| SLVT share | 28% or less | 10.2% at the top after the ECO, the clock tree's buffers and gates included | `top-31` (9a09c49) |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-9` (592ff4c, the tile rebuilt byte-equal on this machine), `tile-signoff-8` (ca58e79) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-28` (estimate): 24 checks pass (rebuilt, levels, equiv, bench, gatesim, crossings, mutants, power 221.5 mW, sdc); fail: routing, DRC and LVS (one M6 short to VDD beside tile 0), record (since recorded); open: slack (setup -375.9 ps at SS, hold -45.4 ps at FF), electrical (170 slew pins at SS, worst 951.2 ps), clocks (port skew 101.9 ps, clk slew 123.0 ps at TT), ir (VDD 2.53%). `top-23`: SIGNOFF OPEN, 27 checks pass | `top-signoff-10` (3125b89), `top-signoff-9` (c35d79e) |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-10` (9a09c49), `tile-signoff-9` (592ff4c, the tile rebuilt byte-equal on this machine) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-31` (estimate): 30 checks pass, routing, DRC, LVS, IR (1.94% against the macro's 2.0% share), clocks (port skew 25.5 ps, `clk` slew within 60 ps), power (212.4 mW), mutants and `record` among them; open: slack (setup -11.1 ps at SS, hold -6.0 ps at FF) and electrical (21 slew pins at SS, worst 348.2 ps). `top-23`: SIGNOFF OPEN, 27 checks pass, setup -103.5 ps, 11 slew pins (worst 414.5 ps) | `top-signoff-12` (9a09c49), `top-signoff-9` (c35d79e) |
 | Pair sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-28`'s pair in 81 minutes, on `levels` alone (the macro's report says FAIL): 14 checks pass, lock, LVS 7 of 7, DRC 3 of 3, bench 13 of 13 with fills across the seam, gatesim, coverage, equiv, crossings, macros among them; mutants open at 25 of 30 (83.3% against 85%) and 20 of 20; timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `pair-signoff-3` (3125b89), `signoff-1`, `pair-seam-5`, `runs/pair-1.rst` |
 
 A figure marked (estimate) rests on the SRAMs' typical-only timing views,
@@ -93,45 +95,29 @@ written and each has been seen to fail on a bad input: `scripts/flat_timing`
 `scripts/check_views` (Liberty views against the block's own timing),
 `scripts/check_floorplan` (utilization, channels, keep-out, aspect, SLVT
 share, cells in all, scan chains), `scripts/scan_shift` (a shift through
-every chain on the netlist; 19 of 19 on the routed `top-28`)
-and `scripts/xcheck` (the four-state reset check).
+every chain on the netlist; 19 of 19 on the routed `top-31`)
+and `scripts/xcheck` (the four-state reset check), and so are the flow's
+two stops, `flow/mti/clock_budget.py` (the clock's budget after the global
+route) and `flow/common/route_clean.py` (no violation after the detailed
+route), both of which fail on `top-28`'s records (`stops-top-28`). On
+`top-31` the macro's routing, DRC, LVS, IR drop, clocks (port skew and
+clock slew) and the flat clock's insertion and skew at every corner pass.
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's clock on `top-28`: the first global route put the trunk's
-  net at 194 ps (40 ps on `top-23`'s placement), since its route leaves
-  the straight line of its pins at x = 107 um and detours about 300 um
-  through the spine, where the ray SRAM's read data, the operand bus and
-  the skid register overflow at first (`gr-diag-top-28`). The balancing
-  then lifted every group to about 690 ps, and the flat insertion reads
-  760.6 ps at SS against 595 ps. Without the trunk's spacing rule the
-  route was worse (909.2 ps), and a placement with the RTL at its old
-  gate structure read 815.5 ps (`t29`). Six times the spacing on M4 and
-  M5 for the trunk's three nets keeps them on M6 and M7: the same first
-  route then read 486.2 ps and 108.3 ps (`gr-diag-top-28c`). The rule is
-  in the flow behind `MTI_TRUNK_HIGH`, off, so that the flow still builds
-  `top-28`, until a layout has been routed and signed off with it.
-- The top's setup on `top-28` (`top-signoff-10`): -375.9 ps at SS, 52
-  endpoints, the collector's selection from `head_mask_q` through the
-  entry mux into `skid_q`; `res_ready` no longer reaches the output
-  register's load, and no path from it misses. `top-23` missed by
-  103.5 ps from `res_ready` (`top-signoff-9`). Attempts on the result
-  port before the RTL change: repair at global route, threshold swaps,
-  the SLVT tree, and the register beside the pins (`top-25`, `top-26`,
-  off behind `MTI_PORT_REGISTER`).
-- The top's hold on `top-28`: -35.0 ps at SS, -41.8 ps at TT and -45.4 ps
-  at FF on the collector entries' scan inputs, in every mode.
-- The top's slew on `top-28`: 170 pins over the 320 ps limit at SS (worst
-  951.2 ps), and the `clk` slew 123.0 ps at TT at 8 pins; port skew
-  101.9 ps at SS against 44.45 ps (`top-23`: 11 pins, 85.2 ps, port skew
-  met).
-- The static drop on `top-28`: 2.53% on VDD and 2.44% on VSS against the
-  macro's 2.0% share, at the balancing's delay buffers in the west strip
-  (`top-23`: 2.03% on VSS at the row 2 tap; attempts `top-24` and
-  `top-25` were backed out).
-- One short on M6 between `_03757_` and VDD beside tile 0, left by the
-  detailed route (2 violations), fails `routing`, DRC and LVS on
-  `top-28`; the flow has no stage that reroutes such a net.
+- The top's setup and hold on `top-31` (`top-signoff-12`): setup misses
+  by 0.04 ps at SS on one endpoint of the collector's selection into
+  `skid_q` and by 11.1 ps at six result outputs (`res_data[110]` the
+  worst); hold by 1.0 ps at SS (`req_data[6]`) and 6.0 ps at FF (three
+  scan inputs, `fill_out_data[80]` into `ray_buffer.record_q[45]`); TT
+  passes. The ECO's threshold swaps worked from the flow's estimate
+  (-3.3 ps and -6.0 ps); no round on the sign-off's parasitics has run.
+  `top-23` missed setup by 103.5 ps at SS and hold by 15.6 ps.
+- The top's slew on `top-31`: 21 pins over the 320 ps limit at SS (worst
+  348.2 ps), 20 at TT and 32 at FF, on the long nets from the tiles'
+  result outputs into the collector's entries, which need a buffer and a
+  route; `top-23` had 11 pins at SS, the worst at 414.5 ps, so the count
+  is worse than `top-23`'s and the worst pin better.
 - The pair's whole run on `top-28`'s pair (`pair-signoff-3`, 81 minutes):
   SIGNOFF FAIL on `levels`, with the macro's run; 14 checks pass with LVS,
   DRC and the bench (fills across the seam); mutants stay open at 25 of 30
@@ -140,9 +126,11 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   gate open, one showed once in 2,304 deep cancellations.
 - `make signoff` ran in one piece (`signoff-1`, 4 h 08 min) at b8c1a5c, not at
   the present commit; no level signed off there but the tile. At the
-  present RTL its parts ran one after another on the working tree's build:
-  builds 2 h 27 min side by side, the tile's sign-off 21 min, the top's
-  31 min, flat timing and hand-off 9 min, the pair's sign-off after them.
+  present commit its parts ran one after another on the working tree's
+  build: the top's synthesis to placement 8 min, its tree 6 min, its route
+  stage to GDS and views 1 h 13 min, the tile's sign-off 20 min, the top's 28 min, flat
+  timing 6 min and the hand-off under a minute; the pair's sign-off has not
+  run on `top-31`'s pair.
   The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
@@ -155,8 +143,8 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   repair at global route, stays in the stage's constraints when the
   mission constraints are read again, since OpenSTA's unset_input_delay
   leaves a delay with a reference pin. The flow's reports then read
-  `rst_n` at -191.0 ps (`top-23`); the ECO stage drops those lines, and the
-  global-route stage still writes them.
+  `rst_n` at -191.0 ps (`top-23`) and -101.1 ps (`top-31`); the ECO stage
+  drops those lines, and the global-route stage still writes them.
 - The pair's timing, parasitics, clocks, electrical, power and IR checks
   cannot run, because the sign-off command extracts no wire from a pair
   whose nets join by abutment; they stand on `tool:` rows in
@@ -165,21 +153,30 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   its own, miss by construction in that OpenSTA run.
 - The macro's Liberty views carry the derates and the output wires
   (`flow/mti/timing_view.py`); `scripts/check_views top` finds none of
-  11,636 values a corner over 10 ps against `top-signoff-10`'s netlist and
-  parasitics (`views-top-28`), but the check and the generator time the
+  11,636 values a corner over 10 ps against `top-signoff-11`'s netlist and
+  parasitics (`views-top-31`), but the check and the generator time the
   ports the same way, so it shows a stale or wrong view, not the timing
   method. The tile's views still leave out both, so the tile's port
-  comparison fails. `views/mti` holds the views of `top-28`, and `make
-  handoff` on that build passes its 22 checks (`handoff-top-28`). Release
+  comparison fails. `views/mti` holds the views of `top-31`, and `make
+  handoff` on that build passes its 22 checks (`handoff-top-31`). Release
   1.0 is not named, since the macro is not signed off.
 
-- The macro's placed cells: 365,767 in all on `top-28` (8 tiles of
-  41,203 and 36,143 in the top), 1.52 times the specification's 240,000,
+- The macro's placed cells: 363,040 in all on `top-31` (8 tiles of
+  41,203 and 33,416 in the top), 1.51 times the specification's 240,000,
   over the 1.5 times that `scripts/check_floorplan` allows. Synthesis
   already gives 296,973 (8 x 34,414 and 21,661); repair, the clock trees
-  and the hold buffers add 68,794.
+  and the hold buffers add 66,067.
 
 Known weaknesses:
+
+- The flow's clock stop judges the global route's estimate. The flat skew
+  at sign-off came out 14.6 ps above the stage's figure at SS on `top-31`
+  (67.0 ps to 81.6 ps) and 23.4 ps above on `top-23`, so a stage that ends
+  just under 100 ps passes the stop and can miss after the route.
+- The last balancing at global route takes delay buffers out with the
+  resizer's `remove_buffers`; on `top-31` it had nothing to change, so the
+  stage has not yet taken a buffer out that way (a trial on the tree's
+  database did, four times).
 
 - Throughput sits exactly at the floor (333.3 against 333), so one missed
   start slot in the measured window fails the workload.
