@@ -1536,6 +1536,15 @@ the fix.
      -
      -
      - 19 of 19 in 2,778 s
+   * - ``ci-24``
+     - 5221ab9
+     - clean-clone CI (``.ci/run``), beside ``pair-signoff-4``
+     -
+     -
+     -
+     -
+     -
+     - 12 of 12 passed in 1,180 s
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile
