@@ -1545,6 +1545,18 @@ the fix.
      -
      -
      - 12 of 12 passed in 1,180 s
+   * - ``pair-signoff-4``
+     - 93af8ed
+     - whole ``signoff run -j 12 signoff/mti_pair.toml`` of the pair
+       assembled from ``top-31`` (4,649 s)
+     -
+     -
+     -
+     -
+     - 0
+     - SIGNOFF OPEN: 14 pass, LVS 7 of 7 and DRC 3 of 3 among them;
+       ``levels`` open with the macro's OPEN run; mutants 25 of 30 and 20
+       of 20; the rest on ``tool:`` rows
 
 ``top-1`` and ``top-2`` read tile views written from the tile's clock-tree
 database (``4_cts.odb`` with placement parasitics) because the routed tile

@@ -49,9 +49,8 @@ The figures come from the runs named in the table, at the commits given in
 b8c1a5c with an empty build folder, 4 h 08 min on an earlier machine); the
 present commit has not. Its parts ran here one after another on the
 working tree's build (`top-31`, `tile-signoff-10`, `top-signoff-12`,
-`flat-timing-top-31`, `handoff-top-31`, `scan-shift-top-31`), with the
-same commands as the suite, but for the pair's sign-off, which last ran on
-`top-28`'s pair. `top-31`'s route stage ran in a second checkout of the
+`flat-timing-top-31`, `handoff-top-31`, `scan-shift-top-31`,
+`pair-signoff-4`), with the same commands as the suite. `top-31`'s route stage ran in a second checkout of the
 same files on a copy of the build folder's tree, and the build folder took
 it back with its stamps.
 
@@ -60,7 +59,7 @@ it back with its stamps.
 | Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | Latency, no contention | 90 cycles or less | 71 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-12`), tile 30 of 30 and 20 of 20 (`tile-signoff-10`); pair: see its row | sign-off `mutants` (9a09c49), `pair-signoff-3` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-12`), tile 30 of 30 and 20 of 20 (`tile-signoff-10`); pair: see its row | sign-off `mutants` (9a09c49), `pair-signoff-4` |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
 | Top cells of its own | about 16,000 | 21,661 synthesized, 33,416 placed and routed | `top-31` (9a09c49) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
@@ -75,7 +74,7 @@ it back with its stamps.
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
 | Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-10` (9a09c49), `tile-signoff-9` (592ff4c, the tile rebuilt byte-equal on this machine) |
 | Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-31` (estimate): 30 checks pass, routing, DRC, LVS, IR (1.94% against the macro's 2.0% share), clocks (port skew 25.5 ps, `clk` slew within 60 ps), power (212.4 mW), mutants and `record` among them; open: slack (setup -11.1 ps at SS, hold -6.0 ps at FF) and electrical (21 slew pins at SS, worst 348.2 ps). `top-23`: SIGNOFF OPEN, 27 checks pass, setup -103.5 ps, 11 slew pins (worst 414.5 ps) | `top-signoff-12` (9a09c49), `top-signoff-9` (c35d79e) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-28`'s pair in 81 minutes, on `levels` alone (the macro's report says FAIL): 14 checks pass, lock, LVS 7 of 7, DRC 3 of 3, bench 13 of 13 with fills across the seam, gatesim, coverage, equiv, crossings, macros among them; mutants open at 25 of 30 (83.3% against 85%) and 20 of 20; timing, parasitics, power, IR, size and placement stop on `tool:` rows, since the abutted pair has no wire to extract. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `pair-signoff-3` (3125b89), `signoff-1`, `pair-seam-5`, `runs/pair-1.rst` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-31`'s pair in 77 minutes: 14 checks pass, lock, LVS 7 of 7, DRC 3 of 3, bench 13 of 13 with fills across the seam, gatesim, coverage, equiv, crossings, macros, record among them; `levels` open with the macro's OPEN run; mutants open at 25 of 30 (83.3% against 85%); timing, parasitics, power, IR, size and placement stay on `tool:` rows, since the abutted pair has no wire to extract. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `pair-signoff-4` (93af8ed), `pair-signoff-3`, `pair-seam-5`, `runs/pair-1.rst` |
 
 A figure marked (estimate) rests on the SRAMs' typical-only timing views,
 which the integration notes describe under Known limitations.
@@ -118,9 +117,9 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   result outputs into the collector's entries, which need a buffer and a
   route; `top-23` had 11 pins at SS, the worst at 414.5 ps, so the count
   is worse than `top-23`'s and the worst pin better.
-- The pair's whole run on `top-28`'s pair (`pair-signoff-3`, 81 minutes):
-  SIGNOFF FAIL on `levels`, with the macro's run; 14 checks pass with LVS,
-  DRC and the bench (fills across the seam); mutants stay open at 25 of 30
+- The pair's whole run on `top-31`'s pair (`pair-signoff-4`, 77 minutes):
+  SIGNOFF OPEN, `levels` open with the macro's run; 14 checks pass with
+  LVS, DRC and the bench (fills across the seam); mutants stay open at 25 of 30
   caught against 85%, as in `signoff-1` and `pair-mutants-probe-1`:
   three of the five left change no output by reading, one keeps a clock
   gate open, one showed once in 2,304 deep cancellations.
@@ -129,8 +128,8 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   present commit its parts ran one after another on the working tree's
   build: the top's synthesis to placement 8 min, its tree 6 min, its route
   stage to GDS and views 1 h 13 min, the tile's sign-off 20 min, the top's 28 min, flat
-  timing 6 min and the hand-off under a minute; the pair's sign-off has not
-  run on `top-31`'s pair.
+  timing 6 min, the hand-off under a minute and the pair's sign-off
+  77 min.
   The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
