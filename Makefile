@@ -132,7 +132,8 @@ TOP_INPUTS_place = $(TOP_CONFIG) flow/mti/place.tcl flow/mti/post_global_place.t
 	flow/common/scan.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_cts = $(TOP_CONFIG) $(TOP_SDC) $(TOP_BACKEND) flow/mti/pre_cts.tcl flow/mti/post_cts.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_route = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE)
-TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_vt.tcl flow/mti/eco_swaps.tcl flow/mti/eco_apply.tcl flow/common/vt_plan.tcl
+TOP_INPUTS_eco = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) $(TOP_SDC) flow/mti/eco.tcl flow/mti/eco_vt.tcl flow/mti/eco_swaps.tcl flow/mti/eco_apply.tcl \
+	flow/mti/eco_route.tcl flow/mti/eco_buffers.tcl flow/common/vt_plan.tcl
 TOP_INPUTS_final = $(TOP_CONFIG) $(TOP_BACKEND) $(TOP_ROUTE) flow/mti/pre_final_report.tcl flow/mti/post_final_report.tcl \
 	flow/mti/views.tcl flow/mti/timing_view.py flow/mti/abstract_lef.py constraints/mti_views.sdc \
 	$(TILE_VIEWS_COMMITTED)/mti_tile_typical.lib \
@@ -173,12 +174,16 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
 
 # Extract the routed database, then repair its last timing misses by
 # threshold swaps in a session of its own, made on the routed database in a
-# third. The step reads the filled route and writes the flow's 5_route.odb
-# again, so it can repeat.
+# third; a fourth inserts buffers for what the swaps left and routes them
+# incrementally, and the stage stops unless that route leaves no violation.
+# The step reads the filled route and writes the flow's 5_route.odb again,
+# so it can repeat.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/route.done $(TOP_STAMPS)/eco.stamp
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_vt.tcl RUN_LOG_NAME_STEM=5_5_eco_vt run
 	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_apply.tcl RUN_LOG_NAME_STEM=5_6_eco_apply run
+	$(TOP_ORFS) RUN_SCRIPT=$(ROOT)/flow/mti/eco_route.tcl RUN_LOG_NAME_STEM=5_7_eco_route run
+	$(PYTHON) flow/common/route_clean.py $(TOP_WORK)/reports/asap7/mti/base/5_7_eco_route_drc.rpt
 	touch $@
 
 # Write the views one corner to a session, as for the tile, each with a log

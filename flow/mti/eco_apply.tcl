@@ -44,4 +44,4 @@ puts "eco_apply: $swaps cells swapped, $after of $wired wired nets kept"
 if {$after != $wired} {
   error "eco_apply: [expr {$wired - $after}] nets lost their wires"
 }
-write_db $::env(RESULTS_DIR)/5_route.odb
+write_db $::env(RESULTS_DIR)/5_6_eco_apply.odb
