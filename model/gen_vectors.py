@@ -691,6 +691,27 @@ def fma_unit_cases(rng, ray_count, per_ray):
     return cases
 
 
+def carry_kill_triangle(ray):
+    # Sheared x of vertex C is fma(-Sx, Cz, Cx) on unit B. With Cz = 1 + 2^-12
+    # and an odd significand in -Sx, the product's carry-save rows are 0 below
+    # bit 11, so the low adder with carry-in 1 carries through bits 0 to 10
+    # and bit 11 kills the carry; only a deep cancellation shows bit 12.
+    first = ray.shear[0] ^ SIGN
+    assert first & 1, "the ray needs an odd significand in Sx"
+    depth = 0x3F800800
+
+    # Cut the product towards zero, so that the residue keeps its sign
+    cut = fma(first, depth, NEG_ZERO)
+    residue = fma(first, depth, cut ^ SIGN)
+    assert residue & 0x7FFFFFFF
+    if (residue ^ cut) & SIGN:
+        cut = nudge(cut, -1)
+
+    # Place B at (0, 1, 0), so that U is the residue
+    vertices = [ONE, ONE, ONE, 0, ONE, 0, cut ^ SIGN, 0, depth]
+    return vertices + vertices
+
+
 def corner_set(seed):
     rng = random.Random(seed)
     triangles = []
@@ -791,8 +812,10 @@ def corner_set(seed):
     unit_rng = random.Random(seed ^ 0x5A5A)
     for words in dot2_unit_triangles(unit_rng, 32):
         tests.append((add_triangle(words), along_z, POS_INF))
+    unit_rays = []
     for ray, case_triangles in fma_unit_cases(unit_rng, 6, 3):
         ray_slot = add_ray(ray)
+        unit_rays.append(ray_slot)
         for words in case_triangles:
             tests.append((add_triangle(words), ray_slot, POS_INF))
 
@@ -836,6 +859,15 @@ def corner_set(seed):
     rays[63] = Ray((0, 0, 0), (0, 0, ONE), from_float(2.0 ** -100), (0, 1, 2), 63)
     triangles[255] = small_words([(-3, -1, 5), (1, -1, 5), (0, 1, 5)]) + small_words([(2.0 ** 101, -1, 5), (1, -1, 5), (0, 1, 5)])
     tests.append((255, 63, POS_INF))
+
+    # Add a carry that bit 11 kills on unit B. It reuses a ray of the unit
+    # cases and the last scene triangle slot that no test names, so every
+    # other test reads what it read before.
+    named = {tri_slot for tri_slot, _, _ in tests}
+    kill_slot = max(slot for slot in scene_triangles if slot not in named)
+    kill_ray = next(slot for slot in unit_rays if rays[slot].shear[0] & 1)
+    triangles[kill_slot] = carry_kill_triangle(rays[kill_ray])
+    tests.append((kill_slot, kill_ray, POS_INF))
 
     return triangles, rays, tests
 
