@@ -20,13 +20,6 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_3_fillcell.odb 5_4_eco.sdc
 source $::env(MTI_FLOW_DIR)/clock_report.tcl
 
-# Read the constraints with the built tree, so that the port delays count
-# from the mean arrival of clk
-set ::clock_tree_built 1
-set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
-read_sdc $::env(MTI_FLOW_SDC)
-set_propagated_clock [all_clocks]
-
 # Extract the routed wires for eco_vt.tcl, which swaps cells in a session
 # of its own. The extractor puts each net's wire in order, which drops the
 # router's patches and some wire ends, so a database written after it
@@ -38,6 +31,16 @@ write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+
+# Read the constraints with the built tree, so that the port delays count
+# from the mean arrival of clk. The reference register is chosen when the
+# constraints are read, so the routed parasitics come first: read before
+# them, they put the result port 9.2 ps and an input's hold at FF 8.6 ps
+# more kindly than sign-off on top-32.
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
+read_sdc $::env(MTI_FLOW_SDC)
+set_propagated_clock [all_clocks]
 
 # Report the routed clock and slack
 mti_clock_report eco_before

@@ -20,19 +20,20 @@ source $::env(MTI_FLOW_DIR)/eco_buffers.tcl
 source $::env(MTI_FLOW_COMMON)/vt_plan.tcl
 set block [ord::get_db_block]
 
-# Constraints with the built tree, and the routed parasitics that eco.tcl
-# extracted: the swaps since then changed no wire. The placement estimate
-# comes first and the extracted wires replace it, so that a net that an edit
-# changes is estimated by placement; with no estimate the repair timed such
-# nets by wire load models (EST-0027), without their wires.
-set ::clock_tree_built 1
-set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
-read_sdc $::env(MTI_FLOW_SDC)
-set_propagated_clock [all_clocks]
+# The routed parasitics that eco.tcl extracted (the swaps since then changed
+# no wire), then the constraints with the built tree, as eco.tcl reads them.
+# The placement estimate comes first and the extracted wires replace it, so
+# that a net that an edit changes is estimated by placement; with no
+# estimate the repair timed such nets by wire load models (EST-0027),
+# without their wires.
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
 }
+set ::clock_tree_built 1
+set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
+read_sdc $::env(MTI_FLOW_SDC)
+set_propagated_clock [all_clocks]
 mti_clock_report eco_route_before
 report_tns -digits 1
 report_worst_slack -max -digits 1

@@ -6,14 +6,15 @@ source $::env(MTI_FLOW_DIR)/clock_report.tcl
 source $::env(MTI_FLOW_COMMON)/vt_plan.tcl
 set block [ord::get_db_block]
 
-# Read the constraints with the built tree and the routed parasitics
+# Read the routed parasitics, then the constraints with the built tree, as
+# eco.tcl does
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
 set ::clock_tree_built 1
 set ::env(SDC_FILE) $::env(MTI_FLOW_SDC)
 read_sdc $::env(MTI_FLOW_SDC)
 set_propagated_clock [all_clocks]
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
-}
 set before [vt::census]
 set masters {}
 foreach inst [$block getInsts] {
