@@ -329,15 +329,17 @@ The runs below are named in ``runs/index.rst``. Bench runs are those of
        piece.
      - ``signoff-1``, ``signoff-1a``
    * - C6
-     - Partly shown: the pair's whole run (``pair-signoff-2``, on
-       ``top-23``'s pair) passes lock, LVS, DRC and its bench with fills
-       across the seam (``test=seam``), and fails mutants (23 of 30; 25 of
-       30 by hand on the same draw with the datapath run, the ERROR at once
-       and the tiny-time corner case, ``pair-mutants-probe-1``;
-       25 of 30 by the command's own step in ``signoff-1``). The
-       sign-off command cannot time the pair, whose nets join by abutment
-       and carry no wire, so those checks stand on ``tool:`` rows.
-     - ``signoff-1``, ``pair-mutants-probe-1``, ``pair-signoff-2``,
+     - Partly shown: the pair's whole run (``pair-signoff-5``, on
+       ``top-32``'s pair) passes lock, LVS, DRC, its bench with fills
+       across the seam (``test=seam``) and mutants, 26 of 30 once the
+       corner set holds a deep cancellation that stops the low adder's
+       carry at bit 11 (``pair-mutants-probe-3``; 23 of 30 in
+       ``pair-signoff-2``, 25 of 30 from ``pair-mutants-probe-1`` to
+       ``pair-signoff-4``). The sign-off command cannot time the pair,
+       whose nets join by abutment and carry no wire, so those checks
+       stand on ``tool:`` rows.
+     - ``pair-signoff-5``, ``pair-mutants-probe-3``, ``signoff-1``,
+       ``pair-mutants-probe-1``, ``pair-signoff-2``,
        ``pair_dev_function3`` (7b3b291)
    * - C7
      - Closed in the documents: the integration notes' Power section gives

@@ -9,7 +9,7 @@ hardened tiles, each with two FP32 multiply-add units, do the arithmetic. A
 spine between them holds the nine vertex SRAMs, the ray SRAM, the
 dispatcher, the result collector and the AHB-Lite slave.
 
-<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the threshold-swap ECO (run top-31), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-31), drawn by the flow's final report"> <img src="doc/images/mti_congestion.png" width="200" alt="routing congestion of mti, red where the spine is full (run top-31), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-23, pair-seam-5)">
+<img src="doc/images/mti_route.png" width="200" alt="mti routed, after the ECO (run top-33), drawn by the flow's final report"> <img src="doc/images/mti_clock.png" width="200" alt="the clock nets of mti over its floorplan (run top-33), drawn by the flow's final report"> <img src="doc/images/mti_congestion.png" width="200" alt="routing congestion of mti, red where the spine is full (run top-33), drawn by the flow's final report"> <img src="doc/images/mti_tile_route.png" width="140" alt="mti_tile routed, cell outlines with fill (run tile-2)"> <img src="doc/images/mti_pair.png" width="100" alt="two abutted mti macros, metal M3 to M7 and the M9 straps of the pair's GDS (run top-23, pair-seam-5)">
 
 The design is **not signed off**. The RTL changed after its freeze for
 one failing test (see RTL freeze): the result collector's output register
@@ -19,62 +19,66 @@ after a stall of `res_ready`. The test modes now time every path between
 (integration notes, Test).
 
 The tile is built to GDS with its clock tree within its share, passes its
-whole sign-off run (SIGNOFF PASS, `tile-signoff-10`, on the tile rebuilt
-on this machine with views byte-equal to the committed ones), and its
+whole sign-off run (SIGNOFF PASS, `tile-signoff-11`, on the tile rebuilt
+from an empty build folder with views byte-equal to the committed ones), and its
 Liberty views match its own timing within 10 ps at every corner; they are
 committed in `views/mti_tile`, so the top builds beside the tile.
 
-The macro built from the present RTL and flow, `top-31` (9a09c49, views
+The macro built from the present RTL and flow, `top-33` (6d6847e, views
 committed with its records), meets the clock's budgets: across the tiles
-`clk` reads 448.6 ps of insertion and 81.6 ps of skew at SS, 352.4 ps and
-73.0 ps at TT, 304.7 ps and 72.2 ps at FF (`flat-timing-top-31`). Its
-detailed route ends with no violation, and its sign-off run
-(`top-signoff-12`) ends SIGNOFF OPEN: routing, DRC, LVS, IR drop (1.94%),
-clocks (port skew and clock slew) and the rest pass, and two checks stay
-open with their figures in `signoff/pending`: slack (setup -0.04 ps inside
-the macro and -11.1 ps at the result port at SS, hold -1.0 ps at SS and
--6.0 ps at FF; TT passes) and electrical (21 pins over the slew limit at
-SS, the worst at 348.2 ps). The flow keeps the clock trunk on M6 and M7,
-holds the clock's cells in place through the repairs at global route, and
-stops after the global route unless the clock is within its budget, and
-after the detailed route unless it left no violation. In shift and capture
-the paths between the clocks pass with over 4.3 ns of setup and hold;
-raised together, the clocks would miss that hold by 118.1 ps at SS
-(`test-clocks-top-31`).
+`clk` reads 448.7 ps of insertion and 81.7 ps of skew at SS, 352.6 ps and
+73.2 ps at TT, 304.9 ps and 72.4 ps at FF (`flat-timing-top-33`). Its
+detailed route and its ECO's route end with no violation, and its sign-off
+run (`top-signoff-15`) ends SIGNOFF OPEN: 31 checks pass, routing, DRC,
+LVS, IR drop (1.94%), clocks (port skew and clock slew) and electrical (no
+pin over the slew limit at any corner) among them, and one check stays
+open with its figures in `signoff/pending`: slack, where setup misses at
+SS by 7.6 ps at two result outputs and by 3.8 ps inside the macro. Hold
+passes at every corner, and so does setup at TT and FF. The flow keeps the clock
+trunk on M6 and M7, holds the clock's cells in place through the repairs
+at global route, and stops after the global route unless the clock is
+within its budget, and after each detailed route unless it left no
+violation. Its ECO swaps threshold voltages on the routed database and
+then inserts buffers for slew, sizes and buffers for setup and hold, and
+routes those edits incrementally. In shift and capture the paths between
+the clocks passed with over 4.3 ns of setup and hold on `top-31`, which
+has the same clock tree; raised together, the clocks would miss that hold
+by 118.1 ps at SS (`test-clocks-top-31`).
 
 The figures come from the runs named in the table, at the commits given in
 `runs/index.rst`; this text describes main at the commit that records it.
 
 `make signoff` has run in one piece once (`signoff-1`, a clean clone of
 b8c1a5c with an empty build folder, 4 h 08 min on an earlier machine); the
-present commit has not. Its parts ran here one after another on the
-working tree's build (`top-31`, `tile-signoff-10`, `top-signoff-12`,
-`flat-timing-top-31`, `handoff-top-31`, `scan-shift-top-31`,
-`pair-signoff-4`), with the same commands as the suite. `top-31`'s route stage ran in a second checkout of the
-same files on a copy of the build folder's tree, and the build folder took
-it back with its stamps.
+present commit has not. Its parts ran here one after another, with the
+same commands as the suite: `make -j 2 tile top` from an empty build folder
+on a new machine (`top-32` and the tile, 1 h 24 min) and `tile-signoff-11`
+on that tile, then the ECO and final stages again on a copy of the top's
+folder with 6d6847e's ECO (`top-33`, 41 min), `top-signoff-15`,
+`flat-timing-top-33`, `handoff-top-33`, `scan-shift-top-33` and
+`pair-signoff-6`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | Latency, no contention | 90 cycles or less | 71 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-12`), tile 30 of 30 and 20 of 20 (`tile-signoff-10`); pair: see its row | sign-off `mutants` (9a09c49), `pair-signoff-4` |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-15`), tile 30 of 30 and 20 of 20 (`tile-signoff-11`), pair 26 of 30 and 20 of 20 (`pair-signoff-5`) | sign-off `mutants` (650fbbc's vectors) |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
-| Top cells of its own | about 16,000 | 21,661 synthesized, 33,416 placed and routed | `top-31` (9a09c49) |
+| Top cells of its own | about 16,000 | 21,661 synthesized, 33,713 placed and routed | `top-33` (6d6847e) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
 | Top setup at SS, placed | -45 ps or better in this phase | +0.9 ps (estimate), scan stitched, routed tile views | `top-8` (1f6a450) |
 | Tile `clk` arrival, slow | 270 ps share (250 ps before the budget was split again from the runs, plan, Budgets) | 234.0 ps mean at sign-off, latest register 268.5 ps | `tile-signoff-2` |
-| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-31` (estimate): 448.6 ps and 81.6 ps at SS, 352.4 ps and 73.0 ps at TT, 304.7 ps and 72.2 ps at FF, met at every corner; the flow's global-route stage ended at 450.7 ps and 67.0 ps at SS and stops over the budget (`clock_budget` fails on `top-28`'s 757.4 ps and 148.6 ps, `stops-top-28`) | `flat-timing-top-31` (9a09c49), `top-31` |
-| Top setup and hold, routed | met | `top-31` at sign-off (estimate): setup -0.04 ps at SS inside the macro (1 endpoint, into `skid_q[97]`) and -11.1 ps at `res_data[110]` (6 outputs), met at TT and FF; hold -1.0 ps at SS (`req_data[6]`), met at TT (+2.2 ps), -6.0 ps at FF (a scan input in `ray_buffer`). Flat across the tiles: setup -49.0 ps at SS from `scan_in[1]`, hold -6.16, -1.23 and -11.58 ps | `top-signoff-12` (9a09c49), `flat-timing-top-31` |
-| Top global route | no overflow | 0 on `top-31`, `top-28`, `top-23` and `top-22` in every route of the stage; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-31` (9a09c49), `top-23` (fe70968), `top-18`, `top-19` |
+| Macro `clk` insertion and skew | 595 ps and 100 ps | flat across the tiles on `top-33` (estimate): 448.7 ps and 81.7 ps at SS, 352.6 ps and 73.2 ps at TT, 304.9 ps and 72.4 ps at FF, met at every corner; the flow's global-route stage ended at 450.7 ps and 67.0 ps at SS and stops over the budget (`clock_budget` fails on `top-28`'s 757.4 ps and 148.6 ps, `stops-top-28`) | `flat-timing-top-33` (6d6847e), `top-33` |
+| Top setup and hold, routed | met | `top-33` at sign-off (estimate): setup -7.6 ps at SS at `res_data[110]` (2 outputs) and -3.8 ps inside the macro (1 endpoint, into `skid_q[26]`), met at TT and FF; hold met at SS (+11.7 ps), TT (+10.1 ps) and FF (+5.2 ps). Flat across the tiles: setup -50.0 ps at SS from `scan_in[1]`, hold +7.48 and +10.09 ps at SS and TT, -3.07 ps at FF | `top-signoff-15` (6d6847e), `flat-timing-top-33` |
+| Top global route | no overflow | 0 on `top-33`, `top-32`, `top-31`, `top-28`, `top-23` and `top-22` in every route of the stage; 213 on `top-18` and 482 on `top-19`, which were passed to the detailed router. The flow stops on any overflow (`overflow-check-1` fails on `top-19`'s reports) | `top-33` (6d6847e), `top-23` (fe70968), `top-18`, `top-19` |
 | Outline | about 1.5 times as tall as wide | 280 x 420 um | `top-3` onward |
 | Tile utilization | 58% | 58.7% at placement, 64.2% routed | `tile-2`, `tile-signoff-2` |
-| SLVT share | 28% or less | 10.2% at the top after the ECO, the clock tree's buffers and gates included | `top-31` (9a09c49) |
+| SLVT share | 28% or less | 10.0% at the top after the ECO, the clock tree's buffers and gates included | `top-33` (6d6847e) |
 | Tile views against the tile's own timing | within 10 ps | 0 of 3,606 values over 10 ps at each corner | `tile-signoff-4` (cdf72e0) |
-| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-10` (9a09c49), `tile-signoff-9` (592ff4c, the tile rebuilt byte-equal on this machine) |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-31` (estimate): 30 checks pass, routing, DRC, LVS, IR (1.94% against the macro's 2.0% share), clocks (port skew 25.5 ps, `clk` slew within 60 ps), power (212.4 mW), mutants and `record` among them; open: slack (setup -11.1 ps at SS, hold -6.0 ps at FF) and electrical (21 slew pins at SS, worst 348.2 ps). `top-23`: SIGNOFF OPEN, 27 checks pass, setup -103.5 ps, 11 slew pins (worst 414.5 ps) | `top-signoff-12` (9a09c49), `top-signoff-9` (c35d79e) |
-| Pair sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-31`'s pair in 77 minutes: 14 checks pass, lock, LVS 7 of 7, DRC 3 of 3, bench 13 of 13 with fills across the seam, gatesim, coverage, equiv, crossings, macros, record among them; `levels` open with the macro's OPEN run; mutants open at 25 of 30 (83.3% against 85%); timing, parasitics, power, IR, size and placement stay on `tool:` rows, since the abutted pair has no wire to extract. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `pair-signoff-4` (93af8ed), `pair-signoff-3`, `pair-seam-5`, `runs/pair-1.rst` |
+| Tile sign-off | SIGNOFF PASS | SIGNOFF PASS: setup +21.3 ps (SS), hold +11.6 ps (FF), 15.39 mW, IR drop 0.51%, 0 DRC, committed views equal to the rebuilt ones | `tile-signoff-11` (0f58d88, the tile rebuilt byte-equal from an empty build folder), `tile-signoff-10` (9a09c49) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN on `top-33` (estimate): 31 checks pass, routing, DRC, LVS, IR (1.94% against the macro's 2.0% share), clocks (port skew 22.9 ps for `clk` and 25.5 ps for `hclk`, `clk` slew within 60 ps), electrical (no pin over the slew limit, worst 314.8 ps at SS), power (212.4 mW), mutants and `record` among them; open: slack (setup -7.6 ps at SS; hold met). `top-32`: SIGNOFF OPEN, 31 pass, setup -11.6 ps, hold -0.08 ps. `top-31`: SIGNOFF OPEN, 30 pass, setup -11.1 ps, hold -6.0 ps, 21 slew pins at SS (worst 348.2 ps). `top-23`: SIGNOFF OPEN, 27 checks pass, setup -103.5 ps, 11 slew pins (worst 414.5 ps) | `top-signoff-15` (360a376), `top-signoff-14`, `top-signoff-12`, `top-signoff-9` |
+| Pair sign-off | SIGNOFF PASS | SIGNOFF FAIL on `top-33`'s pair (`pair-signoff-6`): LVS 7 of 7, DRC 3 of 3, the bench with fills across the seam, gatesim, coverage, equiv, crossings, macros and record pass; `mutants` failed when the out-of-memory killer ended its Yosys (24 GB), which ran beside the macro's own mutants step, and `levels` is open with the macro's OPEN run. On `top-32`'s pair (`pair-signoff-5`, the same RTL and bench) the run ended SIGNOFF OPEN with 15 checks passed, mutants 26 of 30 and 20 of 20 among them. Timing, parasitics, power, IR, size and placement stay on `tool:` rows, since the abutted pair has no wire to extract. `make pair`: 142 of 142 fill pins and 26 straps joined; the seam timed in OpenSTA through `top-18`'s views missed setup by 592.8 ps (estimate) at SS, on the macro's own fill path | `pair-signoff-6` (360a376), `pair-signoff-5` (87c15cd), `pair-seam-5`, `runs/pair-1.rst` |
 
 A figure marked (estimate) rests on the SRAMs' typical-only timing views,
 which the integration notes describe under Known limitations.
@@ -86,7 +90,7 @@ reference model and its vectors, the full RTL at the specification's size,
 the self-checking testbench and the stack simulation, the constraints of
 every level and mode, the tile flow to GDS with views at each corner, the
 top flow to GDS and views with its ECO stage, and the pair's assembly,
-picture, DRC and LVS (on `top-18`'s pair). The sign-off command's `lock`, `design`, `bench`, `coverage`,
+picture, DRC and LVS (LVS and DRC last on `top-33`'s pair). The sign-off command's `lock`, `design`, `bench`, `coverage`,
 `mutants`, `equiv`, `gatesim`, `crossings`, `structure`, `sdc` and
 `constrained` checks pass at both levels. The project's own checks are
 written and each has been seen to fail on a bad input: `scripts/flat_timing`
@@ -94,55 +98,67 @@ written and each has been seen to fail on a bad input: `scripts/flat_timing`
 `scripts/check_views` (Liberty views against the block's own timing),
 `scripts/check_floorplan` (utilization, channels, keep-out, aspect, SLVT
 share, cells in all, scan chains), `scripts/scan_shift` (a shift through
-every chain on the netlist; 19 of 19 on the routed `top-31`)
+every chain on the netlist; 19 of 19 on the routed `top-33`)
 and `scripts/xcheck` (the four-state reset check), and so are the flow's
 two stops, `flow/mti/clock_budget.py` (the clock's budget after the global
 route) and `flow/common/route_clean.py` (no violation after the detailed
 route), both of which fail on `top-28`'s records (`stops-top-28`). On
-`top-31` the macro's routing, DRC, LVS, IR drop, clocks (port skew and
-clock slew) and the flat clock's insertion and skew at every corner pass.
+`top-33` the macro's routing, DRC, LVS, IR drop, clocks (port skew and
+clock slew), slew and capacitance, hold at every corner, and the flat
+clock's insertion and skew at every corner pass.
 
 Open, each with its figure above, in `runs/` or in `signoff/pending`:
 
-- The top's setup and hold on `top-31` (`top-signoff-12`): setup misses
-  by 0.04 ps at SS on one endpoint of the collector's selection into
-  `skid_q` and by 11.1 ps at six result outputs (`res_data[110]` the
-  worst); hold by 1.0 ps at SS (`req_data[6]`) and 6.0 ps at FF (three
-  scan inputs, `fill_out_data[80]` into `ray_buffer.record_q[45]`); TT
-  passes. The ECO's threshold swaps worked from the flow's estimate
-  (-3.3 ps and -6.0 ps); no round on the sign-off's parasitics has run.
-  `top-23` missed setup by 103.5 ps at SS and hold by 15.6 ps.
-- The top's slew on `top-31`: 21 pins over the 320 ps limit at SS (worst
-  348.2 ps), 20 at TT and 32 at FF, on the long nets from the tiles'
-  result outputs into the collector's entries, which need a buffer and a
-  route; `top-23` had 11 pins at SS, the worst at 414.5 ps, so the count
-  is worse than `top-23`'s and the worst pin better.
-- The pair's whole run on `top-31`'s pair (`pair-signoff-4`, 77 minutes):
-  SIGNOFF OPEN, `levels` open with the macro's run; 14 checks pass with
-  LVS, DRC and the bench (fills across the seam); mutants stay open at 25 of 30
-  caught against 85%, as in `signoff-1` and `pair-mutants-probe-1`:
-  three of the five left change no output by reading, one keeps a clock
-  gate open, one showed once in 2,304 deep cancellations.
+- The top's setup on `top-33` (`top-signoff-15`): it misses by 7.6 ps at
+  SS at two result outputs (`res_data[110]` the worst, on SLVT cells but
+  one repeater) and by 3.8 ps on one endpoint of the collector's selection
+  into `skid_q`; TT and FF pass, and hold passes at every corner.
+  `top-32` missed setup by 11.6 ps and hold by 0.08 ps, `top-31` setup by
+  11.1 ps and hold by 6.0 ps, `top-23` setup by 103.5 ps and hold by
+  15.6 ps. The flat timing misses setup by 50.0 ps at SS from `scan_in[1]`
+  into a tile (49.0 ps on `top-31`) and hold by 3.07 ps at FF at
+  `ray_data[188]`.
+- The pair's whole run on `top-33`'s pair (`pair-signoff-6`) ended
+  SIGNOFF FAIL: its `mutants` step stopped when the out-of-memory killer
+  ended its Yosys (24 GB), since the pair's run was started beside the
+  macro's, whose own mutants step was still running; LVS and DRC passed.
+  The suite starts the pair's run only after the macro's, so this was the
+  order of the runs here, not of `make signoff`. The same step passed on
+  the same RTL and bench in `pair-signoff-5` (26 of 30 and 20 of 20, on
+  `top-32`'s pair) and was not run again on `top-33`'s.
 - `make signoff` ran in one piece (`signoff-1`, 4 h 08 min) at b8c1a5c, not at
   the present commit; no level signed off there but the tile. At the
-  present commit its parts ran one after another on the working tree's
-  build: the top's synthesis to placement 8 min, its tree 6 min, its route
-  stage to GDS and views 1 h 13 min, the tile's sign-off 20 min, the top's 28 min, flat
-  timing 6 min, the hand-off under a minute and the pair's sign-off
-  77 min.
+  present commit its parts ran one after another: the tile and the top
+  built side by side from an empty build folder in 1 h 24 min (the top's
+  synthesis to its tree 11 min, global route 24 min, detailed route
+  20 min, ECO 17 min, final stage and views 12 min), the ECO and final
+  stages of 6d6847e again in 41 min, the tile's sign-off 19 min, the
+  top's 37 min beside the pair's, flat timing 6 min, the hand-off under
+  a minute and the pair's sign-off 82 min beside the top's.
   The pair's DRC and LVS read both
   macros in full (tool: the command's ASAP7 decks take only a macro without
   a GDS as a black box and read no earlier passing run of it; a probe
   without the macro's GDS took 12 minutes but drops `levels`,
   `runs/pair-1.rst`).
-- The ECO on the routed database swaps threshold voltages only and cannot
-  add cells, so hold rests on the repair at global route. Its slew swaps
-  do not check the hold of the paths through a driver they make faster.
+- The ECO's sizing and buffers time each edited net by placement, and
+  the router then reroutes the nets beside the placed cells, so paths move
+  after its route: on `top-32` and `top-33` the selection path into
+  `skid_q[26]`, through a buffer that the setup repair sized from an LVT
+  BUFx2 to an RVT BUFx3, ended 3.7 and 3.8 ps short. No round of swaps
+  works from that route's own extraction yet. One on a copy of `top-32`'s
+  result, not kept, found 2 swaps that left the flow's worst setup at
+  +1.0 ps.
+- The port budgets count from a reference register that the constraints
+  choose when they are read. The ECO sessions now read them after the
+  routed parasitics (6d6847e), where they take the sign-off's reference;
+  read before, they timed the result port 9.2 ps more kindly than sign-off
+  (`top-32`). The stages before the ECO still read the constraints on
+  estimated parasitics.
 - `rst_n`'s test-mode input delay (400 ps), set for the test modes' hold
   repair at global route, stays in the stage's constraints when the
   mission constraints are read again, since OpenSTA's unset_input_delay
   leaves a delay with a reference pin. The flow's reports then read
-  `rst_n` at -191.0 ps (`top-23`) and -101.1 ps (`top-31`); the ECO stage
+  `rst_n` at -191.0 ps (`top-23`) and -101.1 ps (`top-31` to `top-33`); the ECO stage
   drops those lines, and the global-route stage still writes them.
 - The pair's timing, parasitics, clocks, electrical, power and IR checks
   cannot run, because the sign-off command extracts no wire from a pair
@@ -152,28 +168,28 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   its own, miss by construction in that OpenSTA run.
 - The macro's Liberty views carry the derates and the output wires
   (`flow/mti/timing_view.py`); `scripts/check_views top` finds none of
-  11,636 values a corner over 10 ps against `top-signoff-11`'s netlist and
-  parasitics (`views-top-31`), but the check and the generator time the
+  11,636 values a corner over 10 ps against `top-signoff-15`'s netlist and
+  parasitics (`views-top-33`), but the check and the generator time the
   ports the same way, so it shows a stale or wrong view, not the timing
   method. The tile's views still leave out both, so the tile's port
-  comparison fails. `views/mti` holds the views of `top-31`, and `make
-  handoff` on that build passes its 22 checks (`handoff-top-31`). Release
+  comparison fails. `views/mti` holds the views of `top-33`, and `make
+  handoff` on that build passes its 22 checks (`handoff-top-33`). Release
   1.0 is not named, since the macro is not signed off.
 
-- The macro's placed cells: 363,040 in all on `top-31` (8 tiles of
-  41,203 and 33,416 in the top), 1.51 times the specification's 240,000,
+- The macro's placed cells: 363,337 in all on `top-33` (8 tiles of
+  41,203 and 33,713 in the top), 1.51 times the specification's 240,000,
   over the 1.5 times that `scripts/check_floorplan` allows. Synthesis
   already gives 296,973 (8 x 34,414 and 21,661); repair, the clock trees
-  and the hold buffers add 66,067.
+  and the hold buffers add 66,364.
 
 Known weaknesses:
 
 - The flow's clock stop judges the global route's estimate. The flat skew
-  at sign-off came out 14.6 ps above the stage's figure at SS on `top-31`
-  (67.0 ps to 81.6 ps) and 23.4 ps above on `top-23`, so a stage that ends
+  at sign-off came out 14.7 ps above the stage's figure at SS on `top-33`
+  (67.0 ps to 81.7 ps) and 23.4 ps above on `top-23`, so a stage that ends
   just under 100 ps passes the stop and can miss after the route.
 - The last balancing at global route takes delay buffers out with the
-  resizer's `remove_buffers`; on `top-31` it had nothing to change, so the
+  resizer's `remove_buffers`; from `top-31` to `top-33` it had nothing to change, so the
   stage has not yet taken a buffer out that way (a trial on the tree's
   database did, four times).
 
