@@ -712,6 +712,20 @@ def carry_kill_triangle(ray):
     return vertices + vertices
 
 
+def top_carry_triangles():
+    # With a ray along z from the origin at time 0, U = dot2(Cx, By, Cy, Bx)
+    # and T' = Az * U when A lies on the ray and Bx = Cy = 0. Significands
+    # 0xFFFFFE and 0x800001 multiply to 2^47 - 2, which rounds up and carries
+    # out of the significand. In the first triangle the product on the DOT2
+    # unit has biased exponent 253 before that carry, so U, det and T' are
+    # 2^127, the largest power of two below the overflow; in the second U is
+    # 0x7EFFFFFE and the same carry happens in the product Az * U on the FMA
+    # unit.
+    top_dot2 = [0, 0, ONE, 0, 0x5F000001, ONE, 0x5F7FFFFE, 0, ONE]
+    top_fma = [0, 0, 0x3F800001, 0, ONE, ONE, 0x7EFFFFFE, 0, ONE]
+    return [top_dot2 + top_dot2, top_fma + top_fma]
+
+
 def corner_set(seed):
     rng = random.Random(seed)
     triangles = []
@@ -868,6 +882,15 @@ def corner_set(seed):
     kill_ray = next(slot for slot in unit_rays if rays[slot].shear[0] & 1)
     triangles[kill_slot] = carry_kill_triangle(rays[kill_ray])
     tests.append((kill_slot, kill_ray, POS_INF))
+
+    # Round up to 2^127 with a carry out of the significand, on each unit.
+    # They take the next scene triangle slots that no test names.
+    named.add(kill_slot)
+    for words in top_carry_triangles():
+        slot = max(slot for slot in scene_triangles if slot not in named)
+        named.add(slot)
+        triangles[slot] = words
+        tests.append((slot, along_z, POS_INF))
 
     return triangles, rays, tests
 
