@@ -318,3 +318,31 @@ Caught now: 25 of the 30 whole-draw mutants (83.3%, against 85%) and 20 of
 the 20 control mutants; 3, 7 and 12 are equivalent as read above, but the
 command's proof did not decide them on the pair within its time (``0
 others proved equivalent``), so they count as survivors.
+
+round-carry-probe-1: the rounder's overflow after a carry
+---------------------------------------------------------
+
+A one-line fault in the rounder, its overflow taken at biased exponent 253
+or more when the rounded significand carries out (``mti_fp_round.sv:45``,
+``exponent >= 10'sd253`` for ``exponent > 10'sd253``), passed every bench
+on the corner set of 650fbbc. It turns a result that rounds up to 2^127
+from just below into infinity, and no vector rounded up to exactly 2^127.
+The fault was put into a scratch copy of the RTL, outside the repository,
+and ``test=corner`` ran there with ``tb/run`` (the macro's bench) and
+``tb/run_pair`` (the pair's bench):
+
+- On 650fbbc's corner set (405 tests) the macro's bench passed with the
+  fault in.
+- On 3e75264's corner set (407 tests) it fails at both levels: 18 result
+  mismatches at the macro and 20 at the pair, each on one of the two new
+  tests, which read infinity where the model gives 2^127 (``U``, ``det``
+  and ``T'`` of triangle slot 67 on the DOT2 unit, ``T'`` of slot 64 on
+  the FMA unit).
+- Without the fault, ``test=corner`` passes at the macro and the pair, and
+  the tile's bench passes all 11,582 of its checks.
+
+``pair-mutants-probe-4`` then ran the sign-off command's mutants step on
+3e75264 (``signoff run -j 8 signoff/mti_pair.toml --only mutants``,
+765 s): 26 of 30 and 20 of 20, the same survivors 3, 7, 9 and 12 as read
+above. Its draw does not hold the fault at line 45, so the count does not
+move.

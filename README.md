@@ -63,7 +63,7 @@ folder with 6d6847e's ECO (`top-33`, 41 min), `top-signoff-15`,
 | Throughput | 333 tests per 1,000 cycles or more | 333.3 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | Latency, no contention | 90 cycles or less | 71 | `bench-4` (7b77efe), `bench-3` (dbb0144) |
 | RTL coverage | 90% of lines and branches | 100% and 100% at both levels | sign-off `coverage` (d05ed20) |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-15`), tile 30 of 30 and 20 of 20 (`tile-signoff-11`), pair 26 of 30 and 20 of 20 (`pair-signoff-5`) | sign-off `mutants` (650fbbc's vectors) |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 18 of 20 (`top-signoff-15`), tile 30 of 30 and 20 of 20 (`tile-signoff-11`), pair 26 of 30 and 20 of 20 (`pair-signoff-5`), all on 650fbbc's vectors; on 3e75264's, which add two results rounded up to 2^127: pair 26 of 30 and 20 of 20 (`pair-mutants-probe-4`), top 29 of 30 and 18 of 20, tile 30 of 30 and 20 of 20 (`ci-26`) | sign-off `mutants` |
 | Tile cells | about 28,000 | 34,414 synthesized, 4,322 flip-flops | `tile-2` |
 | Top cells of its own | about 16,000 | 21,661 synthesized, 33,713 placed and routed | `top-33` (6d6847e) |
 | Tile setup at SS, placed | -45 ps or better in this phase | -1.0 ps | `tile-2` |
@@ -125,7 +125,9 @@ Open, each with its figure above, in `runs/` or in `signoff/pending`:
   The suite starts the pair's run only after the macro's, so this was the
   order of the runs here, not of `make signoff`. The same step passed on
   the same RTL and bench in `pair-signoff-5` (26 of 30 and 20 of 20, on
-  `top-32`'s pair) and was not run again on `top-33`'s.
+  `top-32`'s pair), and alone, with 3e75264's corner vectors, in
+  `pair-mutants-probe-4` (26 of 30 and 20 of 20); the pair's whole run
+  was not repeated on `top-33`'s pair.
 - `make signoff` ran in one piece (`signoff-1`, 4 h 08 min) at b8c1a5c, not at
   the present commit; no level signed off there but the tile. At the
   present commit its parts ran one after another: the tile and the top
